@@ -1,0 +1,449 @@
+Specification
+=============
+
+The adapter fits the coefficients of a decomposed vector-rotation predistorter by
+orthogonal matching pursuit (OMP). One capture of 512 transmit and observed
+samples goes in, and up to 16 complex coefficients, each with its candidate
+index, come out. The block is ``dpd_adapter``, one flat hardened macro on ASAP7
+with its core clock ``clk`` at 943 ps (1.06 GHz at SS) and an APB clock ``pclk``
+at 10 ns, asynchronous to it. The chip carries four adapters, and each is shared
+by two transmit branches.
+
+The inverse square root (a table and one Newton step) and the incremental
+Gram-Schmidt datapath follow *Sparsity-independent regularized pursuit
+hardware*, section 4.3.2 (the diagonal process block). Ports and registers are
+in the interface specification (interface.rst). Floorplan, power grid and clock
+tree are in the physical notes (physical.rst).
+
+Every number format below is exact. The Python reference model
+(``model/dpd_model.py``) implements this text bit for bit, and the RTL must
+match it bit for bit.
+
+Notation
+--------
+
+- ``rnd(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for ``s >= 1``, which rounds
+  half up, and ``x * 2^-s`` exactly for ``s <= 0``.
+- ``satN(x)`` clamps ``x`` to ``[-2^(N-1), 2^(N-1) - 1]``.
+- ``ssatN(x)`` clamps ``x`` to ``[-(2^(N-1) - 1), 2^(N-1) - 1]`` (symmetric).
+  It is used for the 18-bit column words, so that the product of two of them
+  fits in 35 bits and a sum of 512 of them in 44 bits.
+- ``usatN(x)`` clamps ``x`` to ``[0, 2^N - 1]``.
+- A format is given by the weight of its least significant bit (LSB).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - LSB
+     - saturation
+   * - transmit x, observed y (capture)
+     - 16 signed, I and Q
+     - 2^-15
+     - (input)
+   * - power p
+     - 32 unsigned
+     - 2^-30
+     - exact
+   * - magnitude m
+     - 16 unsigned
+     - 2^-14
+     - usat16
+   * - unit phase u
+     - 18 signed, I and Q
+     - 2^-16
+     - sat18
+   * - rotated transmit z, residual r
+     - 16 signed, I and Q
+     - 2^-14
+     - sat16
+   * - threshold beta
+     - 16 unsigned
+     - 2^-14
+     - (register)
+   * - candidate term a
+     - 16 unsigned
+     - 2^-14
+     - exact
+   * - working column w
+     - 18 signed
+     - 2^-15
+     - ssat18
+   * - orthonormal column q
+     - 18 signed
+     - 2^-17
+     - ssat18
+   * - projection R, residual projection p (I and Q)
+     - 24 signed
+     - 2^-16
+     - sat24
+   * - inverse norm 1/R_kk
+     - 24 signed (positive)
+     - 2^-18
+     - sat24
+   * - coefficient c (I and Q)
+     - 18 signed
+     - 2^-14
+     - sat18
+   * - accumulators
+     - 44 signed
+     - by product
+     - exact (no overflow by construction)
+
+Products are exact. A correlation product (16 by 16 bits) has 32 bits, a
+column product (18 by 18 bits, symmetric) has 35, so a sum of 512 products
+always fits the 44-bit accumulator.
+
+Capture and conversion
+----------------------
+
+A capture is 512 beats of ``{obs_q, obs_i, tx_q, tx_i}`` on ``cap_tdata``
+(``tx_i`` in bits 15:0). Beat ``n`` (0 to 511) is sample ``n``. The rules that
+frame a capture, arm it and reject it are in the interface specification.
+
+Every accepted beat is converted as it arrives, one sample a cycle, and the
+results are packed eight to a word into the capture memories. The observed
+sample itself is never stored, because only its magnitude and phase are used.
+
+For observed sample ``y`` and transmit sample ``x``:
+
+1. ``p = yi^2 + yq^2``.
+2. If ``p < 2^10`` (the table floor): ``m = 0`` and ``u = (2^16, 0)``.
+3. Otherwise ``(r1, e) = invsqrt(p)`` and
+
+   - ``m  = usat16(rnd(p * r1, 39 - e))``
+   - ``ui = sat18(rnd(yi * r1, 22 - e))``
+   - ``uq = sat18(rnd(yq * r1, 22 - e))``
+
+4. ``zi = sat16(rnd(xi * ui + xq * uq, 17))`` and
+   ``zq = sat16(rnd(xq * ui - xi * uq, 17))``, that is ``z = x * conj(u)``.
+
+Both ``m`` and ``z`` can reach sqrt(2) (full-scale corner samples), which is
+why ``m`` has two integer bits and ``z`` is Q2.14. For ``p >= 2^10`` the
+exponent ``e`` lies between 6 and 16, so every shift above is positive.
+
+Inverse square root
+-------------------
+
+``invsqrt(X)`` takes an unsigned 44-bit ``X >= 1`` whose LSB weighs 2^-30 (both
+the power ``p`` and the column norm have that weight) and returns an 18-bit
+mantissa ``r1`` and an exponent ``e`` with ``1/sqrt(X * 2^-30) = r1 * 2^(e-23)``.
+
+1. ``s`` is the even number, 0 to 42, that brings the leading one of ``X`` into
+   bit 43 or bit 42 of ``X << s`` (44 bits). ``e = s / 2``.
+2. ``v = (X << s)[43:28]``, 16 bits, so ``v`` lies in ``[2^14, 2^16)``.
+3. ``r0 = T[v[15:10]]`` from the table below, 16 bits with LSB 2^-15.
+4. ``t = rnd(r0 * r0, 15)``, ``h = rnd(v * t, 14)``, ``g = 3 * 2^15 - h``.
+5. ``r1 = rnd(r0 * g, 14)``, 18 bits unsigned with LSB 2^-17.
+
+The table holds ``T[i] = round(2^15 / sqrt((i + 0.5) / 16))`` for ``i`` from 16
+to 63 (no entry is a tie):
+
+.. code-block:: text
+
+   16: 32268 31332 30474 29682 28949 28268 27632 27038
+   24: 26481 25956 25462 24994 24552 24132 23733 23354
+   32: 22992 22646 22315 21999 21695 21404 21124 20855
+   40: 20596 20346 20106 19873 19649 19431 19221 19018
+   48: 18821 18630 18444 18264 18090 17920 17755 17594
+   56: 17438 17285 17137 16992 16851 16714 16579 16448
+
+The Newton step brings the table's 7 bits to about 14. One ``invsqrt`` instance
+serves both uses. Conversion owns it while a capture streams in, and the
+sequencer owns it once per term during a solve.
+
+Candidates
+----------
+
+Candidate ``j = 16 t + b`` (tap ``t`` from 0 to 5, threshold ``b`` from 0 to
+15) is the real column
+
+    ``a_j(n) = | m(n - d_t) - beta_b |``
+
+with the tap delays ``d_t`` (0 to 63 samples) and the thresholds ``beta_b`` from
+the configuration snapshot. ``m(n) = 0`` for ``n < 0``. The difference is formed
+on 17 bits, and its absolute value fits 16 bits unsigned.
+
+Solve
+-----
+
+A solve runs terms ``k = 0, 1, ...`` up to the term count ``K`` (1 to 16). The
+residual starts as ``r = z``.
+
+Selection
+~~~~~~~~~
+
+For every candidate the lanes form ``cI_j = sum_n a_j(n) * ri(n)`` and
+``cQ_j = sum_n a_j(n) * rq(n)`` (44 bits, LSB 2^-28). The selector forms
+``cI^2 + cQ^2`` exactly and keeps the largest over the candidates not yet
+selected. Candidates are visited in index order and a later one replaces the
+best only if it is strictly larger, so the lowest index wins a tie. The winner
+``I_k`` is masked for the rest of the solve. All 96 candidates are correlated
+in every term, and masked ones are ignored by the selector.
+
+Orthogonalization
+~~~~~~~~~~~~~~~~~
+
+The selected column enters as ``w(n) = 2 * a(n)`` (working format, exact).
+
+For ``k = 0`` the norm is ``X = sum_n w(n)^2`` (44 bits, LSB 2^-30).
+
+For ``k >= 1`` modified Gram-Schmidt runs twice over ``q_0 .. q_(k-1)``:
+
+1. ``R1_0 = sat24(rnd(sum_n q_0(n) * w(n), 16))``.
+2. For sweep ``s = 1, 2`` and ``i = 0 .. k-1``:
+
+   - ``w(n) = ssat18(rnd(w(n) * 2^18 - Rs_i * q_i(n), 18))``
+   - then, from the updated ``w``: if ``i + 1 < k``,
+     ``Rs_(i+1) = sat24(rnd(sum_n q_(i+1)(n) * w(n), 16))``; else if ``s = 1``,
+     ``R2_0 = sat24(rnd(sum_n q_0(n) * w(n), 16))``; else the norm
+     ``X = sum_n w(n)^2``.
+
+3. The stored projection is ``R_ik = sat24(R1_i + R2_i)``.
+
+Every sum is the exact 44-bit sum over the 512 samples of the updated ``w``.
+
+Norm floor and normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If ``X < 2^22`` (a column norm below 1/16) the solve stops early: it keeps the
+``k`` terms already finished, sets the early-stop status, and goes on to
+back-substitution. With ``k = 0`` it ends with no coefficient.
+
+Otherwise ``(r1, e) = invsqrt(X)``, and the inverse norm is
+``inv_k = sat24(rnd(r1, 5 - e))`` (a left shift by ``e - 5`` when ``e > 5``).
+The floor keeps ``e <= 10``, so ``inv_k`` never saturates.
+
+- ``q_k(n) = ssat18(rnd(w(n) * inv_k, 16))``
+- ``pI_k = sat24(rnd(sum_n q_k(n) * ri(n), 15))`` and ``pQ_k`` alike.
+
+Residual update
+~~~~~~~~~~~~~~~
+
+After every term but the last (``k < K - 1``):
+
+- ``ri(n) = sat16(rnd(ri(n) * 2^19 - pI_k * q_k(n), 19))`` and ``rq`` alike.
+
+Back-substitution
+~~~~~~~~~~~~~~~~~
+
+With ``N`` terms finished (``N = K``, or fewer after an early stop), for
+``k = N-1`` down to 0 and for I and Q alike:
+
+1. ``acc = p_k * 2^14`` (44 bits, LSB 2^-30).
+2. For ``j = k+1 .. N-1``: ``acc = sat44(acc - R_kj * c_j)``.
+3. ``d = sat24(rnd(acc, 14))``.
+4. ``c_k = sat18(rnd(d * inv_k, 20))``.
+
+Coefficients are sent in that order, ``c_(N-1)`` first and ``c_0`` last (with
+``coef_tlast``), each with its candidate index ``I_k``.
+
+Memories
+--------
+
+All eight memories are single-port kit macros with a registered read: the data
+is valid in the cycle after the address, a write cycle reads the old word, and
+the word read after a cycle with ``ce_in`` low is unknown (X). The project's own
+simulation model (``rtl/models/``) has exactly that behaviour, because the kit's
+models OR each write into the stored word and one type ships none.
+
+A word holds eight samples, sample ``8 * word + slot`` in bits
+``32 * slot + 31 : 32 * slot``. Bits a format leaves unused in a slot are
+written as zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - slot contents
+   * - ``u_mem_tx``
+     - fakeram7_64x256
+     - ``{zq, zi}``, then the residual ``{rq, ri}``
+   * - ``u_mem_obs``
+     - fakeram7_64x256
+     - ``{16'b0, m}``
+   * - ``u_mem_work``
+     - fakeram7_64x256
+     - ``{14'b0, w}``
+   * - ``u_mem_q0`` .. ``u_mem_q3``
+     - fakeram7_256x256
+     - ``{14'b0, q}``. Column ``j`` in bank ``j mod 4``, rows ``64 * (j div 4) + word``
+   * - ``u_mem_r``
+     - fakeram_256x64
+     - factor, projections and indices, mapped as below
+
+.. list-table:: ``u_mem_r`` map (64-bit words)
+   :header-rows: 1
+
+   * - address
+     - contents
+   * - ``j*(j-1)/2 + i`` for ``0 <= i < j <= 15``
+     - ``R_ij`` in bits 23:0
+   * - ``128 + k``
+     - ``{pQ_k, pI_k}`` in bits 47:0
+   * - ``144 + k``
+     - ``I_k`` in bits 30:24, ``inv_k`` in bits 23:0
+   * - ``160 + k``
+     - ``{cQ_k, cI_k}`` in bits 35:0, during back-substitution
+
+Lanes and passes
+----------------
+
+``LANES`` is a parameter of the top, 8 by default, and 4 is the other legal
+value. Lane ``l`` takes slot ``l`` of every word at eight lanes, and slots
+``l`` and ``l + 4`` in two cycles at four. A pass streams the 64 words of one
+column through every lane. The lane pipeline is ten cycles from the SRAM
+address to the updated accumulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - work
+   * - E0
+     - ``e0_*`` (sequencer) to the SRAM
+     - row arithmetic from the pass descriptor and word counter, bank steering, read or write slot, enables
+   * - E1
+     - SRAM to ``e1_*`` (lane)
+     - clock-to-output, route to the lane, tap word merge and tap select
+   * - E2
+     - ``e2_*``
+     - threshold subtract, absolute value, operand select
+   * - E3
+     - ``e3_*``
+     - first multiplier (scalar times column word), first half
+   * - E4
+     - ``e4_*``
+     - first multiplier, second half
+   * - E5
+     - ``e5_*``
+     - ``A - s*x`` or ``s*x``, rounded and saturated; write-back word
+   * - E6
+     - ``e6_*``
+     - second multiplier (``w*q``, ``a*r``, ``w*w``, ``q*r``), first half
+   * - E7
+     - ``e7_*``
+     - second multiplier, second half
+   * - E8
+     - ``e8_*`` (adder tree)
+     - complex sum over the lanes
+   * - E9
+     - ``e9_*`` (accumulator)
+     - 44-bit accumulate, loaded on the first word of a pass
+
+The latency is part of the static schedule, so timing is closed without adding
+stages. The first operand memory of a pass is addressed in E0 of word ``x``. The
+second operand (``q_(i+1)``, ``r``) is read three cycles later and waits one
+cycle in the lane, so it meets the E5 result at E6. The write-back word waits
+one cycle in a write register, so every write of a half-rate pass falls on an
+odd cycle, the cycle in which the other memory reads the projection column.
+
+.. list-table:: Passes of one term with ``k`` finished terms, at eight lanes
+   :header-rows: 1
+
+   * - pass
+     - reads
+     - writes
+     - rate
+     - cycles
+   * - correlation, 96 candidates back to back
+     - ``m``, ``r``
+     - none
+     - full
+     - 96 x 64 + 10
+   * - selector latency and broadcast of the winner
+     -
+     -
+     -
+     - about 8
+   * - first projection (``k >= 1``) or norm (``k = 0``)
+     - ``m``, ``q_0``
+     - ``w``
+     - full
+     - 74
+   * - fused update and projection, two sweeps
+     - ``w``, ``q_i``, ``q_(i+1)``
+     - ``w``
+     - half
+     - 2k x 138
+   * - inverse square root
+     -
+     -
+     -
+     - about 8
+   * - normalization with residual projection
+     - ``w``, ``r``
+     - ``q_k``
+     - full
+     - 74
+   * - residual update (not after the last term)
+     - ``r``, ``q_k``
+     - ``r``
+     - half
+     - 138
+
+A Q bank is read at most once a cycle: a fused pass reads ``q_i`` in even
+cycles and ``q_(i+1)`` in odd ones, which matters where both sit in bank 0
+(``k`` = 5, 9 and 13). No memory sees a read and a write in one cycle.
+
+A four-term solve comes to about 28,000 cycles at eight lanes, against the
+limit of 40,000, and twice that at four lanes against 80,000. A solve is
+counted from the cycle after the capture's last beat until ``done``, with
+``coef_tready`` held high.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - loads
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - everything but the APB registers, all eight macros
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - ``apb_regs`` and the APB side of the crossings
+
+Both resets are asynchronous active-low inputs. Each is synchronized into its
+own domain by ``reset_sync`` (two flops) and used synchronously, because no
+ASAP7 scan flop has an asynchronous reset. With ``test_mode`` high the
+synchronizer is bypassed, so the reset port controls the flops directly during
+scan capture.
+
+The crossings are:
+
+- start and irq clear, each a four-phase request (pclk) and acknowledge (clk)
+  pair. The core's request synchronizer and edge register are not reset, so
+  they follow the request level through a core reset, and the acknowledge is
+  the synchronized request level. Only a rising request is an event, so a reset
+  of either side alone never makes or swallows one.
+- the configuration, which is static from the start write until the solve ends
+  (writes are refused in that window) and is copied by the core when the start
+  event reaches it.
+- status levels (busy, irq, bad capture, core in reset) through ``sync_bit``,
+  and the result count and early-stop flag, which are static while the
+  synchronized busy is low and are copied by the APB side when busy falls.
+
+Scan uses eight chains of SDFHx1 flops (``scan_in[7:0]`` to ``scan_out[7:0]``,
+``scan_en``, ``test_mode``), inserted after synthesis. SDFHx1 has only QN, so
+every chain inverts. No chain mixes clock domains, and none ends on the first
+stage of a synchronizer. Every clock gate is an ICGx1 in the ``clock_gate``
+wrapper with SE on ``scan_en``, and drives a group of about 10 to 16 flops.
+
+Sizing
+------
+
+The cell counts, the choice of ``LANES`` and the outline derived from them are
+recorded in the physical notes and in runs/.
