@@ -9,9 +9,11 @@ with its core clock ``clk`` at 943 ps (1.06 GHz at SS) and an APB clock ``pclk``
 at 10 ns, asynchronous to it. The chip carries four adapters, and each is shared
 by two transmit branches.
 
-The inverse square root (a table and one Newton step) and the incremental
-Gram-Schmidt datapath follow *Sparsity-independent regularized pursuit
-hardware*, section 4.3.2 (the diagonal process block). Ports and registers are
+The inverse square root and the incremental Gram-Schmidt datapath follow the
+reference thesis on sparse recovery hardware for sparsity independent
+regularized pursuit, section 4.3.2 (the Diagonal Process and Triangular Process
+blocks). Where the thesis seeds its Newton iterations with the Quake estimate,
+we take the seed from a 48-entry table and use one Newton step. Ports and registers are
 in the interface specification (interface.rst). Floorplan, power grid and clock
 tree are in the physical notes (physical.rst).
 
@@ -180,8 +182,9 @@ Selection
 For every candidate the lanes form ``cI_j = sum_n a_j(n) * ri(n)`` and
 ``cQ_j = sum_n a_j(n) * rq(n)`` (44 bits, LSB 2^-28). The selector forms
 ``cI^2 + cQ^2`` exactly and keeps the largest over the candidates not yet
-selected. Candidates are visited in index order and a later one replaces the
-best only if it is strictly larger, so the lowest index wins a tie. The winner
+selected. Candidates are visited in index order. The first one not yet
+selected starts as the best, even at zero, and a later one replaces the best
+only if it is strictly larger, so the lowest index wins a tie. The winner
 ``I_k`` is masked for the rest of the solve. All 96 candidates are correlated
 in every term, and masked ones are ignored by the selector.
 
