@@ -1,0 +1,26 @@
+// Simulation model of the 256-word by 64-bit kit SRAM macro.
+module fakeram_256x64 (
+    output logic [63:0]    rd_out,
+    input  logic [7:0]     addr_in,
+    input  logic           we_in,
+    input  logic [63:0]    wd_in,
+    input  logic           clk,
+    input  logic           ce_in
+);
+
+    logic [63:0] mem [256];
+
+    // Plain write, unlike the kit model which ORs the new word into the old one.
+    // A write cycle returns the old word, and a cycle with ce_in low leaves the output unknown.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
