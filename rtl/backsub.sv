@@ -1,0 +1,323 @@
+// Back-substitution of the finished terms into coefficients, last term first.
+module backsub (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        start,
+    input  logic [4:0]  count,            // N, 1 to 16
+
+    // FACTOR MEMORY (zero when idle)
+    output logic        r_ce,
+    output logic        r_we,
+    output logic [7:0]  r_addr,
+    output logic [63:0] r_wdata,
+    input  logic [63:0] r_rdata,
+
+    // COEFFICIENT STREAM
+    output logic        coef_valid,
+    output logic [42:0] coef_data,        // {index, q, i}
+    output logic        coef_last,
+    input  logic        coef_ready
+);
+
+    localparam logic [7:0] P_BASE    = 8'd128;
+    localparam logic [7:0] INV_BASE  = 8'd144;
+    localparam logic [7:0] COEF_BASE = 8'd160;
+
+    localparam logic [1:0] TARGET_ACC_I  = 2'd0;
+    localparam logic [1:0] TARGET_ACC_Q  = 2'd1;
+    localparam logic [1:0] TARGET_COEF_I = 2'd2;
+    localparam logic [1:0] TARGET_COEF_Q = 2'd3;
+
+    typedef enum logic [3:0] {
+        B_IDLE,
+        B_P_READ,
+        B_P_WAIT,
+        B_P_LOAD,
+        B_R_READ,
+        B_C_READ,
+        B_R_LOAD,
+        B_C_LOAD,
+        B_MUL_Q,
+        B_DRAIN,
+        B_ROUND,
+        B_INV_WAIT,
+        B_INV_LOAD,
+        B_COEF_Q,
+        B_COEF_DRAIN,
+        B_SEND
+    } state_t;
+
+    state_t state;
+
+    // Row of R_0j in the factor memory, j(j-1)/2.
+    function automatic logic [7:0] triangle(input logic [3:0] j);
+        return 8'((j * (j - 4'd1)) >> 1);
+    endfunction
+
+    function automatic logic [43:0] sat44_sub(input logic [43:0] acc, input logic [47:0] product);
+        logic signed [48:0] wide;
+        wide = $signed({{5{acc[43]}}, acc}) - $signed({product[47], product});
+        if (wide > 49'sd8796093022207) begin
+            return 44'h7ffffffffff;
+        end else if (wide < -49'sd8796093022208) begin
+            return 44'h80000000000;
+        end
+        return wide[43:0];
+    endfunction
+
+    function automatic logic [23:0] round_sat24(input logic [43:0] acc);
+        logic signed [44:0] wide;
+        wide = ($signed({acc[43], acc}) + 45'sd8192) >>> 14;
+        if (wide > 45'sd8388607) begin
+            return 24'h7fffff;
+        end else if (wide < -45'sd8388608) begin
+            return 24'h800000;
+        end
+        return wide[23:0];
+    endfunction
+
+    function automatic logic [17:0] round_sat18(input logic [47:0] product);
+        logic signed [48:0] wide;
+        wide = ($signed({product[47], product}) + 49'sd524288) >>> 20;
+        if (wide > 49'sd131071) begin
+            return 18'h1ffff;
+        end else if (wide < -49'sd131072) begin
+            return 18'h20000;
+        end
+        return wide[17:0];
+    endfunction
+
+    // TERM LOOP REGISTERS
+    logic [3:0]  term;                    // k
+    logic [4:0]  other;                   // j
+    logic [4:0]  total;
+    logic [43:0] acc_i;
+    logic [43:0] acc_q;
+    logic [23:0] factor;
+    logic [17:0] coef_i;
+    logic [17:0] coef_q;
+    logic [23:0] scaled_i;                // d
+    logic [23:0] scaled_q;
+    logic [23:0] inverse;
+    logic [6:0]  index;
+    logic [17:0] result_i;
+    logic [17:0] result_q;
+
+    // MULTIPLIER
+    logic        issue;
+    logic [1:0]  issue_target;
+    logic [23:0] issue_a;
+    logic [23:0] issue_b;
+    logic        m1_valid;
+    logic [1:0]  m1_target;
+    logic [35:0] m1_high;
+    logic [35:0] m1_low;
+    logic        m2_valid;
+    logic [1:0]  m2_target;
+    logic [47:0] m2_product;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            m1_valid <= 1'b0;
+            m2_valid <= 1'b0;
+        end else begin
+            m1_valid <= issue;
+            m2_valid <= m1_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue) begin
+            m1_target <= issue_target;
+            m1_high   <= 36'($signed(issue_a) * $signed(issue_b[23:12]));
+            m1_low    <= 36'($signed(issue_a) * $signed({1'b0, issue_b[11:0]}));
+        end
+        if (m1_valid) begin
+            m2_target  <= m1_target;
+            m2_product <= {m1_high, 12'b0} + {{12{m1_low[35]}}, m1_low};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (state == B_P_LOAD) begin
+            acc_i <= {{6{r_rdata[23]}}, r_rdata[23:0], 14'b0};
+            acc_q <= {{6{r_rdata[47]}}, r_rdata[47:24], 14'b0};
+        end else if (m2_valid) begin
+            case (m2_target)
+                TARGET_ACC_I:  acc_i    <= sat44_sub(acc_i, m2_product);
+                TARGET_ACC_Q:  acc_q    <= sat44_sub(acc_q, m2_product);
+                TARGET_COEF_I: result_i <= round_sat18(m2_product);
+                default:       result_q <= round_sat18(m2_product);
+            endcase
+        end
+    end
+
+    always_comb begin
+        issue        = 1'b0;
+        issue_target = TARGET_ACC_I;
+        issue_a      = factor;
+        issue_b      = {{6{coef_i[17]}}, coef_i};
+        case (state)
+            B_C_LOAD: begin
+                issue        = 1'b1;
+                issue_b      = {{6{r_rdata[17]}}, r_rdata[17:0]};
+            end
+            B_MUL_Q: begin
+                issue        = 1'b1;
+                issue_target = TARGET_ACC_Q;
+                issue_b      = {{6{coef_q[17]}}, coef_q};
+            end
+            B_INV_LOAD: begin
+                issue        = 1'b1;
+                issue_target = TARGET_COEF_I;
+                issue_a      = scaled_i;
+                issue_b      = r_rdata[23:0];
+            end
+            B_COEF_Q: begin
+                issue        = 1'b1;
+                issue_target = TARGET_COEF_Q;
+                issue_a      = scaled_q;
+                issue_b      = inverse;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // CONTROL
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state      <= B_IDLE;
+            r_ce       <= 1'b0;
+            r_we       <= 1'b0;
+            r_addr     <= '0;
+            r_wdata    <= '0;
+            coef_valid <= 1'b0;
+        end else begin
+            r_ce    <= 1'b0;
+            r_we    <= 1'b0;
+            r_addr  <= '0;
+            r_wdata <= '0;
+
+            case (state)
+                B_IDLE: begin
+                    if (start) begin
+                        total <= count;
+                        term  <= 4'(count - 5'd1);
+                        state <= B_P_READ;
+                    end
+                end
+
+                B_P_READ: begin
+                    r_ce   <= 1'b1;
+                    r_addr <= P_BASE + 8'(term);
+                    other  <= 5'(term) + 5'd1;
+                    state  <= B_P_WAIT;
+                end
+
+                B_P_WAIT: begin
+                    state <= B_P_LOAD;
+                end
+
+                B_P_LOAD: begin
+                    if (other == total) begin
+                        state <= B_DRAIN;
+                    end else begin
+                        state <= B_R_READ;
+                    end
+                end
+
+                B_R_READ: begin
+                    r_ce   <= 1'b1;
+                    r_addr <= triangle(other[3:0]) + 8'(term);
+                    state  <= B_C_READ;
+                end
+
+                B_C_READ: begin
+                    r_ce   <= 1'b1;
+                    r_addr <= COEF_BASE + 8'(other);
+                    state  <= B_R_LOAD;
+                end
+
+                B_R_LOAD: begin
+                    factor <= r_rdata[23:0];
+                    state  <= B_C_LOAD;
+                end
+
+                B_C_LOAD: begin
+                    coef_i <= r_rdata[17:0];
+                    coef_q <= r_rdata[35:18];
+                    state  <= B_MUL_Q;
+                end
+
+                B_MUL_Q: begin
+                    other <= other + 5'd1;
+                    if (other + 5'd1 == total) begin
+                        state <= B_DRAIN;
+                    end else begin
+                        state <= B_R_READ;
+                    end
+                end
+
+                B_DRAIN: begin
+                    if (!issue && !m1_valid && !m2_valid) begin
+                        state <= B_ROUND;
+                    end
+                end
+
+                B_ROUND: begin
+                    scaled_i <= round_sat24(acc_i);
+                    scaled_q <= round_sat24(acc_q);
+                    r_ce     <= 1'b1;
+                    r_addr   <= INV_BASE + 8'(term);
+                    state    <= B_INV_WAIT;
+                end
+
+                B_INV_WAIT: begin
+                    state <= B_INV_LOAD;
+                end
+
+                B_INV_LOAD: begin
+                    inverse <= r_rdata[23:0];
+                    index   <= r_rdata[30:24];
+                    state   <= B_COEF_Q;
+                end
+
+                B_COEF_Q: begin
+                    state <= B_COEF_DRAIN;
+                end
+
+                B_COEF_DRAIN: begin
+                    if (!m1_valid && !m2_valid) begin
+                        r_ce       <= 1'b1;
+                        r_we       <= 1'b1;
+                        r_addr     <= COEF_BASE + 8'(term);
+                        r_wdata    <= {28'b0, result_q, result_i};
+                        coef_valid <= 1'b1;
+                        coef_data  <= {index, result_q, result_i};
+                        coef_last  <= term == 4'd0;
+                        state      <= B_SEND;
+                    end
+                end
+
+                B_SEND: begin
+                    if (coef_ready) begin
+                        coef_valid <= 1'b0;
+                        if (term == 4'd0) begin
+                            state <= B_IDLE;
+                        end else begin
+                            term  <= term - 4'd1;
+                            state <= B_P_READ;
+                        end
+                    end
+                end
+
+                default: begin
+                    state <= B_IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule
