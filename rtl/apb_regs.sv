@@ -154,11 +154,15 @@ module apb_regs (
             if (is_terms) begin
                 apb_terms <= apb_wdata[4:0];
             end
-            if (is_tap) begin
-                apb_taps[6*tap_index +: 6] <= apb_wdata[5:0];
+            for (int tap = 0; tap < 6; tap++) begin
+                if (is_tap && tap_index == 3'(tap)) begin
+                    apb_taps[6*tap +: 6] <= apb_wdata[5:0];
+                end
             end
-            if (is_thresh) begin
-                apb_thresh[16*thresh_index +: 16] <= apb_wdata[15:0];
+            for (int threshold = 0; threshold < 16; threshold++) begin
+                if (is_thresh && thresh_index == 4'(threshold)) begin
+                    apb_thresh[16*threshold +: 16] <= apb_wdata[15:0];
+                end
             end
         end
     end

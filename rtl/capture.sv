@@ -170,9 +170,11 @@ module capture (
     // The packed word is presented straight from the slot registers. A new slot 0 overwrites
     // them only at the edge that takes the write, so the write sees the complete word.
     always_ff @(posedge clk) begin
-        if (cv_out_valid) begin
-            cap_wr_tx[32*sample_slot +: 32] <= {cv_out_zq, cv_out_zi};
-            cap_wr_obs[32*sample_slot +: 32] <= {16'd0, cv_out_m};
+        for (int slot_index = 0; slot_index < 8; slot_index++) begin
+            if (cv_out_valid && sample_slot == 3'(slot_index)) begin
+                cap_wr_tx[32*slot_index +: 32] <= {cv_out_zq, cv_out_zi};
+                cap_wr_obs[32*slot_index +: 32] <= {16'd0, cv_out_m};
+            end
         end
     end
 

@@ -1,6 +1,6 @@
 // Top of the OMP predistortion adapter.
 module dpd_adapter #(
-    parameter int LANES = 8                      // 8 or 4
+    parameter int LANES = 4                      // 4 or 8
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -342,6 +342,7 @@ module dpd_adapter #(
     logic        bc_first;
     logic        bc_last;
     logic        bc_half;
+    logic        bc_sub;
     logic        bc_zero;
     logic        bc_prev_zero;
     logic [2:0]  bc_tap_shift;
@@ -411,6 +412,7 @@ module dpd_adapter #(
         .bc_first           (bc_first),
         .bc_last            (bc_last),
         .bc_half            (bc_half),
+        .bc_sub             (bc_sub),
         .bc_zero            (bc_zero),
         .bc_prev_zero       (bc_prev_zero),
         .bc_tap_shift       (bc_tap_shift),
@@ -477,6 +479,7 @@ module dpd_adapter #(
             .bc_first       (bc_first),
             .bc_last        (bc_last),
             .bc_half        (bc_half),
+            .bc_sub         (bc_sub),
             .bc_zero        (bc_zero),
             .bc_prev_zero   (bc_prev_zero),
             .bc_tap_shift   (bc_tap_shift),

@@ -3,7 +3,7 @@
 module dpd_adapter_tb;
 
   // SIZES AND LIMITS
-  localparam int LANES = 8;                        // default LANES of dpd_adapter
+  localparam int LANES = 4;                        // default LANES of dpd_adapter
   localparam int SOLVE_LIMIT = 40000 * 8 / LANES;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_COEFS = 16;
@@ -187,7 +187,8 @@ module dpd_adapter_tb;
       $fclose(handle);
   endfunction
 
-  // One process reads every case, so that its code is built once.
+  // Each task call is inlined by Verilator, so the case files, the APB accesses
+  // and the capture beats are each handled by one process to keep the build small.
   initial begin : case_loader
     string folder;
     forever begin
@@ -456,7 +457,7 @@ module dpd_adapter_tb;
   int coef_mode = 0;                               // 0 ready, 1 random, 2 stalled
 
   always @(negedge clk)
-    coef_tready = coef_mode == 0 || (coef_mode == 1 && next_random(1) % 4 == 0);
+    coef_tready = coef_mode == 0 || (coef_mode == 1 && next_random(1) % 8 == 0);
 
   // APB DRIVER
   bit apb_pending = 1'b0;
@@ -473,7 +474,7 @@ module dpd_adapter_tb;
   bit response_error = 1'b0;
   longint start_cycle = 0;
 
-  // One process makes and checks every access, so that its code is built once.
+  // access and its checks
   initial begin : apb_driver
     int waits;
     forever begin
@@ -616,9 +617,9 @@ module dpd_adapter_tb;
     wait (!capture_pending);
   endtask
 
-  task automatic wait_done(input int dones);
+  task automatic wait_done(input int finished);
     longint began = cycle;
-    while (done_count == dones) begin
+    while (done_count == finished) begin
       @(clk_sample);
       if (cycle - began > SOLVE_TIMEOUT)
         fail($sformatf("%s: no done %0d cycles after the capture", case_name, SOLVE_TIMEOUT));
@@ -650,10 +651,10 @@ module dpd_adapter_tb;
   endtask
 
   task automatic run_case(input string name);
-    int dones = done_count;
+    int finished = done_count;
     load_case(name);
     begin_case();
-    wait_done(dones);
+    wait_done(finished);
     end_case(1'b1);
   endtask
 
@@ -702,7 +703,7 @@ module dpd_adapter_tb;
   // falling. The caller sets start_armed to whether the START was accepted.
   task automatic settle_start();
     logic [31:0] status;
-    int dones = done_count;
+    int finished = done_count;
     for (int attempt = 0; attempt < 200; attempt++) begin
       read_register(STATUS, status);
       if (cap_tready_seen) begin
@@ -711,7 +712,7 @@ module dpd_adapter_tb;
         note("START armed once after the reset");
         coef_received = 0;
         send_beats(0, beat_count);
-        wait_done(dones);
+        wait_done(finished);
         end_case(1'b1);
         wait_cycles(500);
         return;
@@ -756,17 +757,7 @@ module dpd_adapter_tb;
   endtask
 
   task automatic test_core_reset();
-    int dones;
-
-    // idle, with the irq of the last solve pending
-    load_case("workload_0");
-    dones = done_count;
-    begin_case();
-    wait_done(dones);
-    end_case(1'b0);
-    core_reset_enter();
-    core_reset_status();
-    core_reset_leave(0);
+    int finished;
 
     // mid-capture, after a rejected capture
     load_case("workload_1");
@@ -782,19 +773,19 @@ module dpd_adapter_tb;
     core_reset_status();
     core_reset_leave(0);
 
-    // mid-solve
-    dones = done_count;
+    // mid-solve, about the first residual update
+    load_case("winner95");
+    finished = done_count;
     begin_case();
-    wait_cycles(10000);
-    if (done_count != dones || coef_received != 0)
+    wait_cycles(7000 * 8 / LANES);
+    if (done_count != finished || coef_received != 0)
       fail("solve ended before the mid-solve reset");
     core_reset_enter();
     core_reset_status();
     core_reset_leave(0);
 
-    // coefficient beat on offer
+    // first of two coefficient beats on offer
     coef_mode = 2;
-    dones = done_count;
     begin_case();
     while (!coef_tvalid) begin
       @(clk_sample);
@@ -806,17 +797,22 @@ module dpd_adapter_tb;
     coef_mode = 0;
     core_reset_status();
     core_reset_leave(0);
-    if (done_count != dones)
+    if (done_count != finished)
       fail("done after a cancelled solve");
 
-    // good solve after the resets
-    begin_case();
-    wait_done(dones);
-    end_case(1'b1);
-
-    // START around a core reset: short pulses across the START write, then long ones
+    // good solve after the resets, then a reset while idle with its irq pending
     load_case("terms1");
-    write_config();
+    begin_case();
+    wait_done(finished);
+    end_case(1'b0);
+    core_reset_enter();
+    core_reset_status();
+    core_reset_leave(0);
+
+    // START around a core reset: short pulses across the START write, then long
+    // ones. No beat is on offer, so an armed START shows as cap_tready alone.
+    @(negedge clk);
+    drive_idle();
     for (int trial = 0; trial < 6; trial++) begin
       bit accepted = 1'b1;
       if (trial < 4) begin
@@ -849,16 +845,15 @@ module dpd_adapter_tb;
       start_armed = accepted;
       settle_start();
     end
-    run_case("terms1");
   endtask
 
   task automatic test_apb_reset();
     logic [31:0] status;
-    int dones;
+    int finished;
 
     // mid-solve, START in the first access after
-    load_case("workload_3");
-    dones = done_count;
+    load_case("winner95");
+    finished = done_count;
     begin_case();
     wait_cycles(2000);
     apb_reset_pulse(1'b1, CTRL, START);
@@ -872,7 +867,7 @@ module dpd_adapter_tb;
       if (!status[BUSY])
         break;
     end
-    if (done_count == dones)
+    if (done_count == finished)
       fail("BUSY fell before done after an APB reset");
     end_case(1'b0);
 
@@ -891,9 +886,9 @@ module dpd_adapter_tb;
     settle_start();
 
     // IRQ_CLEAR crossing
-    dones = done_count;
+    finished = done_count;
     begin_case();
-    wait_done(dones);
+    wait_done(finished);
     end_case(1'b0);
     write_register(CTRL, IRQ_CLEAR, ACCEPTED);
     apb_reset_pulse(1'b0, STATUS, '0);
@@ -912,12 +907,13 @@ module dpd_adapter_tb;
 
   task automatic test_capture_errors();
     logic [67:0] rest [312];
-    int dones;
+    int finished;
 
     // bad captures, then a good one, under one START
     run_case("bad_then_good");
 
-    // core reset at beat 200, then the source goes on with the rest and a good capture
+    // core reset at beat 200 of a branch 0 capture, then the source goes on with
+    // the rest of it and a good branch 1 capture
     load_case("workload_0");
     write_config();
     start_solve();
@@ -928,22 +924,22 @@ module dpd_adapter_tb;
     core_reset_leave(200);
     for (int index = 0; index < 312; index++)
       rest[index] = case_beats[index + 200];
-    load_case("workload_1");
+    load_case("terms1");
     for (int index = beat_count - 1; index >= 0; index--)
       case_beats[index + 312] = case_beats[index];
     for (int index = 0; index < 312; index++)
       case_beats[index] = rest[index];
     beat_count += 312;
     expect_bad_capture = 1'b1;
-    dones = done_count;
+    finished = done_count;
     begin_case();
-    wait_done(dones);
+    wait_done(finished);
     end_case(1'b1);
   endtask
 
   task automatic test_config();
     logic [11:0] unmapped [8] = '{12'h00c, 12'h028, 12'h02c, 12'h03c, 12'h080, 12'h100, 12'h808, 12'hffc};
-    int dones;
+    int finished;
 
     // reset values
     expect_status("after reset", '1, 32'h0);
@@ -1012,10 +1008,10 @@ module dpd_adapter_tb;
       fail("armed START lost without a capture");
 
     // the armed START takes the capture, with the configuration it was given
-    dones = done_count;
+    finished = done_count;
     coef_received = 0;
     send_beats(0, beat_count);
-    wait_done(dones);
+    wait_done(finished);
     end_case(1'b0);
 
     // irq and its clear, twice in a row
