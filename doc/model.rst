@@ -197,7 +197,26 @@ of ``winner95``) and stops with an error if the model disagrees.
      - 4
      - 0
      - 1
+   * - ``real_only``
+     - weak real signal (1/32 of full scale) with thresholds of 16 b, so the residual and every Q coefficient stay zero and the large inverse norms carry any Q error to the output
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``taps7``
+     - every tap delay one less than a multiple of eight (7 to 63), so the tap merge reaches into the previous word
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``winner91``
+     - candidates 95 and 91 planted with the two largest thresholds (threshold 11 above threshold 14), so 91 is selected second, after the mask has been written once
+     - 2
+     - 2
+     - 0
+     - 0
 
 Every case but ``terms16`` and ``early_stop`` uses at most four terms, so that
 the testbench stays short. The reset thresholds (``b * 1024``) are used by
-every case except the four workloads, ``early_stop`` and ``zero_terms``.
+every case except the four workloads, ``early_stop``, ``zero_terms``,
+``winner91`` and ``real_only``.

@@ -149,6 +149,38 @@ def bad_then_good():
     return config, early + late + good
 
 
+def winner91():
+    thresholds = tuple(65535 if b == 15 else 49152 if b == 11 else 1024 * b for b in range(16))
+    config = model.Config(2, (0, 1, 2, 3, 5, 8), thresholds)
+    observed = pa_capture(9100)
+    delay = config.taps[5]
+    magnitudes = [model.magnitude_and_phase(obs_i, obs_q)[0] for _, _, obs_i, obs_q in observed]
+
+    # Candidates 95 and 91 are planted with the two largest thresholds, so 91 is the second selection.
+    samples = []
+    for n, (_, _, obs_i, obs_q) in enumerate(observed):
+        earlier = magnitudes[n - delay] if n >= delay else 0
+        phase = complex(*model.magnitude_and_phase(obs_i, obs_q)[1]) / 65536
+        term = 0.2 * abs(earlier - thresholds[15]) + 0.1 * cmath.exp(-1.1j) * abs(earlier - thresholds[11])
+        x = term / 16384 * phase
+        samples.append((to_q15(x.real), to_q15(x.imag), obs_i, obs_q))
+    return config, capture_beats(samples, 0)
+
+
+def real_only():
+    config = model.Config(2, (0, 1, 2, 3, 5, 8), tuple(16 * b for b in range(16)))
+
+    # A weak real signal with small thresholds keeps the column norms small, so an error of one
+    # LSB in a quadrature sum reaches the coefficient.
+    samples = [(tx_i // 32, 0, obs_i // 32, 0) for tx_i, _, obs_i, _ in pa_capture(2024)]
+    return config, capture_beats(samples, 0)
+
+
+def taps7():
+    config = model.Config(2, (7, 15, 23, 31, 39, 63), tuple(1024 * b for b in range(16)))
+    return config, capture_beats(pa_capture(7777), 1)
+
+
 CASES = {
     "workload_0": lambda: workload(1000, 0, (0, 1, 2, 3, 5, 8), 704),
     "workload_1": lambda: workload(1001, 1, (0, 1, 2, 3, 5, 8), 672),
@@ -161,6 +193,9 @@ CASES = {
     "early_stop": early_stop,
     "zero_terms": zero_terms,
     "bad_then_good": bad_then_good,
+    "winner91": winner91,
+    "real_only": real_only,
+    "taps7": taps7,
 }
 
 
@@ -176,6 +211,8 @@ def check_case(name, config, result):
     count = len(solve.indices)
     if name == "terms16":
         require(count == 16 and not solve.early_stop, "terms16 stopped early")
+    elif name == "winner91":
+        require(solve.indices[:2] == [95, 91], f"candidates {solve.indices} were selected")
     elif name == "winner95":
         require(solve.terms[0].index == 95, f"candidate {solve.terms[0].index} won the first term")
     elif name == "fullscale":
@@ -184,6 +221,9 @@ def check_case(name, config, result):
         require(solve.early_stop and 0 < count < 16, "no early stop")
     elif name == "zero_terms":
         require(solve.early_stop and count == 0, "zero_terms sent coefficients")
+    elif name == "real_only":
+        require(count == config.terms and all(part[1] == 0 for part in solve.coefficients),
+                "real_only has a quadrature coefficient")
     elif name == "bad_then_good":
         require(result.bad_capture and result.capture.branch == 1, "bad captures were not dropped")
     else:

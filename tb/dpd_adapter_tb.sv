@@ -454,10 +454,17 @@ module dpd_adapter_tb;
   endtask
 
   // COEFFICIENT SINK
-  int coef_mode = 0;                               // 0 ready, 1 random, 2 stalled
+  int coef_mode = 0;                               // 0 ready, 1 random, 2 stalled, 3 held then ready
+  int coef_hold_cycles = 0;                        // mode 3: cycles held since the solve's first beat
 
-  always @(negedge clk)
-    coef_tready = coef_mode == 0 || (coef_mode == 1 && next_random(1) % 8 == 0);
+  // Mode 3 holds the first beat long enough for the next one to queue behind it.
+  always @(negedge clk) begin
+    if (coef_tvalid && coef_tready && coef_tlast)
+      coef_hold_cycles = 0;
+    else if (coef_mode == 3 && coef_tvalid && coef_hold_cycles < 3000)
+      coef_hold_cycles++;
+    coef_tready = coef_mode == 0 || (coef_mode == 1 && next_random(1) % 8 == 0) || (coef_mode == 3 && coef_hold_cycles >= 3000);
+  end
 
   // APB DRIVER
   bit apb_pending = 1'b0;
@@ -750,6 +757,9 @@ module dpd_adapter_tb;
     run_case("workload_2");
     run_case("terms1");
     capture_gaps = 1'b0;
+    coef_mode = 3;
+    run_case("winner95");
+    run_case("real_only");
     coef_mode = 0;
     note($sformatf("%0d capture gaps, %0d stalled coefficient cycles", capture_gaps_seen, coef_stalls));
     if (capture_gaps_seen == 0 || coef_stalls == 0)
@@ -1031,6 +1041,9 @@ module dpd_adapter_tb;
     run_case("early_stop");
     run_case("zero_terms");
     run_case("terms1");
+    run_case("real_only");
+    run_case("taps7");
+    run_case("winner91");
   endtask
 
   // MAIN
