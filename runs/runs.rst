@@ -1,0 +1,46 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - R01 first synthesis, 8 lanes
+     - d615084
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 19,713 (161,595 cells)
+     - r01_first_synthesis.rst
+   * - R01 first synthesis, 4 lanes
+     - 7685b4e
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 12,268 (99,578 cells)
+     - r01_first_synthesis.rst
+   * - R02 first placement, 4 lanes
+     - 7685b4e
+     - placement with repair
+     - -193
+     - -80.7
+     - +0.2 (placement repair)
+     - not routed
+     - not routed
+     - 30,972 with macros, 58%
+     - r02_first_placement.rst
