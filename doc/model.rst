@@ -180,9 +180,9 @@ of ``winner95``) and stops with an error if the model disagrees.
      - 0
      - 0
    * - ``early_stop``
-     - all thresholds 4096, so only six columns are distinct and the seventh term falls below the norm floor
+     - all thresholds 4096 and the taps alternate between delays 0 and 1, so only two columns are distinct and the third term falls below the norm floor
      - 16
-     - 6
+     - 2
      - 1
      - 0
    * - ``zero_terms``

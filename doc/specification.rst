@@ -364,7 +364,7 @@ odd cycle, the cycle in which the other memory reads the projection column.
      -
      -
      -
-     - about 8
+     - 12
    * - first projection (``k >= 1``) or norm (``k = 0``)
      - ``m``, ``q_0``
      - ``w``

@@ -130,7 +130,7 @@ def fullscale():
 
 
 def early_stop():
-    config = model.Config(16, (0, 1, 2, 3, 5, 8), (4096,) * 16)
+    config = model.Config(16, (0, 1, 0, 1, 0, 1), (4096,) * 16)
     return config, capture_beats(pa_capture(4096), 1)
 
 

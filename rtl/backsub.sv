@@ -29,19 +29,22 @@ module backsub (
     localparam logic [1:0] TARGET_COEF_I = 2'd2;
     localparam logic [1:0] TARGET_COEF_Q = 2'd3;
 
-    typedef enum logic [3:0] {
+    typedef enum logic [4:0] {
         B_IDLE,
         B_P_READ,
         B_P_WAIT,
+        B_P_HOLD,
         B_P_LOAD,
         B_R_READ,
         B_C_READ,
+        B_R_HOLD,
         B_R_LOAD,
         B_C_LOAD,
         B_MUL_Q,
         B_DRAIN,
         B_ROUND,
         B_INV_WAIT,
+        B_INV_HOLD,
         B_INV_LOAD,
         B_COEF_Q,
         B_COEF_DRAIN,
@@ -52,7 +55,9 @@ module backsub (
 
     // Row of R_0j in the factor memory, j(j-1)/2.
     function automatic logic [7:0] triangle(input logic [3:0] j);
-        return 8'((j * (j - 4'd1)) >> 1);
+        logic [7:0] wide;
+        wide = 8'(j);
+        return (wide * (wide - 8'd1)) >> 1;
     endfunction
 
     function automatic logic [43:0] sat44_sub(input logic [43:0] acc, input logic [47:0] product);
@@ -104,45 +109,66 @@ module backsub (
     logic [17:0] result_i;
     logic [17:0] result_q;
 
+    // READ DATA
+    // Factor memory words are registered before any arithmetic, because the macro output is late.
+    logic [63:0] read_data;
+
+    always_ff @(posedge clk) begin
+        read_data <= r_rdata;
+    end
+
     // MULTIPLIER
     logic        issue;
     logic [1:0]  issue_target;
     logic [23:0] issue_a;
     logic [23:0] issue_b;
+    logic        operand_valid;
+    logic [1:0]  operand_target;
+    logic [23:0] operand_a;
+    logic [23:0] operand_b;
     logic        m1_valid;
     logic [1:0]  m1_target;
-    logic [35:0] m1_high;
-    logic [35:0] m1_low;
+    logic [31:0] m1_high;
+    logic [31:0] m1_middle;
+    logic [31:0] m1_low;
     logic        m2_valid;
     logic [1:0]  m2_target;
     logic [47:0] m2_product;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            m1_valid <= 1'b0;
-            m2_valid <= 1'b0;
+            operand_valid <= 1'b0;
+            m1_valid      <= 1'b0;
+            m2_valid      <= 1'b0;
         end else begin
-            m1_valid <= issue;
-            m2_valid <= m1_valid;
+            operand_valid <= issue;
+            m1_valid      <= operand_valid;
+            m2_valid      <= m1_valid;
         end
     end
 
     always_ff @(posedge clk) begin
         if (issue) begin
-            m1_target <= issue_target;
-            m1_high   <= 36'($signed(issue_a) * $signed(issue_b[23:12]));
-            m1_low    <= 36'($signed(issue_a) * $signed({1'b0, issue_b[11:0]}));
+            operand_target <= issue_target;
+            operand_a      <= issue_a;
+            operand_b      <= issue_b;
+        end
+        if (operand_valid) begin
+            m1_target <= operand_target;
+            m1_high   <= 32'($signed(operand_a) * $signed(operand_b[23:16]));
+            m1_middle <= 32'($signed(operand_a) * $signed({1'b0, operand_b[15:8]}));
+            m1_low    <= 32'($signed(operand_a) * $signed({1'b0, operand_b[7:0]}));
         end
         if (m1_valid) begin
             m2_target  <= m1_target;
-            m2_product <= {m1_high, 12'b0} + {{12{m1_low[35]}}, m1_low};
+            m2_product <= {m1_high, 16'b0} + {{8{m1_middle[31]}}, m1_middle, 8'b0} + {{16{m1_low[31]}}, m1_low};
         end
     end
 
     always_ff @(posedge clk) begin
         if (state == B_P_LOAD) begin
-            acc_i <= {{6{r_rdata[23]}}, r_rdata[23:0], 14'b0};
-            acc_q <= {{6{r_rdata[47]}}, r_rdata[47:24], 14'b0};
+            acc_i <= {{6{read_data[23]}}, read_data[23:0], 14'b0};
+            acc_q <= {{6{read_data[47]}}, read_data[47:24], 14'b0};
         end else if (m2_valid) begin
             case (m2_target)
                 TARGET_ACC_I:  acc_i    <= sat44_sub(acc_i, m2_product);
@@ -161,7 +187,7 @@ module backsub (
         case (state)
             B_C_LOAD: begin
                 issue        = 1'b1;
-                issue_b      = {{6{r_rdata[17]}}, r_rdata[17:0]};
+                issue_b      = {{6{read_data[17]}}, read_data[17:0]};
             end
             B_MUL_Q: begin
                 issue        = 1'b1;
@@ -172,7 +198,7 @@ module backsub (
                 issue        = 1'b1;
                 issue_target = TARGET_COEF_I;
                 issue_a      = scaled_i;
-                issue_b      = r_rdata[23:0];
+                issue_b      = read_data[23:0];
             end
             B_COEF_Q: begin
                 issue        = 1'b1;
@@ -217,6 +243,10 @@ module backsub (
                 end
 
                 B_P_WAIT: begin
+                    state <= B_P_HOLD;
+                end
+
+                B_P_HOLD: begin
                     state <= B_P_LOAD;
                 end
 
@@ -237,17 +267,21 @@ module backsub (
                 B_C_READ: begin
                     r_ce   <= 1'b1;
                     r_addr <= COEF_BASE + 8'(other);
-                    state  <= B_R_LOAD;
+                    state  <= B_R_HOLD;
+                end
+
+                B_R_HOLD: begin
+                    state <= B_R_LOAD;
                 end
 
                 B_R_LOAD: begin
-                    factor <= r_rdata[23:0];
+                    factor <= read_data[23:0];
                     state  <= B_C_LOAD;
                 end
 
                 B_C_LOAD: begin
-                    coef_i <= r_rdata[17:0];
-                    coef_q <= r_rdata[35:18];
+                    coef_i <= read_data[17:0];
+                    coef_q <= read_data[35:18];
                     state  <= B_MUL_Q;
                 end
 
@@ -261,7 +295,7 @@ module backsub (
                 end
 
                 B_DRAIN: begin
-                    if (!issue && !m1_valid && !m2_valid) begin
+                    if (!issue && !operand_valid && !m1_valid && !m2_valid) begin
                         state <= B_ROUND;
                     end
                 end
@@ -275,12 +309,16 @@ module backsub (
                 end
 
                 B_INV_WAIT: begin
+                    state <= B_INV_HOLD;
+                end
+
+                B_INV_HOLD: begin
                     state <= B_INV_LOAD;
                 end
 
                 B_INV_LOAD: begin
-                    inverse <= r_rdata[23:0];
-                    index   <= r_rdata[30:24];
+                    inverse <= read_data[23:0];
+                    index   <= read_data[30:24];
                     state   <= B_COEF_Q;
                 end
 
@@ -289,7 +327,7 @@ module backsub (
                 end
 
                 B_COEF_DRAIN: begin
-                    if (!m1_valid && !m2_valid) begin
+                    if (!operand_valid && !m1_valid && !m2_valid) begin
                         r_ce       <= 1'b1;
                         r_we       <= 1'b1;
                         r_addr     <= COEF_BASE + 8'(term);

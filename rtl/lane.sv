@@ -18,6 +18,7 @@ module lane #(
     input  logic                    bc_first,
     input  logic                    bc_last,
     input  logic                    bc_half,
+    input  logic                    bc_sub,           // Q part of a residual update
     input  logic                    bc_zero,
     input  logic                    bc_prev_zero,
     input  logic [2:0]              bc_tap_shift,
@@ -68,11 +69,57 @@ module lane #(
         return 3'(LANE + LANES * ((HALVES == 2) ? int'(half) : 0));
     endfunction
 
+    // CARRY-SAVE MULTIPLIER
+    // A signed 24 by 18 product as a sum and a carry word, both modulo 2^44. The top row of the
+    // 18-bit operand has negative weight, so it is inverted and its +1 goes in as a 19th row.
+    function automatic logic [87:0] compress(input logic [43:0] a, input logic [43:0] b,
+                                             input logic [43:0] c);
+        logic [43:0] sum;
+        logic [43:0] carry;
+        sum   = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry, sum};
+    endfunction
+
+    function automatic logic [87:0] product_csa(input logic [23:0] a, input logic [17:0] b);
+        logic [18:0][43:0] rows;
+        logic [12:0][43:0] level_a;
+        logic [8:0][43:0]  level_b;
+        logic [5:0][43:0]  level_c;
+        logic [3:0][43:0]  level_d;
+        logic [2:0][43:0]  level_e;
+        logic [43:0]       wide;
+        wide = 44'($signed(a));
+        for (int r = 0; r < 17; r++) begin
+            rows[r] = b[r] ? (wide << r) : '0;
+        end
+        rows[17] = b[17] ? ~(wide << 17) : '0;
+        rows[18] = 44'(b[17]);
+        for (int g = 0; g < 6; g++) begin
+            {level_a[2*g+1], level_a[2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+        end
+        level_a[12] = rows[18];
+        for (int g = 0; g < 4; g++) begin
+            {level_b[2*g+1], level_b[2*g]} = compress(level_a[3*g], level_a[3*g+1], level_a[3*g+2]);
+        end
+        level_b[8] = level_a[12];
+        for (int g = 0; g < 3; g++) begin
+            {level_c[2*g+1], level_c[2*g]} = compress(level_b[3*g], level_b[3*g+1], level_b[3*g+2]);
+        end
+        for (int g = 0; g < 2; g++) begin
+            {level_d[2*g+1], level_d[2*g]} = compress(level_c[3*g], level_c[3*g+1], level_c[3*g+2]);
+        end
+        {level_e[1], level_e[0]} = compress(level_d[0], level_d[1], level_d[2]);
+        level_e[2] = level_d[3];
+        return compress(level_e[0], level_e[1], level_e[2]);
+    endfunction
+
     // READ CONTROL COPIES
     logic       rd_valid;
     logic       rd_first;
     logic       rd_last;
     logic       rd_half;
+    logic       rd_sub;
     logic       rd_zero;
     logic       rd_prev_zero;
     logic       rd_tap_prev;
@@ -93,6 +140,7 @@ module lane #(
         rd_first       <= bc_first;
         rd_last        <= bc_last;
         rd_half        <= bc_half;
+        rd_sub         <= bc_sub;
         rd_zero        <= bc_zero;
         rd_prev_zero   <= bc_prev_zero;
         rd_tap_select  <= 8'b1 << 3'(slot_of(bc_half) - bc_tap_shift);
@@ -142,11 +190,18 @@ module lane #(
     end
 
     // E1 REGISTERS
+    // The Q part of a residual update reads no memory and reuses the words of its I part.
     logic        e1_valid;
     logic        e1_first;
     logic        e1_last;
     logic        e1_half;
+    logic        e1_sub;
     logic [2:0]  e1_pass;
+    logic        e1_is_corr;                           // one-hot operand choice for E2
+    logic        e1_is_tap_double;
+    logic        e1_is_fused;
+    logic        e1_is_resid;
+    logic        e1_is_scale;
     logic [1:0]  e1_second_bank;
     logic [15:0] e1_m;
     logic [15:0] e1_beta;
@@ -161,8 +216,8 @@ module lane #(
 
     assign e1_load_tap = rd_valid && uses_tap(rd_pass);
     assign e1_load_w   = rd_valid && (is_fused(rd_pass) || rd_pass == PASS_SCALE);
-    assign e1_load_r   = rd_valid && rd_pass == PASS_RESID;
-    assign e1_load_q   = rd_valid && (is_fused(rd_pass) || rd_pass == PASS_RESID);
+    assign e1_load_r   = rd_valid && rd_pass == PASS_RESID && !rd_sub;
+    assign e1_load_q   = rd_valid && (is_fused(rd_pass) || (rd_pass == PASS_RESID && !rd_sub));
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -179,7 +234,13 @@ module lane #(
         e1_first       <= rd_first;
         e1_last        <= rd_last;
         e1_half        <= rd_half;
+        e1_sub         <= rd_sub;
         e1_pass        <= rd_pass;
+        e1_is_corr       <= rd_pass == PASS_CORR;
+        e1_is_tap_double <= rd_pass == PASS_PROJ || rd_pass == PASS_NORM;
+        e1_is_fused      <= is_fused(rd_pass);
+        e1_is_resid      <= rd_pass == PASS_RESID;
+        e1_is_scale      <= rd_pass == PASS_SCALE;
         e1_second_bank <= rd_second_bank;
     end
 
@@ -236,23 +297,26 @@ module lane #(
 
     // E2 TERM AND OPERAND SELECT
     logic [16:0] difference;
+    logic [16:0] reverse;
     logic [15:0] term;
-    logic [17:0] a_i_next;
+    logic [15:0] residual;
+    logic [17:0] a_next;
     logic [17:0] x_next;
+    logic [23:0] scale_next;
 
     always_comb begin
         difference = {1'b0, e1_m} - {1'b0, e1_beta};
-        term       = difference[16] ? 16'(-difference) : difference[15:0];
+        reverse    = {1'b0, e1_beta} - {1'b0, e1_m};
+        term       = difference[16] ? reverse[15:0] : difference[15:0];
+        residual   = e1_sub ? e1_r[31:16] : e1_r[15:0];
 
-        case (e1_pass)
-            PASS_CORR:                   a_i_next = {2'b00, term};
-            PASS_PROJ, PASS_NORM:        a_i_next = {1'b0, term, 1'b0};
-            PASS_FUSED, PASS_FUSED_NORM: a_i_next = e1_w;
-            PASS_RESID:                  a_i_next = {{2{e1_r[15]}}, e1_r[15:0]};
-            default:                     a_i_next = '0;
-        endcase
+        a_next = ({18{e1_is_corr}} & {2'b00, term})
+               | ({18{e1_is_tap_double}} & {1'b0, term, 1'b0})
+               | ({18{e1_is_fused}} & e1_w)
+               | ({18{e1_is_resid}} & {{2{residual[15]}}, residual});
 
-        x_next = (e1_pass == PASS_SCALE) ? e1_w : e1_q;
+        x_next     = e1_is_scale ? e1_w : e1_q;
+        scale_next = e1_sub ? bc_scale_q : bc_scale_i;
     end
 
     // E2 REGISTERS
@@ -260,19 +324,18 @@ module lane #(
     logic        e2_first;
     logic        e2_last;
     logic        e2_half;
+    logic        e2_sub;
     logic [2:0]  e2_pass;
     logic [1:0]  e2_second_bank;
-    logic [17:0] e2_a_i;
-    logic [15:0] e2_a_q;
+    logic        e2_is_scale;
+    logic        e2_is_resid;
+    logic [17:0] e2_a;
     logic [17:0] e2_x;
-    logic [23:0] e2_scale_i;                           // lane copy of the projection scalar
-    logic [23:0] e2_scale_q;
+    logic [23:0] e2_scale;                             // lane copy of the projection scalar
 
     logic e2_load_multiplier;
-    logic e2_load_complex;
 
     assign e2_load_multiplier = e1_valid && uses_first_multiplier(e1_pass);
-    assign e2_load_complex    = e1_valid && e1_pass == PASS_RESID;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -289,23 +352,19 @@ module lane #(
         e2_first       <= e1_first;
         e2_last        <= e1_last;
         e2_half        <= e1_half;
+        e2_sub         <= e1_sub;
         e2_pass        <= e1_pass;
+        e2_is_scale    <= e1_is_scale;
+        e2_is_resid    <= e1_is_resid;
         e2_second_bank <= e1_second_bank;
     end
 
-    for (genvar g = 0; g < 2; g++) begin : g_e2_a_i
+    for (genvar g = 0; g < 2; g++) begin : g_e2_a
         logic gated;
         clock_gate u_gate (.clk(clk), .enable(e1_valid), .scan_en(scan_en), .gclk(gated));
-        logic [8:0] e2_a_i_part;
-        always_ff @(posedge gated) e2_a_i_part <= a_i_next[9*g +: 9];
-        assign e2_a_i[9*g +: 9] = e2_a_i_part;
-    end
-
-    logic e2_a_q_clock;
-    clock_gate u_gate_e2_a_q (.clk(clk), .enable(e2_load_complex), .scan_en(scan_en), .gclk(e2_a_q_clock));
-
-    always_ff @(posedge e2_a_q_clock) begin
-        e2_a_q <= e1_r[31:16];
+        logic [8:0] e2_a_part;
+        always_ff @(posedge gated) e2_a_part <= a_next[9*g +: 9];
+        assign e2_a[9*g +: 9] = e2_a_part;
     end
 
     for (genvar g = 0; g < 2; g++) begin : g_e2_x
@@ -316,50 +375,31 @@ module lane #(
         assign e2_x[9*g +: 9] = e2_x_part;
     end
 
-    for (genvar g = 0; g < 2; g++) begin : g_e2_scale_i
+    for (genvar g = 0; g < 2; g++) begin : g_e2_scale
         logic gated;
         clock_gate u_gate (.clk(clk), .enable(e2_load_multiplier), .scan_en(scan_en), .gclk(gated));
-        logic [11:0] e2_scale_i_part;
-        always_ff @(posedge gated) e2_scale_i_part <= bc_scale_i[12*g +: 12];
-        assign e2_scale_i[12*g +: 12] = e2_scale_i_part;
+        logic [11:0] e2_scale_part;
+        always_ff @(posedge gated) e2_scale_part <= scale_next[12*g +: 12];
+        assign e2_scale[12*g +: 12] = e2_scale_part;
     end
 
-    for (genvar g = 0; g < 2; g++) begin : g_e2_scale_q
-        logic gated;
-        clock_gate u_gate (.clk(clk), .enable(e2_load_complex), .scan_en(scan_en), .gclk(gated));
-        logic [11:0] e2_scale_q_part;
-        always_ff @(posedge gated) e2_scale_q_part <= bc_scale_q[12*g +: 12];
-        assign e2_scale_q[12*g +: 12] = e2_scale_q_part;
-    end
+    // E3 FIRST MULTIPLIER, CARRY-SAVE PRODUCT
+    logic [87:0] pair_next;
 
-    // E3 FIRST MULTIPLIER, PARTIAL PRODUCTS
-    logic [29:0] high_i_next;
-    logic [29:0] low_i_next;
-    logic [29:0] high_q_next;
-    logic [29:0] low_q_next;
-    logic [59:0] pair_i_next;
-    logic [59:0] pair_q_next;
-
-    always_comb begin
-        high_i_next = 30'($signed(e2_scale_i[23:12]) * $signed(e2_x));
-        low_i_next  = 30'($signed({1'b0, e2_scale_i[11:0]}) * $signed(e2_x));
-        high_q_next = 30'($signed(e2_scale_q[23:12]) * $signed(e2_x));
-        low_q_next  = 30'($signed({1'b0, e2_scale_q[11:0]}) * $signed(e2_x));
-        pair_i_next = {high_i_next, low_i_next};
-        pair_q_next = {high_q_next, low_q_next};
-    end
+    assign pair_next = product_csa(e2_scale, e2_x);
 
     // E3 REGISTERS
     logic        e3_valid;
     logic        e3_first;
     logic        e3_last;
     logic        e3_half;
+    logic        e3_sub;
     logic [2:0]  e3_pass;
+    logic        e3_is_scale;
+    logic        e3_is_resid;
     logic [4:0]  e3_second_select;                     // one-hot {q3, q2, q1, q0, tx}
-    logic [17:0] e3_a_i;
-    logic [15:0] e3_a_q;
-    logic [59:0] e3_product_i;                         // {high, low}
-    logic [59:0] e3_product_q;
+    logic [17:0] e3_a;
+    logic [87:0] e3_product;                           // {carry, sum}
 
     logic [4:0] second_select_next;
 
@@ -373,10 +413,8 @@ module lane #(
     end
 
     logic e3_load_multiplier;
-    logic e3_load_complex;
 
     assign e3_load_multiplier = e2_valid && uses_first_multiplier(e2_pass);
-    assign e3_load_complex    = e2_valid && e2_pass == PASS_RESID;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -393,66 +431,54 @@ module lane #(
         e3_first         <= e2_first;
         e3_last          <= e2_last;
         e3_half          <= e2_half;
+        e3_sub           <= e2_sub;
         e3_pass          <= e2_pass;
+        e3_is_scale      <= e2_is_scale;
+        e3_is_resid      <= e2_is_resid;
         e3_second_select <= second_select_next;
     end
 
-    for (genvar g = 0; g < 2; g++) begin : g_e3_a_i
+    for (genvar g = 0; g < 2; g++) begin : g_e3_a
         logic gated;
         clock_gate u_gate (.clk(clk), .enable(e2_valid), .scan_en(scan_en), .gclk(gated));
-        logic [8:0] e3_a_i_part;
-        always_ff @(posedge gated) e3_a_i_part <= e2_a_i[9*g +: 9];
-        assign e3_a_i[9*g +: 9] = e3_a_i_part;
+        logic [8:0] e3_a_part;
+        always_ff @(posedge gated) e3_a_part <= e2_a[9*g +: 9];
+        assign e3_a[9*g +: 9] = e3_a_part;
     end
 
-    logic e3_a_q_clock;
-    clock_gate u_gate_e3_a_q (.clk(clk), .enable(e3_load_complex), .scan_en(scan_en), .gclk(e3_a_q_clock));
-
-    always_ff @(posedge e3_a_q_clock) begin
-        e3_a_q <= e2_a_q;
-    end
-
-    for (genvar g = 0; g < 4; g++) begin : g_e3_product_i
+    for (genvar g = 0; g < 8; g++) begin : g_e3_product
         logic gated;
         clock_gate u_gate (.clk(clk), .enable(e3_load_multiplier), .scan_en(scan_en), .gclk(gated));
-        logic [14:0] e3_product_i_part;
-        always_ff @(posedge gated) e3_product_i_part <= pair_i_next[15*g +: 15];
-        assign e3_product_i[15*g +: 15] = e3_product_i_part;
+        logic [10:0] e3_product_part;
+        always_ff @(posedge gated) e3_product_part <= pair_next[11*g +: 11];
+        assign e3_product[11*g +: 11] = e3_product_part;
     end
 
-    for (genvar g = 0; g < 4; g++) begin : g_e3_product_q
-        logic gated;
-        clock_gate u_gate (.clk(clk), .enable(e3_load_complex), .scan_en(scan_en), .gclk(gated));
-        logic [14:0] e3_product_q_part;
-        always_ff @(posedge gated) e3_product_q_part <= pair_q_next[15*g +: 15];
-        assign e3_product_q[15*g +: 15] = e3_product_q_part;
-    end
-
-    // E4 FIRST MULTIPLIER, SUM WITH ROUNDING CONSTANT
-    // The product is subtracted here, so E5 only shifts, adds A and saturates.
-    logic [43:0] round_constant;
-    logic [43:0] n_i_next;
-    logic [43:0] n_q_next;
+    // E4 FIRST MULTIPLIER, SUM WITH A AND ROUNDING CONSTANT
+    // A is added above the shift, which gives the same result as adding it after the shift, and the
+    // rounding bit and the +2 of the negated carry-save pair fill bits that A leaves free. E5 then
+    // only shifts and saturates.
+    logic [43:0] addend;
+    logic [87:0] n_terms;
+    logic [43:0] n_next;
 
     always_comb begin
-        case (e3_pass)
-            PASS_SCALE: round_constant = 44'd1 << 15;
-            PASS_RESID: round_constant = 44'd1 << 18;
-            default:    round_constant = 44'd1 << 17;
-        endcase
+        if (e3_is_scale) begin
+            addend = (44'($signed(e3_a)) << 16) | (44'd1 << 15) | 44'd2;
+        end else if (e3_is_resid) begin
+            addend = (44'($signed(e3_a)) << 19) | (44'd1 << 18) | 44'd2;
+        end else begin
+            addend = (44'($signed(e3_a)) << 18) | (44'd1 << 17) | 44'd2;
+        end
 
-        n_i_next = round_constant
-                 - {{2{e3_product_i[59]}}, e3_product_i[59:30], 12'b0}
-                 - {{14{e3_product_i[29]}}, e3_product_i[29:0]};
-        n_q_next = round_constant
-                 - {{2{e3_product_q[59]}}, e3_product_q[59:30], 12'b0}
-                 - {{14{e3_product_q[29]}}, e3_product_q[29:0]};
+        n_terms = compress(addend, ~e3_product[43:0], ~e3_product[87:44]);
+        n_next  = n_terms[43:0] + n_terms[87:44];
     end
 
     // E4 SECOND OPERAND
     logic [31:0] tx_second_slot;
     logic [17:0] q_second_slot;
-    logic [33:0] second_next;                          // {q part 16, i part 18}
+    logic [33:0] second_next;                          // {rq, ri or q}
 
     always_comb begin
         tx_second_slot = tx_rdata[32*slot_of(e3_half) +: 32];
@@ -462,10 +488,11 @@ module lane #(
                 q_second_slot = q_second_slot | q_rdata[256*b + 32*slot_of(e3_half) +: 18];
             end
         end
+        second_next[33:18] = tx_second_slot[31:16];
         if (e3_second_select[0]) begin
-            second_next = {tx_second_slot[31:16], {2{tx_second_slot[15]}}, tx_second_slot[15:0]};
+            second_next[17:0] = {{2{tx_second_slot[15]}}, tx_second_slot[15:0]};
         end else begin
-            second_next = {16'b0, q_second_slot};
+            second_next[17:0] = q_second_slot;
         end
     end
 
@@ -474,19 +501,20 @@ module lane #(
     logic        e4_first;
     logic        e4_last;
     logic        e4_half;
+    logic        e4_sub;
     logic [2:0]  e4_pass;
-    logic [17:0] e4_a_i;
-    logic [15:0] e4_a_q;
-    logic [43:0] e4_n_i;
-    logic [43:0] e4_n_q;
+    logic        e4_is_scale;
+    logic        e4_is_resid;
+    logic        e4_is_norm;
+    logic        e4_uses_multiplier;
+    logic [17:0] e4_a;
+    logic [43:0] e4_n;
     logic [33:0] e4_second;
 
     logic e4_load_multiplier;
-    logic e4_load_complex;
     logic e4_load_second;
 
     assign e4_load_multiplier = e3_valid && uses_first_multiplier(e3_pass);
-    assign e4_load_complex    = e3_valid && e3_pass == PASS_RESID;
     assign e4_load_second     = e3_valid && (e3_second_select != '0);
 
     always_ff @(posedge clk) begin
@@ -504,38 +532,28 @@ module lane #(
         e4_first <= e3_first;
         e4_last  <= e3_last;
         e4_half  <= e3_half;
+        e4_sub   <= e3_sub;
         e4_pass  <= e3_pass;
+        e4_is_scale        <= e3_is_scale;
+        e4_is_resid        <= e3_is_resid;
+        e4_is_norm         <= e3_pass == PASS_NORM || e3_pass == PASS_FUSED_NORM;
+        e4_uses_multiplier <= uses_first_multiplier(e3_pass);
     end
 
-    for (genvar g = 0; g < 2; g++) begin : g_e4_a_i
+    for (genvar g = 0; g < 2; g++) begin : g_e4_a
         logic gated;
         clock_gate u_gate (.clk(clk), .enable(e3_valid), .scan_en(scan_en), .gclk(gated));
-        logic [8:0] e4_a_i_part;
-        always_ff @(posedge gated) e4_a_i_part <= e3_a_i[9*g +: 9];
-        assign e4_a_i[9*g +: 9] = e4_a_i_part;
+        logic [8:0] e4_a_part;
+        always_ff @(posedge gated) e4_a_part <= e3_a[9*g +: 9];
+        assign e4_a[9*g +: 9] = e4_a_part;
     end
 
-    logic e4_a_q_clock;
-    clock_gate u_gate_e4_a_q (.clk(clk), .enable(e4_load_complex), .scan_en(scan_en), .gclk(e4_a_q_clock));
-
-    always_ff @(posedge e4_a_q_clock) begin
-        e4_a_q <= e3_a_q;
-    end
-
-    for (genvar g = 0; g < 4; g++) begin : g_e4_n_i
+    for (genvar g = 0; g < 4; g++) begin : g_e4_n
         logic gated;
         clock_gate u_gate (.clk(clk), .enable(e4_load_multiplier), .scan_en(scan_en), .gclk(gated));
-        logic [10:0] e4_n_i_part;
-        always_ff @(posedge gated) e4_n_i_part <= n_i_next[11*g +: 11];
-        assign e4_n_i[11*g +: 11] = e4_n_i_part;
-    end
-
-    for (genvar g = 0; g < 4; g++) begin : g_e4_n_q
-        logic gated;
-        clock_gate u_gate (.clk(clk), .enable(e4_load_complex), .scan_en(scan_en), .gclk(gated));
-        logic [10:0] e4_n_q_part;
-        always_ff @(posedge gated) e4_n_q_part <= n_q_next[11*g +: 11];
-        assign e4_n_q[11*g +: 11] = e4_n_q_part;
+        logic [10:0] e4_n_part;
+        always_ff @(posedge gated) e4_n_part <= n_next[11*g +: 11];
+        assign e4_n[11*g +: 11] = e4_n_part;
     end
 
     for (genvar g = 0; g < 2; g++) begin : g_e4_second
@@ -546,53 +564,53 @@ module lane #(
         assign e4_second[17*g +: 17] = e4_second_part;
     end
 
-    // E5 UPDATE, ROUNDING AND SATURATION
-    logic signed [43:0] shifted_i;
-    logic signed [43:0] shifted_q;
-    logic signed [44:0] sum_i;
-    logic signed [44:0] sum_q;
-    logic [17:0]        v_i_next;
-    logic [15:0]        v_q_next;
-    logic [15:0]        residual_i;
+    // E5 ROUNDING AND SATURATION
+    logic [43:0] shifted;
+    logic [15:0] residual_next;
+    logic [17:0] column_next;
+    logic [17:0] v_next;
+    logic [17:0] other_i_next;
 
-    function automatic logic [17:0] ssat18(input logic signed [44:0] value);
-        if (value > 45'sd131071) begin
+    // Saturation is decided from the bits above the result, so no comparator sits in this stage.
+    function automatic logic [17:0] ssat18(input logic [43:0] value);
+        if (!value[43] && value[42:17] != '0) begin
             return 18'sd131071;
-        end else if (value < -45'sd131071) begin
+        end else if (value[43] && (value[42:17] != '1 || value[16:0] == '0)) begin
             return -18'sd131071;
         end
         return value[17:0];
     endfunction
 
-    function automatic logic [15:0] sat16(input logic signed [44:0] value);
-        if (value > 45'sd32767) begin
+    function automatic logic [15:0] sat16(input logic [43:0] value);
+        if (!value[43] && value[42:15] != '0) begin
             return 16'sd32767;
-        end else if (value < -45'sd32768) begin
+        end else if (value[43] && value[42:15] != '1) begin
             return -16'sd32768;
         end
         return value[15:0];
     endfunction
 
     always_comb begin
-        case (e4_pass)
-            PASS_SCALE: shifted_i = $signed(e4_n_i) >>> 16;
-            PASS_RESID: shifted_i = $signed(e4_n_i) >>> 19;
-            default:    shifted_i = $signed(e4_n_i) >>> 18;
-        endcase
-        shifted_q = $signed(e4_n_q) >>> 19;
-
-        sum_i = 45'(shifted_i) + 45'($signed(e4_a_i));
-        sum_q = 45'(shifted_q) + 45'($signed(e4_a_q));
-
-        residual_i = sat16(sum_i);
-        if (e4_pass == PASS_RESID) begin
-            v_i_next = {{2{residual_i[15]}}, residual_i};
-        end else if (uses_first_multiplier(e4_pass)) begin
-            v_i_next = ssat18(sum_i);
+        if (e4_is_scale) begin
+            shifted = 44'($signed(e4_n) >>> 16);
+        end else if (e4_is_resid) begin
+            shifted = 44'($signed(e4_n) >>> 19);
         end else begin
-            v_i_next = e4_a_i;
+            shifted = 44'($signed(e4_n) >>> 18);
         end
-        v_q_next = sat16(sum_q);
+
+        residual_next = sat16(shifted);
+        column_next   = ssat18(shifted);
+
+        if (e4_is_resid) begin
+            v_next = {{2{residual_next[15]}}, residual_next};
+        end else if (e4_uses_multiplier) begin
+            v_next = column_next;
+        end else begin
+            v_next = e4_a;
+        end
+
+        other_i_next = e4_is_norm ? v_next : e4_second[17:0];
     end
 
     // E5 REGISTERS
@@ -600,17 +618,20 @@ module lane #(
     logic        e5_first;
     logic        e5_last;
     logic        e5_half;
+    logic        e5_sub;
     logic [2:0]  e5_pass;
-    logic [17:0] e5_v_i;
-    logic [15:0] e5_v_q;
-    logic [33:0] e5_second;
+    logic [17:0] e5_v;
+    logic [17:0] e5_v_copy;                            // copy for the Q products
+    logic [17:0] e5_other_i;                           // second operand of the I product
+    logic [15:0] e5_other_q;
 
-    logic e5_load_complex;
     logic e5_load_second;
+    logic e5_load_copy;
 
-    assign e5_load_complex = e4_valid && e4_pass == PASS_RESID;
-    assign e5_load_second  = e4_valid && (e4_pass == PASS_CORR || e4_pass == PASS_PROJ
-                                          || e4_pass == PASS_FUSED || e4_pass == PASS_SCALE);
+    assign e5_load_second = e4_valid && (e4_pass == PASS_CORR || e4_pass == PASS_PROJ
+                                         || e4_pass == PASS_FUSED || e4_pass == PASS_SCALE
+                                         || e4_pass == PASS_NORM || e4_pass == PASS_FUSED_NORM);
+    assign e5_load_copy   = e4_valid && complex_product(e4_pass);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -627,56 +648,53 @@ module lane #(
         e5_first <= e4_first;
         e5_last  <= e4_last;
         e5_half  <= e4_half;
+        e5_sub   <= e4_sub;
         e5_pass  <= e4_pass;
     end
 
-    for (genvar g = 0; g < 2; g++) begin : g_e5_v_i
+    for (genvar g = 0; g < 2; g++) begin : g_e5_v
         logic gated;
         clock_gate u_gate (.clk(clk), .enable(e4_valid), .scan_en(scan_en), .gclk(gated));
-        logic [8:0] e5_v_i_part;
-        always_ff @(posedge gated) e5_v_i_part <= v_i_next[9*g +: 9];
-        assign e5_v_i[9*g +: 9] = e5_v_i_part;
+        logic [8:0] e5_v_part;
+        always_ff @(posedge gated) e5_v_part <= v_next[9*g +: 9];
+        assign e5_v[9*g +: 9] = e5_v_part;
     end
 
-    logic e5_v_q_clock;
-    clock_gate u_gate_e5_v_q (.clk(clk), .enable(e5_load_complex), .scan_en(scan_en), .gclk(e5_v_q_clock));
-
-    always_ff @(posedge e5_v_q_clock) begin
-        e5_v_q <= v_q_next;
+    for (genvar g = 0; g < 2; g++) begin : g_e5_v_copy
+        logic gated;
+        clock_gate u_gate (.clk(clk), .enable(e5_load_copy), .scan_en(scan_en), .gclk(gated));
+        logic [8:0] e5_v_copy_part;
+        always_ff @(posedge gated) e5_v_copy_part <= v_next[9*g +: 9];
+        assign e5_v_copy[9*g +: 9] = e5_v_copy_part;
     end
 
-    for (genvar g = 0; g < 2; g++) begin : g_e5_second
+    for (genvar g = 0; g < 2; g++) begin : g_e5_other_i
         logic gated;
         clock_gate u_gate (.clk(clk), .enable(e5_load_second), .scan_en(scan_en), .gclk(gated));
-        logic [16:0] e5_second_part;
-        always_ff @(posedge gated) e5_second_part <= e4_second[17*g +: 17];
-        assign e5_second[17*g +: 17] = e5_second_part;
+        logic [8:0] e5_other_i_part;
+        always_ff @(posedge gated) e5_other_i_part <= other_i_next[9*g +: 9];
+        assign e5_other_i[9*g +: 9] = e5_other_i_part;
     end
 
-    // E6 SECOND MULTIPLIER, PARTIAL PRODUCTS
-    logic [17:0] other_i;
-    logic [17:0] other_q;
-    logic [27:0] high2_i_next;
-    logic [27:0] low2_i_next;
-    logic [27:0] high2_q_next;
-    logic [27:0] low2_q_next;
-    logic [55:0] pair2_i_next;
-    logic [55:0] pair2_q_next;
+    logic e5_other_q_clock;
+    clock_gate u_gate_e5_other_q (.clk(clk), .enable(e5_load_copy), .scan_en(scan_en), .gclk(e5_other_q_clock));
+
+    always_ff @(posedge e5_other_q_clock) begin
+        e5_other_q <= e4_second[33:18];
+    end
+
+    // E6 SECOND MULTIPLIER, CARRY-SAVE PRODUCT
+    // The products fit 36 bits, so the carry-save words are cut to 36 bits.
+    logic [87:0] full_i_next;
+    logic [87:0] full_q_next;
+    logic [71:0] pair2_i_next;
+    logic [71:0] pair2_q_next;
 
     always_comb begin
-        if (e5_pass == PASS_NORM || e5_pass == PASS_FUSED_NORM) begin
-            other_i = e5_v_i;
-        end else begin
-            other_i = e5_second[17:0];
-        end
-        other_q = {{2{e5_second[33]}}, e5_second[33:18]};
-
-        high2_i_next = 28'($signed(e5_v_i) * $signed(other_i[17:9]));
-        low2_i_next  = 28'($signed(e5_v_i) * $signed({1'b0, other_i[8:0]}));
-        high2_q_next = 28'($signed(e5_v_i) * $signed(other_q[17:9]));
-        low2_q_next  = 28'($signed(e5_v_i) * $signed({1'b0, other_q[8:0]}));
-        pair2_i_next = {high2_i_next, low2_i_next};
-        pair2_q_next = {high2_q_next, low2_q_next};
+        full_i_next  = product_csa(24'($signed(e5_v)), e5_other_i);
+        full_q_next  = product_csa(24'($signed(e5_v_copy)), {{2{e5_other_q[15]}}, e5_other_q});
+        pair2_i_next = {full_i_next[79:44], full_i_next[35:0]};
+        pair2_q_next = {full_q_next[79:44], full_q_next[35:0]};
     end
 
     // E6 REGISTERS
@@ -684,8 +702,8 @@ module lane #(
     logic        e6_first;
     logic        e6_last;
     logic [2:0]  e6_pass;
-    logic [55:0] e6_product_i;                         // {high, low}
-    logic [55:0] e6_product_q;
+    logic [71:0] e6_product_i;                         // {carry, sum}
+    logic [71:0] e6_product_q;
 
     logic e6_load_i;
     logic e6_load_q;
@@ -710,43 +728,68 @@ module lane #(
         e6_pass  <= e5_pass;
     end
 
-    for (genvar g = 0; g < 4; g++) begin : g_e6_product_i
+    for (genvar g = 0; g < 6; g++) begin : g_e6_product_i
         logic gated;
         clock_gate u_gate (.clk(clk), .enable(e6_load_i), .scan_en(scan_en), .gclk(gated));
-        logic [13:0] e6_product_i_part;
-        always_ff @(posedge gated) e6_product_i_part <= pair2_i_next[14*g +: 14];
-        assign e6_product_i[14*g +: 14] = e6_product_i_part;
+        logic [11:0] e6_product_i_part;
+        always_ff @(posedge gated) e6_product_i_part <= pair2_i_next[12*g +: 12];
+        assign e6_product_i[12*g +: 12] = e6_product_i_part;
     end
 
-    for (genvar g = 0; g < 4; g++) begin : g_e6_product_q
+    for (genvar g = 0; g < 6; g++) begin : g_e6_product_q
         logic gated;
         clock_gate u_gate (.clk(clk), .enable(e6_load_q), .scan_en(scan_en), .gclk(gated));
-        logic [13:0] e6_product_q_part;
-        always_ff @(posedge gated) e6_product_q_part <= pair2_q_next[14*g +: 14];
-        assign e6_product_q[14*g +: 14] = e6_product_q_part;
+        logic [11:0] e6_product_q_part;
+        always_ff @(posedge gated) e6_product_q_part <= pair2_q_next[12*g +: 12];
+        assign e6_product_q[12*g +: 12] = e6_product_q_part;
     end
 
     // WRITE REGISTER
-    // The updated word waits here one cycle, so a half-rate pass writes on odd cycles.
-    logic [31:0] wr_word [HALVES];
-    logic [31:0] wr_next;
+    // The updated word waits here one cycle, so a half-rate pass writes on odd cycles. In a
+    // residual update the I part waits here while the Q part, one cycle behind, is taken
+    // straight from E5 for the last half of the word.
+    logic        residual_write;
+    logic        wr_load;
 
-    assign wr_next = (e5_pass == PASS_RESID) ? {e5_v_q, e5_v_i[15:0]} : {14'b0, e5_v_i};
+    assign residual_write = e5_pass == PASS_RESID;
+    assign wr_load        = e5_valid && e5_pass != PASS_CORR;
 
     for (genvar h = 0; h < HALVES; h++) begin : g_wr
-        for (genvar g = 0; g < 2; g++) begin : g_slice
-            logic gated;
-            clock_gate u_gate (
-                .clk     (clk),
-                .enable  (e5_valid && e5_pass != PASS_CORR && ((HALVES == 1) || e5_half == 1'(h))),
-                .scan_en (scan_en),
-                .gclk    (gated)
-            );
-            logic [15:0] wr_part;
-            always_ff @(posedge gated) wr_part <= wr_next[16*g +: 16];
-            assign wr_word[h][16*g +: 16] = wr_part;
+        logic        half_match;
+        logic        gated_low;
+        logic        gated_high;
+        logic [15:0] wr_low;
+        logic [15:0] wr_high;
+
+        assign half_match = (HALVES == 1) || e5_half == 1'(h);
+
+        clock_gate u_gate_low (
+            .clk     (clk),
+            .enable  (wr_load && half_match && !(residual_write && e5_sub)),
+            .scan_en (scan_en),
+            .gclk    (gated_low)
+        );
+
+        clock_gate u_gate_high (
+            .clk     (clk),
+            .enable  (wr_load && half_match && !(residual_write && !e5_sub)),
+            .scan_en (scan_en),
+            .gclk    (gated_high)
+        );
+
+        always_ff @(posedge gated_low) begin
+            wr_low <= e5_v[15:0];
         end
-        assign wr_data[32*h +: 32] = wr_word[h];
+
+        always_ff @(posedge gated_high) begin
+            wr_high <= residual_write ? e5_v[15:0] : {14'b0, e5_v[17:16]};
+        end
+
+        if (h == HALVES - 1) begin : g_last
+            assign wr_data[32*h +: 32] = {residual_write ? e5_v[15:0] : wr_high, wr_low};
+        end else begin : g_other
+            assign wr_data[32*h +: 32] = {wr_high, wr_low};
+        end
     end
 
     // E7 SECOND MULTIPLIER, SUM
@@ -754,8 +797,8 @@ module lane #(
     logic [35:0] product_q_next;
 
     always_comb begin
-        product_i_next = {e6_product_i[54:28], 9'b0} + {{8{e6_product_i[27]}}, e6_product_i[27:0]};
-        product_q_next = {e6_product_q[54:28], 9'b0} + {{8{e6_product_q[27]}}, e6_product_q[27:0]};
+        product_i_next = e6_product_i[35:0] + e6_product_i[71:36];
+        product_q_next = e6_product_q[35:0] + e6_product_q[71:36];
     end
 
     // E7 REGISTERS
@@ -773,12 +816,11 @@ module lane #(
         end
     end
 
-    logic e7_tag_clock;
-    clock_gate u_gate_e7_tag (.clk(clk), .enable(e6_valid), .scan_en(scan_en), .gclk(e7_tag_clock));
-
-    always_ff @(posedge e7_tag_clock) begin
-        e7_first <= e6_first;
-        e7_last  <= e6_last;
+    always_ff @(posedge clk) begin
+        if (e6_valid) begin
+            e7_first <= e6_first;
+            e7_last  <= e6_last;
+        end
     end
 
     for (genvar g = 0; g < 3; g++) begin : g_e7_product_i

@@ -1,4 +1,4 @@
-// Static schedule of a solve: passes, memory control, lane broadcast and term bookkeeping.
+// Static schedule of a solve, with memory control, lane broadcast and term bookkeeping.
 module sequencer #(
     parameter int LANES = 8
 ) (
@@ -53,6 +53,7 @@ module sequencer #(
     output logic           bc_first,
     output logic           bc_last,
     output logic           bc_half,
+    output logic           bc_sub,
     output logic           bc_zero,
     output logic           bc_prev_zero,
     output logic [2:0]     bc_tap_shift,
@@ -108,8 +109,8 @@ module sequencer #(
     localparam logic [43:0] NORM_FLOOR = 44'd1 << 22;
 
     // FACTOR MEMORY MAP
-    localparam logic [7:0] P_BASE     = 8'd128;
-    localparam logic [7:0] INV_BASE   = 8'd144;
+    localparam logic [7:0] P_BASE   = 8'd128;
+    localparam logic [7:0] INV_BASE = 8'd144;
 
     // SOLVE STATES
     typedef enum logic [4:0] {
@@ -198,8 +199,13 @@ module sequencer #(
     assign projection_p_i = round_sat24(e9_acc_i, 15);
     assign projection_p_q = round_sat24(e9_acc_q, 15);
 
-    logic pass_end;
-    assign pass_end = e9_last;
+    logic       pass_end;
+    logic       last_column;
+    logic [7:0] finished_row;                        // row of the projection just finished
+
+    assign pass_end     = e9_last;
+    assign last_column  = column == term - 4'd1;
+    assign finished_row = last_column ? {1'b0, r_base} : {1'b0, r_base} + 8'(column) + 8'd1;
 
     // SOLVE CONTROL
     logic        r_own_ce;
@@ -263,11 +269,11 @@ module sequencer #(
 
                 S_CORR_RUN: begin
                     if (winner_valid) begin
-                        winner      <= winner_index;
-                        pass_kind   <= (term == 4'd0) ? PASS_NORM : PASS_PROJ;
+                        winner             <= winner_index;
+                        pass_kind          <= (term == 4'd0) ? PASS_NORM : PASS_PROJ;
                         pass_second_column <= '0;
-                        issue_start <= 1'b1;
-                        state       <= S_PROJ_RUN;
+                        issue_start        <= 1'b1;
+                        state              <= S_PROJ_RUN;
                     end
                 end
 
@@ -304,36 +310,32 @@ module sequencer #(
                 end
 
                 S_FUSED_END: begin
-                    if (column == term - 4'd1 && sweep) begin
+                    if (last_column && sweep) begin
                         norm  <= e9_acc_i;
                         state <= S_NORM_CHECK;
                     end else begin
                         bc_scale_i <= projection_r;
-                        if (column == term - 4'd1) begin
-                            // R2_0 from the end of sweep one
-                            column   <= '0;
-                            sweep    <= 1'b1;
-                            rmw_addr <= {1'b0, r_base};
+                        rmw_addr   <= finished_row;
+                        r_own_ce   <= 1'b1;
+                        r_own_addr <= finished_row;
+                        if (last_column) begin
+                            column <= '0;
+                            sweep  <= 1'b1;
                         end else begin
-                            column   <= column + 4'd1;
-                            rmw_addr <= {1'b0, r_base} + 8'(column) + 8'd1;
+                            column <= column + 4'd1;
                         end
 
-                        if (column == term - 4'd1 || sweep) begin
-                            r_own_ce   <= 1'b1;
-                            r_own_addr <= (column == term - 4'd1) ? {1'b0, r_base}
-                                                                   : {1'b0, r_base} + 8'(column) + 8'd1;
-                            state      <= S_RMW_WAIT;
-                        end else begin
-                            r_own_ce           <= 1'b1;
+                        // R1 is written as it comes, and R2 is added to it in place.
+                        if (!sweep && !last_column) begin
                             r_own_we           <= 1'b1;
-                            r_own_addr         <= {1'b0, r_base} + 8'(column) + 8'd1;
                             r_own_wdata        <= {40'b0, projection_r};
                             pass_kind          <= PASS_FUSED;
                             pass_column        <= column + 4'd1;
                             pass_second_column <= (column + 4'd2 < term) ? column + 4'd2 : 4'd0;
                             issue_start        <= 1'b1;
                             state              <= S_FUSED_RUN;
+                        end else begin
+                            state <= S_RMW_WAIT;
                         end
                     end
                 end
@@ -342,6 +344,7 @@ module sequencer #(
                     state <= S_RMW_SUM;
                 end
 
+                // The scalar register still holds the R2 just finished.
                 S_RMW_SUM: begin
                     r_sum <= saturate_sum24(r_rdata[23:0], bc_scale_i);
                     state <= S_RMW_WRITE;
@@ -352,7 +355,7 @@ module sequencer #(
                     r_own_we           <= 1'b1;
                     r_own_addr         <= rmw_addr;
                     r_own_wdata        <= {40'b0, r_sum};
-                    pass_kind          <= (sweep && column == term - 4'd1) ? PASS_FUSED_NORM : PASS_FUSED;
+                    pass_kind          <= (sweep && last_column) ? PASS_FUSED_NORM : PASS_FUSED;
                     pass_column        <= column;
                     pass_second_column <= (column + 4'd1 < term) ? column + 4'd1 : 4'd0;
                     issue_start        <= 1'b1;
@@ -464,29 +467,33 @@ module sequencer #(
     end
 
     // ISSUE ENGINE
+    // A half-rate pass issues an item every other cycle. The residual update issues the Q part
+    // of the item in the cycle between, without a memory access.
     logic                 issuing;
     logic                 issue_wait;
     logic                 issue_emit;
+    logic                 issue_advance;
     logic [ITEM_BITS-1:0] issue_item;
     logic [6:0]           issue_block;
     logic                 issue_last_item;
     logic                 issue_last_block;
-
-    assign issue_emit       = issuing && !issue_wait;
-    assign issue_last_item  = issue_item == ITEM_BITS'(ITEMS - 1);
-    assign issue_last_block = pass_kind != PASS_CORR || issue_block == 7'd95;
 
     always_comb begin
         pass_half_rate = pass_kind == PASS_FUSED || pass_kind == PASS_FUSED_NORM
                       || pass_kind == PASS_RESID;
     end
 
+    assign issue_emit       = issuing && (!issue_wait || pass_kind == PASS_RESID);
+    assign issue_advance    = issuing && (issue_wait || !pass_half_rate);
+    assign issue_last_item  = issue_item == ITEM_BITS'(ITEMS - 1);
+    assign issue_last_block = pass_kind != PASS_CORR || issue_block == 7'd95;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             issuing <= 1'b0;
         end else if (issue_start) begin
             issuing <= 1'b1;
-        end else if (issue_emit && issue_last_item && issue_last_block) begin
+        end else if (issue_advance && issue_last_item && issue_last_block) begin
             issuing <= 1'b0;
         end
     end
@@ -496,16 +503,16 @@ module sequencer #(
             issue_item  <= '0;
             issue_block <= '0;
             issue_wait  <= 1'b0;
-        end else if (issue_emit) begin
-            issue_wait <= pass_half_rate;
-            if (issue_last_item) begin
-                issue_item  <= '0;
-                issue_block <= issue_block + 7'd1;
-            end else begin
-                issue_item <= issue_item + ITEM_BITS'(1);
-            end
         end else begin
-            issue_wait <= 1'b0;
+            issue_wait <= issuing && !issue_wait && pass_half_rate;
+            if (issue_advance) begin
+                if (issue_last_item) begin
+                    issue_item  <= '0;
+                    issue_block <= issue_block + 7'd1;
+                end else begin
+                    issue_item <= issue_item + ITEM_BITS'(1);
+                end
+            end
         end
     end
 
@@ -528,6 +535,7 @@ module sequencer #(
 
     // E0 REGISTERS
     logic       e0_valid;
+    logic       e0_sub;
     logic       e0_first;
     logic       e0_write;
     logic       e0_zero;
@@ -547,16 +555,18 @@ module sequencer #(
 
     always_ff @(posedge clk) begin
         if (issue_emit) begin
-            e0_first       <= issue_item == '0;
-            e0_write       <= item_writes;
+            e0_sub         <= issue_wait;
+            e0_first       <= issue_item == '0 && !issue_wait;
+            e0_write       <= item_writes && !issue_wait;
             e0_zero        <= item_tap && item_word < 6'(item_delay[5:3]);
             e0_word        <= item_word;
             e0_tap_words   <= item_delay[5:3];
             e0_threshold   <= item_candidate[3:0];
 
-            bc_first       <= issue_item == '0;
-            bc_last        <= issue_last_item;
+            bc_first       <= issue_item == '0 && !issue_wait;
+            bc_last        <= issue_last_item && (issue_wait || pass_kind != PASS_RESID);
             bc_half        <= item_half;
+            bc_sub         <= issue_wait;
             bc_zero        <= item_word < 6'(item_delay[5:3]);
             bc_prev_zero   <= item_word <= 6'(item_delay[5:3]);
             bc_tap_shift   <= item_delay[2:0];
@@ -623,9 +633,9 @@ module sequencer #(
 
         obs_read   = e0_valid && kind_tap && !e0_zero;
         work_read  = e0_valid && (kind_fused || pass_kind == PASS_SCALE);
-        tx_read    = (e0_valid && pass_kind == PASS_RESID)
+        tx_read    = (e0_valid && !e0_sub && pass_kind == PASS_RESID)
                   || (second_valid[2] && (pass_kind == PASS_CORR || pass_kind == PASS_SCALE));
-        q_first    = e0_valid && (kind_fused || pass_kind == PASS_RESID);
+        q_first    = e0_valid && !e0_sub && (kind_fused || pass_kind == PASS_RESID);
         q_second   = second_valid[2] && (pass_kind == PASS_PROJ || pass_kind == PASS_FUSED);
         work_write = write_valid[6] && (kind_fused || pass_kind == PASS_PROJ || pass_kind == PASS_NORM);
         tx_write   = write_valid[6] && pass_kind == PASS_RESID;
