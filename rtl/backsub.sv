@@ -117,6 +117,58 @@ module backsub (
         read_data <= r_rdata;
     end
 
+    // CARRY-SAVE MULTIPLIER
+    // A signed 24 by 24 product as a sum and a carry word, both modulo 2^48. The top row of
+    // operand b has negative weight, so it is inverted and its +1 goes in as a 25th row.
+    function automatic logic [95:0] compress(input logic [47:0] a, input logic [47:0] b,
+                                             input logic [47:0] c);
+        logic [47:0] sum;
+        logic [47:0] carry;
+        sum   = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry, sum};
+    endfunction
+
+    function automatic logic [95:0] product_csa(input logic [23:0] a, input logic [23:0] b);
+        logic [24:0][47:0] rows;
+        logic [16:0][47:0] level_a;
+        logic [11:0][47:0] level_b;
+        logic [7:0][47:0]  level_c;
+        logic [5:0][47:0]  level_d;
+        logic [3:0][47:0]  level_e;
+        logic [2:0][47:0]  level_f;
+        logic [47:0]       wide;
+        wide = 48'($signed(a));
+        for (int r = 0; r < 23; r++) begin
+            rows[r] = b[r] ? (wide << r) : '0;
+        end
+        rows[23] = b[23] ? ~(wide << 23) : '0;
+        rows[24] = 48'(b[23]);
+        for (int g = 0; g < 8; g++) begin
+            {level_a[2*g+1], level_a[2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+        end
+        level_a[16] = rows[24];
+        for (int g = 0; g < 5; g++) begin
+            {level_b[2*g+1], level_b[2*g]} = compress(level_a[3*g], level_a[3*g+1], level_a[3*g+2]);
+        end
+        level_b[10] = level_a[15];
+        level_b[11] = level_a[16];
+        for (int g = 0; g < 4; g++) begin
+            {level_c[2*g+1], level_c[2*g]} = compress(level_b[3*g], level_b[3*g+1], level_b[3*g+2]);
+        end
+        for (int g = 0; g < 2; g++) begin
+            {level_d[2*g+1], level_d[2*g]} = compress(level_c[3*g], level_c[3*g+1], level_c[3*g+2]);
+        end
+        level_d[4] = level_c[6];
+        level_d[5] = level_c[7];
+        for (int g = 0; g < 2; g++) begin
+            {level_e[2*g+1], level_e[2*g]} = compress(level_d[3*g], level_d[3*g+1], level_d[3*g+2]);
+        end
+        {level_f[1], level_f[0]} = compress(level_e[0], level_e[1], level_e[2]);
+        level_f[2] = level_e[3];
+        return compress(level_f[0], level_f[1], level_f[2]);
+    endfunction
+
     // MULTIPLIER
     logic        issue;
     logic [1:0]  issue_target;
@@ -128,9 +180,8 @@ module backsub (
     logic [23:0] operand_b;
     logic        m1_valid;
     logic [1:0]  m1_target;
-    logic [31:0] m1_high;
-    logic [31:0] m1_middle;
-    logic [31:0] m1_low;
+    logic [47:0] m1_sum;
+    logic [47:0] m1_carry;
     logic        m2_valid;
     logic [1:0]  m2_target;
     logic [47:0] m2_product;
@@ -154,14 +205,12 @@ module backsub (
             operand_b      <= issue_b;
         end
         if (operand_valid) begin
-            m1_target <= operand_target;
-            m1_high   <= 32'($signed(operand_a) * $signed(operand_b[23:16]));
-            m1_middle <= 32'($signed(operand_a) * $signed({1'b0, operand_b[15:8]}));
-            m1_low    <= 32'($signed(operand_a) * $signed({1'b0, operand_b[7:0]}));
+            m1_target          <= operand_target;
+            {m1_carry, m1_sum} <= product_csa(operand_a, operand_b);
         end
         if (m1_valid) begin
             m2_target  <= m1_target;
-            m2_product <= {m1_high, 16'b0} + {{8{m1_middle[31]}}, m1_middle, 8'b0} + {{16{m1_low[31]}}, m1_low};
+            m2_product <= m1_sum + m1_carry;
         end
     end
 
