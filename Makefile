@@ -1,0 +1,141 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_WORK ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_ARGS ?=
+
+export TMPDIR = /tmp
+MAKEOVERRIDES =
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+RESULTS = $(FLOW_WORK)/results/asap7/dpd_adapter/base
+STAMPS = $(FLOW_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# Synthesis maps to LVT alone. Repair then moves critical cells to SLVT, which keeps SLVT under its quarter of the cells.
+SYNTH_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_WORK)) PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" $(FLOW_ARGS)
+ODB_PYTHON = openroad -python -exit
+
+# STAGE KEYS
+# A stage is redone when the content of its inputs, its section of flow/config.mk or an earlier stage's key changes.
+# File dates don't count, so a fresh checkout over an old build folder redoes nothing.
+key = $(shell (echo "$(1)"; cat $(2) /dev/null; $(foreach section,$(3),sed -n '/^# $(subst _, ,$(section))$$/,/^$$/p' flow/config.mk;)) | sha1sum | cut -c1-16)
+
+SYNTH_KEY := $(call key,$(RTL_FILES),$(RTL_FILES),DESIGN MACROS SYNTHESIS)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(FLOW_ARGS),flow/flow.sdc constraints/func.sdc flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl,TIMING FLOORPLAN)
+GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl,PLACEMENT)
+PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/supplies.tcl,PLACEMENT)
+CTS_KEY := $(call key,$(PLACE_KEY),,CLOCK_TREE)
+ROUTE_KEY := $(call key,$(CTS_KEY),,ROUTING)
+FINAL_KEY := $(call key,$(ROUTE_KEY),flow/layer_rc.tcl,REPORTS)
+
+# A stamp counts only while its database is there.
+stamp = $(if $(wildcard $(RESULTS)/$(2)),,$(shell rm -f $(STAMPS)/$(1).*))$(STAMPS)/$(1).$(3)
+
+SYNTH_STAMP := $(call stamp,synth,1_synth.odb,$(SYNTH_KEY))
+FLOORPLAN_STAMP := $(call stamp,floorplan,2_floorplan.odb,$(FLOORPLAN_KEY))
+GLOBAL_PLACE_STAMP := $(call stamp,global_place,3_3_place_gp.odb,$(GLOBAL_PLACE_KEY))
+PLACE_STAMP := $(call stamp,place,3_place.odb,$(PLACE_KEY))
+CTS_STAMP := $(call stamp,cts,4_cts.odb,$(CTS_KEY))
+ROUTE_STAMP := $(call stamp,route,5_route.odb,$(ROUTE_KEY))
+FINAL_STAMP := $(call stamp,final,6_final.odb,$(FINAL_KEY))
+
+.PHONY: synth floorplan global_place place cts route final check-floorplan ci-flow die-size
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+global_place: $(GLOBAL_PLACE_STAMP)
+place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+
+# STAGES
+$(SYNTH_STAMP):
+	rm -f $(STAMPS)/synth.*
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+	mkdir -p $(STAMPS) && touch $@
+
+# Timing repair at the floorplan sees no wires and moves thousands of cells to SLVT. A margin of minus one period turns
+# it off, and the placed netlist is repaired instead.
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -f $(STAMPS)/floorplan.*
+	cp flow/flow.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' SETUP_SLACK_MARGIN=-943 do-floorplan
+	touch $@
+
+$(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(STAMPS)/global_place.*
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# The placed database is the one after timing repair (3_6), which ORFS leaves out of its own 3_place.
+$(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
+	rm -f $(STAMPS)/place.*
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	touch $@
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(STAMPS)/cts.*
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-cts
+	touch $@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(STAMPS)/route.*
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-route
+	touch $@
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMPS)/final.*
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-finish
+	touch $@
+
+# CHECKS
+die-size: synth
+	$(ODB_PYTHON) flow/die_size.py $(RESULTS)/1_synth.odb
+
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+
+check-floorplan:
+	$(ODB_PYTHON) scripts/check_floorplan.py --config flow/config.mk --synth $(RESULTS)/1_synth.odb $(PLACED_ODB)
+
+ci-flow: global_place
+	$(ODB_PYTHON) scripts/check_floorplan.py --config flow/config.mk --synth $(RESULTS)/1_synth.odb --global-placement $(RESULTS)/3_3_place_gp.odb
+	for mode in func shift; do \
+	    CHECK_MODE=$$mode PLACED_ODB=$(abspath $(RESULTS))/3_3_place_gp.odb \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode || exit 1; \
+	done
+
+# TESTS
+# The test command: model tests, the signoff command's function checks, and the flow through global placement with
+# its own checks and the early constraint check. The three branches run side by side.
+CI_OUT = build/ci
+SIGNOFF = signoff run signoff/dpd_adapter.toml
+
+.PHONY: ci ci-model ci-function ci-early test signoff
+ci:
+	$(MAKE) --no-print-directory -j3 ci-model ci-function ci-early
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/function
+
+ci-early: ci-flow
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early
+
+test: ci-model ci-function
+
+# SIGN-OFF
+# Every stage from a clean build folder, then the signoff command and the project's own scripts.
+signoff: final
+	$(SIGNOFF) -j 8 --out build/signoff/dpd_adapter

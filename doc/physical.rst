@@ -1,0 +1,387 @@
+Physical design
+===============
+
+``dpd_adapter`` is hardened as one flat ASAP7 macro with OpenROAD-flow-scripts.
+The flow settings are in ``flow/config.mk`` and our own steps are hooks in
+``flow/``: macro placement, the power grid, pin placement, the scan swap and
+the chain stitching. The constraints for the two modes are in
+``constraints/``. This note gives the floorplan, the grid, the clock plan and
+the constraint choices, and what has been run so far.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle sized for 54% utilization of the synthesized cells
+and the eight SRAMs. ``flow/die_size.py`` derives it from ``1_synth.odb``
+(``make die-size``), and the numbers are then written into ``DIE_AREA`` and
+``CORE_AREA``. They will be frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis (LANES = 4)
+     - 12,268 um2
+   * - SRAM macros
+     - 16,543 um2
+   * - core needed at 54%
+     - 53,352 um2
+   * - core
+     - 284.04 x 187.92 um (53,377 um2, 54.0%)
+   * - die
+     - 288.36 x 192.24 um
+
+The core sits 2.16 um inside the die on every side, which leaves room for the
+pins outside the core rows. The die height is a whole number of row pairs
+(0.54 um), so that 1.5 times the height is a whole number of sites (0.054 um).
+
+Macro placement
+---------------
+
+Every SRAM has all its pins on its left edge on M4, with the read data in the
+lower third, the write data in the middle and the address and controls at the
+top. Every macro faces its pins toward the lane field, which fills the middle
+and the south of the core. ``flow/macros.tcl`` finds the macros by their
+wrapper instance and places them relative to the core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - orientation
+     - place
+   * - ``u_mem_q0``, ``u_mem_q1``
+     - fakeram7_256x256
+     - MY, R0
+     - north edge, facing pair around a 25 um channel
+   * - ``u_mem_q2``, ``u_mem_q3``
+     - fakeram7_256x256
+     - MY, R0
+     - north edge, facing pair around a 25 um channel, ``u_mem_q3`` flush east
+   * - ``u_mem_work``
+     - fakeram7_64x256
+     - MY
+     - west edge, top of the column, beside the Q banks
+   * - ``u_mem_obs``, ``u_mem_tx``
+     - fakeram7_64x256
+     - MY
+     - west edge, below ``u_mem_work``, by the capture pins
+   * - ``u_mem_r``
+     - fakeram_256x64
+     - R0
+     - south edge at 45% of the core width, pins toward the back-substitution
+
+Two fakeram7_256x256 (84 um each) stacked would not fit the 188 um core height
+with their halos and the lane field, so the four Q banks stand in one row. The
+two pairs sit back to back with a 2.16 um gap that holds no row. The column
+macros are 2.16 um apart for the same reason.
+
+A pair channel carries at most 2 x 256 read bits down to the lanes, the
+shared write bus (``lane_word``, 256 bits) and about 22 address and control
+nets, so about 790 nets. The 25 um channel has 694 M3, 490 M5 and 347 M7
+vertical tracks once the supply straps are taken out, about 1,530 in all, so
+the nets need about half of them.
+
+Keep-outs:
+
+- Every macro has a row halo of 1.08 um (four rows) on each side
+  (``MACRO_ROWS_HALO_X``, ``MACRO_ROWS_HALO_Y``), which keeps cells clear of
+  the pins and the macro grid.
+- A soft blockage covers the lower third of each pair channel (25 x 28 um),
+  where the read buses leave it. Global placement keeps logic out of the
+  channel mouths, while repair and hold buffers can still be legalized there.
+- Hold buffers must fit beside the pins. About five buffers on each SRAM input
+  (265 inputs on a 64x256, 267 on a 256x256) take 97 um2 of BUFx2, or about
+  200 um2 at half density. That is a 4.2 um strip along a column macro's pin
+  edge, and 28% of the upper two thirds of a pair channel, which serves two
+  banks.
+
+Origins are on the site grid in x and on multiples of 2.16 um in y. 2.16 um is
+the least common multiple of the row height (0.27 um) and the M4 track pitch
+(0.048 um), so the macro pins land on M4 tracks in both orientations.
+
+Pin placement
+-------------
+
+``flow/pins.tcl`` runs after the power grid. It spreads each group evenly over
+the free routing tracks of its layer between two points of its edge, so no pin
+sits under a supply strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - span
+   * - ``coef_*``
+     - west
+     - M4
+     - from 3 um to the bottom of ``u_mem_tx``
+   * - ``cap_*``
+     - west
+     - M6
+     - over ``u_mem_tx`` and ``u_mem_obs``
+   * - ``clk``
+     - south
+     - M5
+     - 3 to 4 um from the southwest corner
+   * - ``rst_n``
+     - south
+     - M5
+     - 5 to 6 um
+   * - ``scan_en``, ``test_mode``, ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - M5
+     - from 10 um to 30% of the width, in chain order
+   * - ``done``, ``irq``
+     - south
+     - M5
+     - 36% to 40% of the width
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - south
+     - M5
+     - 58% to 97% of the width
+
+The capture pins lie on M6 over the capture memories, so their wires cross the
+macros above the M1 to M4 obstruction and reach the capture unit on the pin
+side of the column.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid for VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - followpin rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over rows and macros, vias down to the M4 SRAM supply rails
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8
+     - mesh
+     - 1.6
+     - 21.6
+   * - M9
+     - mesh, the block's supply pins
+     - 1.6
+     - 21.6
+
+Signals route on M2 to M7 (``MAX_ROUTING_LAYER = M7``), and M8 and M9 carry
+power only. The SRAM supply pins are M4 rails across the whole macro, so the
+core M5 straps pass over each macro and a macro grid drops vias to M4.
+
+Two via settings differ from pdngen's defaults, because the default arrays
+break the deck:
+
+- M6 to M7 with a cut pitch of 0.078 um (V6 spacing 45 nm),
+- M8 to M9 with a cut pitch of 0.114 um.
+
+The platform gives M8 and M9 no resistance, which stops the flow's own drop
+analysis. ``flow/layer_rc.tcl`` sets the extraction rules' 8.4 and 8.9 ohm/um
+for a minimum-width wire before the final report. The static drop (2% per rail with 3 mW per 256x256, 1.5 mW
+per 64x256 and 1 mW for the 256x64) is judged by sign-off on the routed
+database.
+
+Clock plan
+----------
+
+``clk`` enters at the southwest corner and ``pclk`` on the south edge with the
+APB pins. The tree for ``clk`` is built in the clock tree stage as follows.
+
+- A buffered trunk on M6 and M7, at double width and double spacing, runs from
+  the pin to the centre of the lane field, and the tree is built from there.
+- The 260 clock gates (``clock_gate``, ICGx1 with SE on ``scan_en``) each drive
+  10 to 16 flops and take their clock at one depth, so each is one level of
+  the tree. Every gated net is listed for the tree builder.
+- The SRAM clock pins are taken off the macro tree and hung on the register
+  tree, so the SRAMs are balanced with the registers.
+- Clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51
+  ohm/um.
+- After the tree, ungated leaf groups get matching delay, so that gated and
+  free branches arrive together.
+
+The budget for insertion delay is 90 ps for the port and trunk, 200 ps for the
+tree and 50 ps for the gate level, 340 ps against the limit of 350 ps. Skew
+must stay within 80 ps.
+
+Scan
+----
+
+Synthesis maps every flop to DFFHQN (DFFHQx4 is kept out, since it has no
+scan twin). ``flow/scan_swap.tcl`` replaces each DFFHQN by the SDFH of the same
+drive and flavour after the floorplan and ties its SE pin to ``scan_en``. The
+kit's ``scan_replace`` fails here, and a master swap is refused because SDFH
+has more pins, so each flop is rebuilt under its own name. SDFH has only QN,
+so every chain inverts at every stage.
+
+``flow/scan_stitch.tcl`` stitches eight chains after global placement:
+
+- Each chain holds flops of one clock only. Chain 7 takes the ``pclk`` flops
+  of the APB registers and the crossings, and chains 0 to 6 share the ``clk``
+  flops.
+- The ``clk`` flops are cut into seven stripes of equal length from west to
+  east. Each chain runs north through the western half of its stripe and back
+  south through the eastern half, so it starts and ends near its pins on the
+  south edge.
+- The two stages of every synchronizer stay together and in order. No chain
+  can then end on a first stage, and a first stage feeds only its second.
+- ``scan_out`` was tied low in the RTL. Its tie cell is removed and the port
+  moves to the last flop of its chain.
+
+The chains are written to ``scan_chains.txt`` in the reports folder, each
+with its clock, its length, its ports and its flops in shift order from
+``scan_in`` on.
+
+Constraints
+-----------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` are in ps and fF and
+read in this order: clocks, derates, case analysis, drivers and loads, port
+budgets, exceptions. They also hold when read again after the tree
+(``set ::clock_tree_built 1``), when the clocks are propagated and the budgets
+count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - func
+     - shift
+   * - ``clk`` period
+     - 943 ps
+     - 10 ns
+   * - ``pclk`` period
+     - 10 ns
+     - 10 ns
+   * - ``scan_en``, ``test_mode``
+     - 0, 0
+     - 1, 1
+   * - uncertainty, setup and hold
+     - 28 ps, 8 ps
+     - 28 ps, 8 ps
+
+Derates are 5% early and late on all cells and nets, and 10% on the SRAM cells
+(``set_timing_derate -cell_delay`` on their lib cells), because their Liberty
+is typical only at 0.7 V. Every figure that rests on an SRAM arc is therefore
+an estimate.
+
+Every input is driven by a BUFx4 (LVT), a mid-size buffer such as a
+neighbouring block's output stage, and every output drives 4 fF, about 20 um
+of wire and a few gate inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, in and out
+     - shift, in and out
+   * - ``cap_*``
+     - ``clk``
+     - 425 ps
+     - 5 ns
+   * - ``coef_*``
+     - ``clk``
+     - 380 ps
+     - 5 ns
+   * - ``done``, ``irq``
+     - ``clk``
+     - 470 ps
+     - 5 ns
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - ``clk``
+     - 470 ps
+     - 5 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - ``rst_n``, ``presetn``
+     - ``clk``, ``pclk``
+     - bounded, see below
+     - 5 ns
+
+The exceptions, each with its reason in the SDC:
+
+- ``rst_n`` and ``presetn`` in functional mode reach only their two-flop
+  synchronizers. Each path is bounded by ``set_max_delay 943
+  -ignore_clock_latency``, and its hold check is dropped. In shift mode
+  ``test_mode`` bypasses the synchronizers, so both resets are timed as
+  ordinary inputs.
+- ``clk`` and ``pclk`` are asynchronous. Every crossing goes through a
+  synchronizer or is held static by a synchronized handshake, so each
+  direction is bounded by one core period (``set_max_delay 943
+  -ignore_clock_latency``) and its hold check is dropped. There is no clock
+  group and no full false path.
+- The case analysis on ``scan_en`` and ``test_mode`` sets the mode.
+
+The flow runs in one mode with ``flow/flow.sdc``, which reads
+``constraints/func.sdc`` and then frees ``scan_en`` and ``test_mode``. The
+shift paths from QN to SI and the test multiplexers are then timed and
+hold-repaired in the flow as well, and sign-off holds each mode by its case
+analysis.
+
+Flow
+----
+
+``make synth``, ``floorplan``, ``global_place``, ``place``, ``cts``, ``route``
+and ``final`` run the stages into ``build/flow/`` with four threads
+(``NUM_CORES``). A stage is redone when the content of its inputs, its section
+of ``flow/config.mk`` or an earlier stage changes, and file dates do not count,
+so a fresh checkout over an old build folder redoes nothing.
+
+Settings that differ from the platform, by stage:
+
+- Synthesis keeps the hierarchy of every module above 1,000 gate equivalents
+  (the lanes among them), uses no adder map and ``-noabc`` in Yosys's own
+  script, and maps to LVT alone at the SS corner. DFFHQx4 and the kit's
+  ``*x1p*`` and ``*xp*`` cells stay out.
+- Repair works on both corners (``CORNERS = slow fast``, the SRAM views in
+  both), and may use RVT and SLVT. SLVT must stay under a quarter of the cells.
+- Timing repair at the floorplan is turned off, because without wires it moved
+  thousands of cells to SLVT. The placed netlist is repaired instead
+  (``3_6_place_repair_timing``), and that database is ``3_place.odb``.
+- ``flow/supplies.tcl`` connects the supplies of the cells that repair adds
+  after the grid.
+
+``make ci-flow`` runs synthesis through global placement for CI, then
+``scripts/check_floorplan.py`` and ``flow/ci_checks.tcl`` in both modes.
+The latter fails on a constraint that matches nothing, on an unconstrained
+endpoint (``check_setup``), on a macro that is loose, off the site grid,
+outside the core or overlapping another, and on a supply pin on no net or a
+grid that ``check_power_grid`` finds open. OpenSTA passes no clock edge through
+an ICG whose SE is held high, so in shift mode the registers behind the gates
+look unclocked, and unclocked registers and unconstrained endpoints are judged
+in functional mode only.
+
+``make check-floorplan`` holds the placed database and the settings to the
+targets: starting utilization between 52% and 56%, the 3:2 outline, macro
+places and orientations, the halos and the two channel blockages, the side of
+every pin and ``clk`` within 10 um of the southwest corner, signals on M1 to M7
+with M8 and M9 for power only and the supply pins on M9, and eight chains,
+each on one clock, balanced within two flops per clock and never ending on a
+first synchronizer stage.

@@ -1,0 +1,38 @@
+import math
+import sys
+
+import odb
+
+GRID = 0.54      # um, two rows, so that 1.5 times the height is a whole number of sites
+MARGIN = 2.16    # um, die edge to core edge on every side
+ASPECT = 1.5
+
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+utilization = float(sys.argv[2]) if len(sys.argv) > 2 else 0.54
+block = db.getChip().getBlock()
+scale = block.getDbUnitsPerMicron()
+
+cells = macros = 0.0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    area = master.getWidth() * master.getHeight() / scale**2
+    if master.isBlock():
+        macros += area
+    else:
+        cells += area
+
+core = (cells + macros) / utilization
+linear = 2 * MARGIN * (ASPECT + 1)
+height = (linear + math.sqrt(linear**2 - 4 * ASPECT * (4 * MARGIN**2 - core))) / (2 * ASPECT)
+steps = math.ceil(height / GRID - 1e-9)
+die_h = steps * GRID
+die_w = die_h * ASPECT
+core_w, core_h = die_w - 2 * MARGIN, die_h - 2 * MARGIN
+
+print(f"cells     {cells:10.1f} um2")
+print(f"macros    {macros:10.1f} um2")
+print(f"needed    {core:10.1f} um2 at {utilization:.0%}")
+print(f"core      {core_w:.2f} x {core_h:.2f} = {core_w * core_h:.1f} um2, {(cells + macros) / (core_w * core_h):.1%}")
+print(f"export DIE_AREA  = 0 0 {die_w:.2f} {die_h:.2f}")
+print(f"export CORE_AREA = {MARGIN:.2f} {MARGIN:.2f} {die_w - MARGIN:.2f} {die_h - MARGIN:.2f}")
