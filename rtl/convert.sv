@@ -81,47 +81,34 @@ module convert (
         end
     end
 
-    // STAGE 1 SQUARES, PARTIAL PRODUCTS
-    logic signed [21:0] c1_ii_0;
-    logic signed [21:0] c1_ii_1;
-    logic signed [19:0] c1_ii_2;
-    logic signed [21:0] c1_qq_0;
-    logic signed [21:0] c1_qq_1;
-    logic signed [19:0] c1_qq_2;
+    // STAGE 1 SQUARES, CARRY-SAVE
+    logic [31:0] c1_ii_sum;
+    logic [31:0] c1_ii_carry;
+    logic [31:0] c1_qq_sum;
+    logic [31:0] c1_qq_carry;
 
     always_ff @(posedge clk) begin
-        c1_ii_0 <= chunk_product(17'(obs_i), obs_i[5:0], 1'b0);
-        c1_ii_1 <= chunk_product(17'(obs_i), obs_i[11:6], 1'b0);
-        c1_ii_2 <= chunk_product(17'(obs_i), 6'($signed(obs_i[15:12])), 1'b1);
-        c1_qq_0 <= chunk_product(17'(obs_q), obs_q[5:0], 1'b0);
-        c1_qq_1 <= chunk_product(17'(obs_q), obs_q[11:6], 1'b0);
-        c1_qq_2 <= chunk_product(17'(obs_q), 6'($signed(obs_q[15:12])), 1'b1);
+        {c1_ii_carry, c1_ii_sum} <= square_words(obs_i);
+        {c1_qq_carry, c1_qq_sum} <= square_words(obs_q);
     end
 
-    // STAGE 2 SQUARES
-    logic signed [31:0] ii_sum;
-    logic signed [31:0] qq_sum;
-    logic [30:0]        c2_ii;
-    logic [30:0]        c2_qq;
+    // STAGE 2 POWER
+    logic [49:0] power;
+    logic [31:0] c2_p;
 
-    assign ii_sum = 32'(c1_ii_0) + (32'(c1_ii_1) <<< 6) + (32'(c1_ii_2) <<< 12);
-    assign qq_sum = 32'(c1_qq_0) + (32'(c1_qq_1) <<< 6) + (32'(c1_qq_2) <<< 12);
+    assign power = sum5(50'(c1_ii_sum), 50'(c1_ii_carry), 50'(c1_qq_sum), 50'(c1_qq_carry), 50'd0);
 
     always_ff @(posedge clk) begin
-        c2_ii <= ii_sum[30:0];
-        c2_qq <= qq_sum[30:0];
+        c2_p <= power[31:0];
     end
 
-    // STAGE 3 POWER AND TABLE FLOOR
-    logic [31:0] power;
+    // STAGE 3 TABLE FLOOR
     logic [31:0] c3_p;
     logic        c3_floor;
 
-    assign power = 32'(c2_ii) + 32'(c2_qq);
-
     always_ff @(posedge clk) begin
-        c3_p <= power;
-        c3_floor <= power[31:10] == '0;
+        c3_p <= c2_p;
+        c3_floor <= c2_p[31:10] == '0;
     end
 
     assign isq_valid = valid_pipe[3] && !c3_floor;
@@ -158,63 +145,57 @@ module convert (
         c11_e <= isq_e;
     end
 
-    // STAGE 12 MAGNITUDE AND PHASE, PARTIAL PRODUCTS
-    logic [21:0]        c12_pl_0;
-    logic [21:0]        c12_pl_1;
-    logic [21:0]        c12_pl_2;
-    logic [21:0]        c12_ph_0;
-    logic [21:0]        c12_ph_1;
-    logic [21:0]        c12_ph_2;
-    logic signed [22:0] c12_ui_0;
-    logic signed [22:0] c12_ui_1;
-    logic signed [22:0] c12_ui_2;
-    logic signed [22:0] c12_uq_0;
-    logic signed [22:0] c12_uq_1;
-    logic signed [22:0] c12_uq_2;
-    logic [4:0]         c12_e;
+    // STAGE 12 MAGNITUDE AND PHASE, CARRY-SAVE
+    logic [35:0] c12_pl_sum;
+    logic [35:0] c12_pl_carry;
+    logic [35:0] c12_ph_sum;
+    logic [35:0] c12_ph_carry;
+    logic [35:0] c12_ui_sum;
+    logic [35:0] c12_ui_carry;
+    logic [35:0] c12_uq_sum;
+    logic [35:0] c12_uq_carry;
+    logic [4:0]  c12_e;
 
     always_ff @(posedge clk) begin
-        c12_pl_0 <= chunk_product({1'b0, p_pipe[ISQ_DONE+1][15:0]}, c11_r1[5:0], 1'b0);
-        c12_pl_1 <= chunk_product({1'b0, p_pipe[ISQ_DONE+1][15:0]}, c11_r1[11:6], 1'b0);
-        c12_pl_2 <= chunk_product({1'b0, p_pipe[ISQ_DONE+1][15:0]}, c11_r1[17:12], 1'b0);
-        c12_ph_0 <= chunk_product({1'b0, p_pipe[ISQ_DONE+1][31:16]}, c11_r1[5:0], 1'b0);
-        c12_ph_1 <= chunk_product({1'b0, p_pipe[ISQ_DONE+1][31:16]}, c11_r1[11:6], 1'b0);
-        c12_ph_2 <= chunk_product({1'b0, p_pipe[ISQ_DONE+1][31:16]}, c11_r1[17:12], 1'b0);
-        c12_ui_0 <= chunk_product(17'(obs_i_pipe[11]), c11_r1[5:0], 1'b0);
-        c12_ui_1 <= chunk_product(17'(obs_i_pipe[11]), c11_r1[11:6], 1'b0);
-        c12_ui_2 <= chunk_product(17'(obs_i_pipe[11]), c11_r1[17:12], 1'b0);
-        c12_uq_0 <= chunk_product(17'(obs_q_pipe[11]), c11_r1[5:0], 1'b0);
-        c12_uq_1 <= chunk_product(17'(obs_q_pipe[11]), c11_r1[11:6], 1'b0);
-        c12_uq_2 <= chunk_product(17'(obs_q_pipe[11]), c11_r1[17:12], 1'b0);
+        {c12_pl_carry, c12_pl_sum} <= product_csa({1'b0, p_pipe[ISQ_DONE+1][15:0]}, c11_r1, 1'b0);
+        {c12_ph_carry, c12_ph_sum} <= product_csa({1'b0, p_pipe[ISQ_DONE+1][31:16]}, c11_r1, 1'b0);
+        {c12_ui_carry, c12_ui_sum} <= product_csa(17'(obs_i_pipe[11]), c11_r1, 1'b0);
+        {c12_uq_carry, c12_uq_sum} <= product_csa(17'(obs_q_pipe[11]), c11_r1, 1'b0);
         c12_e <= c11_e;
     end
 
     // STAGE 13 PRODUCTS
-    logic [33:0]        c13_pl;
+    logic [38:0]        c13_pl;                // rounded
     logic [33:0]        c13_ph;
     logic signed [33:0] c13_ui;
     logic signed [33:0] c13_uq;
+    logic [38:0]        round_m;
+    logic signed [34:0] c13_round_u;
     logic [4:0]         c13_e;
 
+    assign round_m = 39'd1 << (38 - c12_e);
+
     always_ff @(posedge clk) begin
-        c13_pl <= 34'(sum3(50'(c12_pl_0), 50'(c12_pl_1) << 6, 50'(c12_pl_2) << 12));
-        c13_ph <= 34'(sum3(50'(c12_ph_0), 50'(c12_ph_1) << 6, 50'(c12_ph_2) << 12));
-        c13_ui <= 34'(sum3(50'(c12_ui_0), 50'(c12_ui_1) <<< 6, 50'(c12_ui_2) <<< 12));
-        c13_uq <= 34'(sum3(50'(c12_uq_0), 50'(c12_uq_1) <<< 6, 50'(c12_uq_2) <<< 12));
+        c13_pl <= 39'(sum3(50'(c12_pl_sum), 50'(c12_pl_carry), 50'(round_m)));
+        c13_ph <= 34'(c12_ph_sum + c12_ph_carry);
+        c13_ui <= 34'(c12_ui_sum + c12_ui_carry);
+        c13_uq <= 34'(c12_uq_sum + c12_uq_carry);
+        c13_round_u <= 35'sd1 <<< (21 - c12_e);
         c13_e <= c12_e;
     end
 
     // STAGE 14 ROUNDING
-    // Shifts are 39 - e for m and 22 - e for u, and e lies in 6..16 above the floor.
+    // Shifts are 39 - e for m and 22 - e for u, and e lies in 6..16 above the floor. The rounding
+    // constants are decoded from e a stage early, and the one for m is already in c13_pl.
     logic [49:0]        c14_m;
     logic signed [34:0] c14_ui;
     logic signed [34:0] c14_uq;
     logic [3:0]         c14_shift;
 
     always_ff @(posedge clk) begin
-        c14_m <= sum3(50'(c13_pl), 50'(c13_ph) << 16, 50'd1 << (38 - c13_e));
-        c14_ui <= 35'(c13_ui) + (35'sd1 <<< (21 - c13_e));
-        c14_uq <= 35'(c13_uq) + (35'sd1 <<< (21 - c13_e));
+        c14_m <= 50'(c13_pl) + (50'(c13_ph) << 16);
+        c14_ui <= 35'(c13_ui) + c13_round_u;
+        c14_uq <= 35'(c13_uq) + c13_round_u;
         c14_shift <= 4'(16 - c13_e);
     end
 
@@ -242,102 +223,122 @@ module convert (
         end
     end
 
-    // STAGE 16 ROTATION, PARTIAL PRODUCTS
-    logic signed [22:0] c16_ii_0;
-    logic signed [22:0] c16_ii_1;
-    logic signed [21:0] c16_ii_2;
-    logic signed [22:0] c16_qq_0;
-    logic signed [22:0] c16_qq_1;
-    logic signed [21:0] c16_qq_2;
-    logic signed [22:0] c16_qi_0;
-    logic signed [22:0] c16_qi_1;
-    logic signed [21:0] c16_qi_2;
-    logic signed [22:0] c16_iq_0;
-    logic signed [22:0] c16_iq_1;
-    logic signed [21:0] c16_iq_2;
-    logic [15:0]        c16_m;
+    // STAGE 16 ROTATION, CARRY-SAVE
+    logic [35:0] c16_ii_sum;
+    logic [35:0] c16_ii_carry;
+    logic [35:0] c16_qq_sum;
+    logic [35:0] c16_qq_carry;
+    logic [35:0] c16_qi_sum;
+    logic [35:0] c16_qi_carry;
+    logic [35:0] c16_iq_sum;
+    logic [35:0] c16_iq_carry;
+    logic [15:0] c16_m;
 
     always_ff @(posedge clk) begin
-        c16_ii_0 <= chunk_product(17'(tx_i_pipe[15]), c15_ui[5:0], 1'b0);
-        c16_ii_1 <= chunk_product(17'(tx_i_pipe[15]), c15_ui[11:6], 1'b0);
-        c16_ii_2 <= chunk_product(17'(tx_i_pipe[15]), 6'($signed(c15_ui[17:12])), 1'b1);
-        c16_qq_0 <= chunk_product(17'(tx_q_pipe[15]), c15_uq[5:0], 1'b0);
-        c16_qq_1 <= chunk_product(17'(tx_q_pipe[15]), c15_uq[11:6], 1'b0);
-        c16_qq_2 <= chunk_product(17'(tx_q_pipe[15]), 6'($signed(c15_uq[17:12])), 1'b1);
-        c16_qi_0 <= chunk_product(17'(tx_q_pipe[15]), c15_ui[5:0], 1'b0);
-        c16_qi_1 <= chunk_product(17'(tx_q_pipe[15]), c15_ui[11:6], 1'b0);
-        c16_qi_2 <= chunk_product(17'(tx_q_pipe[15]), 6'($signed(c15_ui[17:12])), 1'b1);
-        c16_iq_0 <= chunk_product(17'(tx_i_pipe[15]), c15_uq[5:0], 1'b0);
-        c16_iq_1 <= chunk_product(17'(tx_i_pipe[15]), c15_uq[11:6], 1'b0);
-        c16_iq_2 <= chunk_product(17'(tx_i_pipe[15]), 6'($signed(c15_uq[17:12])), 1'b1);
+        {c16_ii_carry, c16_ii_sum} <= product_csa(17'(tx_i_pipe[15]), c15_ui, 1'b1);
+        {c16_qq_carry, c16_qq_sum} <= product_csa(17'(tx_q_pipe[15]), c15_uq, 1'b1);
+        {c16_qi_carry, c16_qi_sum} <= product_csa(17'(tx_q_pipe[15]), c15_ui, 1'b1);
+        {c16_iq_carry, c16_iq_sum} <= product_csa(17'(tx_i_pipe[15]), c15_uq, 1'b1);
         c16_m <= c15_m;
     end
 
-    // STAGE 17 ROTATION PRODUCTS
-    logic signed [33:0] c17_ii;
-    logic signed [33:0] c17_qq;
-    logic signed [33:0] c17_qi;
-    logic signed [33:0] c17_iq;
+    // STAGE 17 ROTATED SAMPLE SUMS
+    // zq takes iq negated as its inverted words plus 2.
+    logic [49:0]        zi_sum;
+    logic [49:0]        zq_sum;
+    logic signed [18:0] c17_zi;
+    logic signed [18:0] c17_zq;
     logic [15:0]        c17_m;
 
+    assign zi_sum = sum5(50'(c16_ii_sum), 50'(c16_ii_carry), 50'(c16_qq_sum), 50'(c16_qq_carry), 50'd65536);
+    assign zq_sum = sum5(50'(c16_qi_sum), 50'(c16_qi_carry), 50'(~c16_iq_sum), 50'(~c16_iq_carry), 50'd65538);
+
     always_ff @(posedge clk) begin
-        c17_ii <= 34'(sum3(50'(c16_ii_0), 50'(c16_ii_1) <<< 6, 50'(c16_ii_2) <<< 12));
-        c17_qq <= 34'(sum3(50'(c16_qq_0), 50'(c16_qq_1) <<< 6, 50'(c16_qq_2) <<< 12));
-        c17_qi <= 34'(sum3(50'(c16_qi_0), 50'(c16_qi_1) <<< 6, 50'(c16_qi_2) <<< 12));
-        c17_iq <= 34'(sum3(50'(c16_iq_0), 50'(c16_iq_1) <<< 6, 50'(c16_iq_2) <<< 12));
+        c17_zi <= zi_sum[35:17];
+        c17_zq <= zq_sum[35:17];
         c17_m <= c16_m;
     end
 
-    // STAGE 18 ROTATED SAMPLE
-    logic signed [35:0] zi_sum;
-    logic signed [35:0] zq_sum;
-
-    assign zi_sum = 36'(c17_ii) + 36'(c17_qq) + 36'sd65536;
-    assign zq_sum = 36'(c17_qi) - 36'(c17_iq) + 36'sd65536;
-
+    // STAGE 18 SATURATION
     always_ff @(posedge clk) begin
-        out_zi <= sat16(zi_sum[35:17]);
-        out_zq <= sat16(zq_sum[35:17]);
+        out_zi <= sat16(c17_zi);
+        out_zq <= sat16(c17_zq);
         out_m <= c17_m;
     end
 
     // CARRY-SAVE ARITHMETIC
-    // A 6-bit chunk product and a three-operand sum, each reduced in carry-save form with one final
-    // adder. The signed top chunk has negative weight, so its row is inverted and a +1 row added.
-    function automatic logic [23:0] chunk_product(input logic [16:0] value, input logic [5:0] digit,
-                                                  input logic digit_signed);
-        logic [23:0] wide;
-        logic [23:0] rows [7];
-        logic [23:0] level_a [5];
-        logic [23:0] level_b [4];
-        logic [23:0] level_c [3];
-        wide = 24'($signed(value));
-        for (int b = 0; b < 6; b++) begin
-            rows[b] = digit[b] ? (wide << b) : '0;
+    function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b,
+                                             input logic [35:0] c);
+        logic [35:0] sum;
+        logic [35:0] carry;
+        sum = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry, sum};
+    endfunction
+
+    // Product modulo 2^36 as a sum and a carry word. A signed digit has negative weight in its top
+    // bit, so that row is inverted and a +1 row added.
+    function automatic logic [71:0] product_csa(input logic [16:0] value, input logic [17:0] digit,
+                                                input logic digit_signed);
+        logic [35:0]       wide;
+        logic [18:0][35:0] rows;
+        logic [12:0][35:0] level_a;
+        logic [8:0][35:0]  level_b;
+        logic [5:0][35:0]  level_c;
+        logic [3:0][35:0]  level_d;
+        logic [2:0][35:0]  level_e;
+        wide = 36'($signed(value));
+        for (int r = 0; r < 18; r++) begin
+            rows[r] = digit[r] ? (wide << r) : '0;
         end
-        rows[6] = '0;
+        rows[18] = '0;
         if (digit_signed) begin
-            rows[5] = digit[5] ? ~(wide << 5) : '0;
-            rows[6] = 24'(digit[5]);
+            rows[17] = digit[17] ? ~(wide << 17) : '0;
+            rows[18] = 36'(digit[17]);
         end
-        level_a[0] = rows[0] ^ rows[1] ^ rows[2];
-        level_a[1] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
-        level_a[2] = rows[3] ^ rows[4] ^ rows[5];
-        level_a[3] = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
-        level_a[4] = rows[6];
-        level_b[0] = level_a[0] ^ level_a[1] ^ level_a[2];
-        level_b[1] = ((level_a[0] & level_a[1]) | (level_a[0] & level_a[2]) | (level_a[1] & level_a[2])) << 1;
-        level_b[2] = level_a[3];
-        level_b[3] = level_a[4];
-        level_c[0] = level_b[0] ^ level_b[1] ^ level_b[2];
-        level_c[1] = ((level_b[0] & level_b[1]) | (level_b[0] & level_b[2]) | (level_b[1] & level_b[2])) << 1;
-        level_c[2] = level_b[3];
-        return 24'(sum3(50'(level_c[0]), 50'(level_c[1]), 50'(level_c[2])));
+        for (int g = 0; g < 6; g++) begin
+            {level_a[2*g+1], level_a[2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+        end
+        level_a[12] = rows[18];
+        for (int g = 0; g < 4; g++) begin
+            {level_b[2*g+1], level_b[2*g]} = compress(level_a[3*g], level_a[3*g+1], level_a[3*g+2]);
+        end
+        level_b[8] = level_a[12];
+        for (int g = 0; g < 3; g++) begin
+            {level_c[2*g+1], level_c[2*g]} = compress(level_b[3*g], level_b[3*g+1], level_b[3*g+2]);
+        end
+        for (int g = 0; g < 2; g++) begin
+            {level_d[2*g+1], level_d[2*g]} = compress(level_c[3*g], level_c[3*g+1], level_c[3*g+2]);
+        end
+        {level_e[1], level_e[0]} = compress(level_d[0], level_d[1], level_d[2]);
+        level_e[2] = level_d[3];
+        return compress(level_e[0], level_e[1], level_e[2]);
+    endfunction
+
+    // Square of a sample, modulo 2^32, as a sum and a carry word.
+    function automatic logic [63:0] square_words(input logic signed [15:0] sample);
+        logic [71:0] words;
+        words = product_csa(17'(sample), 18'(sample), 1'b1);
+        return {words[67:36], words[31:0]};
     endfunction
 
     function automatic logic [49:0] sum3(input logic [49:0] a, input logic [49:0] b,
                                          input logic [49:0] c);
         return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+    endfunction
+
+    function automatic logic [49:0] sum5(input logic [49:0] a, input logic [49:0] b,
+                                         input logic [49:0] c, input logic [49:0] d,
+                                         input logic [49:0] e);
+        logic [49:0] sum_a;
+        logic [49:0] carry_a;
+        logic [49:0] sum_b;
+        logic [49:0] carry_b;
+        sum_a = a ^ b ^ c;
+        carry_a = ((a & b) | (a & c) | (b & c)) << 1;
+        sum_b = sum_a ^ carry_a ^ d;
+        carry_b = ((sum_a & carry_a) | (sum_a & d) | (carry_a & d)) << 1;
+        return sum3(sum_b, carry_b, e);
     endfunction
 
     // SATURATION

@@ -141,30 +141,30 @@ module invsqrt (
         s3_e <= s2_e;
     end
 
-    // STAGE 4 V TIMES T, PARTIAL PRODUCTS
-    logic [21:0] s4_vt_0;
-    logic [21:0] s4_vt_1;
-    logic [18:0] s4_vt_2;
+    // STAGE 4 V TIMES T, CARRY-SAVE
+    logic [31:0] s4_vt_sum;
+    logic [31:0] s4_vt_carry;
     logic [15:0] s4_r0;
     logic [4:0]  s4_e;
 
     always_ff @(posedge clk) begin
-        s4_vt_0 <= s3_v * s3_t[5:0];
-        s4_vt_1 <= s3_v * s3_t[11:6];
-        s4_vt_2 <= s3_v * s3_t[14:12];
+        {s4_vt_carry, s4_vt_sum} <= product_csa(s3_v, 17'(s3_t), 32'd0);
         s4_r0 <= s3_r0;
         s4_e <= s3_e;
     end
 
     // STAGE 5 NEWTON FACTOR
     logic [31:0] g_sum;
+    logic [63:0] g_words;
     logic [16:0] s5_g;
     logic [15:0] s5_r0;
     logic [4:0]  s5_e;
 
     // g = 3 * 2^15 - rnd(v * t, 14) is taken as floor((3 * 2^29 + 2^13 - 1 - v * t) / 2^14),
-    // which folds the rounding and the subtraction into one sum.
-    assign g_sum = 32'd1610620927 - 32'(s4_vt_0) - 32'({s4_vt_1, 6'd0}) - 32'({s4_vt_2, 12'd0});
+    // which folds the rounding and the subtraction into one sum. Both words are inverted, so the
+    // constant carries an extra 2.
+    assign g_words = compress(32'd1610620929, ~s4_vt_sum, ~s4_vt_carry);
+    assign g_sum = g_words[63:32] + g_words[31:0];
 
     // g stays near 2^16 for every table entry, so 17 unsigned bits hold it.
     always_ff @(posedge clk) begin
@@ -173,27 +173,66 @@ module invsqrt (
         s5_e <= s4_e;
     end
 
-    // STAGE 6 R0 TIMES G, PARTIAL PRODUCTS
-    logic [21:0] s6_rg_0;
-    logic [21:0] s6_rg_1;
-    logic [20:0] s6_rg_2;
+    // STAGE 6 R0 TIMES G, CARRY-SAVE
+    logic [31:0] s6_rg_sum;
+    logic [31:0] s6_rg_carry;
     logic [4:0]  s6_e;
 
     always_ff @(posedge clk) begin
-        s6_rg_0 <= s5_r0 * s5_g[5:0];
-        s6_rg_1 <= s5_r0 * s5_g[11:6];
-        s6_rg_2 <= s5_r0 * s5_g[16:12];
+        {s6_rg_carry, s6_rg_sum} <= product_csa(s5_r0, s5_g, 32'd8192);
         s6_e <= s5_e;
     end
 
     // STAGE 7 RESULT
-    logic [32:0] rg_sum;
+    logic [31:0] rg_sum;
 
-    assign rg_sum = 33'(s6_rg_0) + 33'({s6_rg_1, 6'd0}) + 33'({s6_rg_2, 12'd0}) + 33'd8192;
+    assign rg_sum = s6_rg_sum + s6_rg_carry;
 
     always_ff @(posedge clk) begin
         out_r1 <= rg_sum[31:14];
         out_e <= s6_e;
     end
+
+    // CARRY-SAVE ARITHMETIC
+    function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                             input logic [31:0] c);
+        logic [31:0] sum;
+        logic [31:0] carry;
+        sum = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry, sum};
+    endfunction
+
+    // Unsigned product plus an addend, modulo 2^32, as a sum and a carry word.
+    function automatic logic [63:0] product_csa(input logic [15:0] value, input logic [16:0] digit,
+                                                input logic [31:0] addend);
+        logic [17:0][31:0] rows;
+        logic [11:0][31:0] level_a;
+        logic [7:0][31:0]  level_b;
+        logic [5:0][31:0]  level_c;
+        logic [3:0][31:0]  level_d;
+        logic [2:0][31:0]  level_e;
+        for (int r = 0; r < 17; r++) begin
+            rows[r] = digit[r] ? (32'(value) << r) : '0;
+        end
+        rows[17] = addend;
+        for (int g = 0; g < 6; g++) begin
+            {level_a[2*g+1], level_a[2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+        end
+        for (int g = 0; g < 4; g++) begin
+            {level_b[2*g+1], level_b[2*g]} = compress(level_a[3*g], level_a[3*g+1], level_a[3*g+2]);
+        end
+        for (int g = 0; g < 2; g++) begin
+            {level_c[2*g+1], level_c[2*g]} = compress(level_b[3*g], level_b[3*g+1], level_b[3*g+2]);
+        end
+        level_c[4] = level_b[6];
+        level_c[5] = level_b[7];
+        for (int g = 0; g < 2; g++) begin
+            {level_d[2*g+1], level_d[2*g]} = compress(level_c[3*g], level_c[3*g+1], level_c[3*g+2]);
+        end
+        {level_e[1], level_e[0]} = compress(level_d[0], level_d[1], level_d[2]);
+        level_e[2] = level_d[3];
+        return compress(level_e[0], level_e[1], level_e[2]);
+    endfunction
 
 endmodule
