@@ -18,7 +18,8 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7
 # Synthesis maps to LVT alone. Repair then moves critical cells to SLVT, which keeps SLVT under its quarter of the cells.
 SYNTH_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# ORFS runs its own steps one at a time: under a parallel make it would start the synthesis recipe twice.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_WORK)) PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" $(FLOW_ARGS)
 ODB_PYTHON = openroad -python -exit
