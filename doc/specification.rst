@@ -317,22 +317,22 @@ address to the updated accumulator:
      - clock-to-output, route to the lane, tap word merge and tap select
    * - E2
      - ``e2_*``
-     - threshold subtract, absolute value, operand select
+     - threshold subtract, absolute value, operand select by pass flags decoded in E1
    * - E3
      - ``e3_*``
-     - first multiplier (scalar times column word), first half
+     - first multiplier (scalar times column word), partial products reduced to sum and carry
    * - E4
      - ``e4_*``
-     - first multiplier, second half
+     - one add of ``A``, the rounding bit and the negated product
    * - E5
      - ``e5_*``
-     - ``A - s*x`` or ``s*x``, rounded and saturated; write-back word
+     - shift by the pass's rounding position, saturation, write-back word, second operand selected
    * - E6
      - ``e6_*``
-     - second multiplier (``w*q``, ``a*r``, ``w*w``, ``q*r``), first half
+     - second multiplier (``w*q``, ``a*r``, ``w*w``, ``q*r``), reduced to sum and carry
    * - E7
      - ``e7_*``
-     - second multiplier, second half
+     - second multiplier, carry-propagate add
    * - E8
      - ``e8_*`` (adder tree)
      - complex sum over the lanes
@@ -341,7 +341,11 @@ address to the updated accumulator:
      - 44-bit accumulate, loaded on the first word of a pass
 
 The latency is part of the static schedule, so timing is closed without adding
-stages. The first operand memory of a pass is addressed in E0 of word ``x``. The
+stages. The first multiplier has one real channel. The residual update, the
+one pass with a complex scalar, issues its Q part in the odd cycle of its
+half-rate slot, which has no memory access.
+
+The first operand memory of a pass is addressed in E0 of word ``x``. The
 second operand (``q_(i+1)``, ``r``) is read three cycles later and waits one
 cycle in the lane, so it meets the E5 result at E6. The write-back word waits
 one cycle in a write register, so every write of a half-rate pass falls on an

@@ -44,3 +44,13 @@ Runs
      - not routed
      - 30,972 with macros, 58%
      - r02_first_placement.rst
+   * - R03 placement after the carry-save rewrite
+     - f18f4fd
+     - placement with repair
+     - -3.8
+     - -0.033
+     - +0.01 (placement repair)
+     - not routed
+     - not routed
+     - 29,442 with macros, 55%
+     - r03_placement_carry_save.rst
