@@ -54,3 +54,13 @@ Runs
      - not routed
      - 29,442 with macros, 55%
      - r03_placement_carry_save.rst
+   * - R04 placement with every product in carry-save form
+     - 3f328e9
+     - placement with repair
+     - -1.6
+     - -0.002
+     - +0.22 (placement repair)
+     - not routed
+     - not routed
+     - 28,100 synthesized with macros, 55%
+     - r04_placement_met.rst

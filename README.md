@@ -13,7 +13,7 @@ thresholds. The block is one flat ASAP7 macro with eight SRAMs, clocked at
 
 ![placed layout by unit](runs/placed.png)
 
-The picture is the placed design of run R03 (`scripts/layout_picture.py`): the
+The picture is the placed design of run R04 (`scripts/layout_picture.py`): the
 Q banks along the north edge, the capture and working memories on the west
 edge, the lanes (blue) in the middle, conversion (orange) beside the capture
 memories, selector (green), back-substitution (red) and APB (pink) along the
@@ -23,21 +23,21 @@ south edge.
 
 The design is **not signed off**, and the RTL is not frozen. The RTL, the
 reference model and the testbench are complete and agree bit for bit. The flow
-runs through placement, where setup at SS is 4 ps short (R03). Clock tree,
-routing, GDS and a whole `signoff` run have not been made. Every open item is
-listed in `signoff/pending`.
+runs through placement, where setup at SS is within 2 ps of met (R04). Clock
+tree, routing, GDS and a whole `signoff` run have not been made. Every open
+item is listed in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | bench `workload`, 3f328e9 |
 | coefficients against the model | bit-exact | bit-exact in 8 runs, 14 cases | bench, 3f328e9 |
-| bench mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, 2938ddb |
-| RTL lines and branches covered | 90% | passed | `signoff --only coverage`, 7685b4e |
-| constraints before routing | `signoff --early` | PARTIAL, every judged check passes | placed R02, 6dc96f7 |
-| size | about 50,000 cells | 93,756 logic cells at 4 lanes (open) | R01, 7685b4e |
+| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make ci` in a fresh clone, bce2559 |
+| RTL lines and branches covered | 90% | passed | `make ci` in a fresh clone, bce2559 |
+| constraints before routing | `signoff --early` | PARTIAL, every judged check passes | `make ci` in a fresh clone, bce2559 |
+| size | about 50,000 cells | 87,314 logic cells at 4 lanes (open) | R04, 3f328e9 |
 | lane count | 4 to 8 | 4 | R01 |
-| setup at SS, placed | met | -3.8 ps WNS, -0.033 ns TNS | R03, f18f4fd |
-| SLVT share | at most 25% | 0.4% placed | R03 |
+| setup at SS, placed | met | -1.6 ps WNS, -1.6 ps TNS | R04, 3f328e9 |
+| SLVT share | at most 25% | 0.0% placed | R04 |
 | 943 ps at SS, hold at FF, routed | met | not routed yet | |
 | insertion delay, skew | 350 ps, 80 ps | no clock tree yet | |
 | lane stage table | every stage positive and 70% of the period | not measured on a routed database | |
@@ -75,7 +75,7 @@ module; and Python 3 with pytest, which `.ci/run` installs.
 `make ci` runs the model's tests, `signoff run signoff/dpd_adapter.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` on the placed
-database. It takes about 45 minutes. `make signoff` is meant to run every
+database. It took 32 minutes in a fresh clone on this machine. `make signoff` is meant to run every
 stage to GDS and then the `signoff` command; it has not been run yet, and the
 project's own scripts (`doc/checks.rst`) are not wired into it. `build/` holds
 every generated file.
