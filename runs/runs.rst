@@ -64,3 +64,13 @@ Runs
      - not routed
      - 28,100 synthesized with macros, 55%
      - r04_placement_met.rst
+   * - R05 stock clock tree on R04
+     - 3f328e9
+     - clock tree, no repair after it
+     - -42.5 (E7, propagated clocks)
+     - not summed
+     - not run
+     - not routed
+     - not routed
+     - as R04
+     - r05_stock_clock_tree.rst

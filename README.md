@@ -39,7 +39,7 @@ item is listed in `signoff/pending`.
 | setup at SS, placed | met | -1.6 ps WNS, -1.6 ps TNS | R04, 3f328e9 |
 | SLVT share | at most 25% | 0.0% placed | R04 |
 | 943 ps at SS, hold at FF, routed | met | not routed yet | |
-| insertion delay, skew | 350 ps, 80 ps | no clock tree yet | |
+| insertion delay, skew | 350 ps, 80 ps | 564 ps, 140 ps with the stock tree (open) | R05, 3f328e9 |
 | lane stage table | every stage positive and 70% of the period | not measured on a routed database | |
 | fanout of lane and sequencer flops | at most 24 sinks | not measured on a routed database | |
 | static IR drop | 2% per rail | not run | |
