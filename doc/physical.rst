@@ -193,14 +193,14 @@ core M5 straps pass over each macro and a macro grid drops vias to M4.
 Two via settings differ from pdngen's defaults, because the default arrays
 break the deck:
 
-- M6 to M7 with a cut pitch of 0.078 um (V6 spacing 45 nm),
-- M8 to M9 with a cut pitch of 0.114 um.
+- M6 to M7 has a cut pitch of 0.078 um, for the 45 nm V6 spacing.
+- M8 to M9 has a cut pitch of 0.114 um.
 
 The platform gives M8 and M9 no resistance, which stops the flow's own drop
 analysis. ``flow/layer_rc.tcl`` sets the extraction rules' 8.4 and 8.9 ohm/um
-for a minimum-width wire before the final report. The static drop (2% per rail with 3 mW per 256x256, 1.5 mW
-per 64x256 and 1 mW for the 256x64) is judged by sign-off on the routed
-database.
+for a minimum-width wire before the final report. The static drop (2% per
+rail with 3 mW per 256x256, 1.5 mW per 64x256 and 1 mW for the 256x64) is
+judged by sign-off on the routed database.
 
 Clock plan
 ----------
@@ -210,9 +210,10 @@ APB pins. The tree for ``clk`` is built in the clock tree stage as follows.
 
 - A buffered trunk on M6 and M7, at double width and double spacing, runs from
   the pin to the centre of the lane field, and the tree is built from there.
-- The 260 clock gates (``clock_gate``, ICGx1 with SE on ``scan_en``) each drive
-  10 to 16 flops and take their clock at one depth, so each is one level of
-  the tree. Every gated net is listed for the tree builder.
+- The clock gates (``clock_gate``, ICGx1 with SE on ``scan_en``, 296 at
+  ``LANES = 4``) each drive 10 to 16 flops and take their clock at one depth,
+  so each is one level of the tree. Every gated net is listed for the tree
+  builder.
 - The SRAM clock pins are taken off the macro tree and hung on the register
   tree, so the SRAMs are balanced with the registers.
 - Clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51
@@ -367,6 +368,8 @@ Settings that differ from the platform, by stage:
   (``3_6_place_repair_timing``), and that database is ``3_place.odb``.
 - ``flow/supplies.tcl`` connects the supplies of the cells that repair adds
   after the grid.
+- The stock metrics reports are skipped, since they took several minutes a
+  stage.
 
 ``make ci-flow`` runs synthesis through global placement for CI, then
 ``scripts/check_floorplan.py`` and ``flow/ci_checks.tcl`` in both modes.
@@ -385,3 +388,86 @@ every pin and ``clk`` within 10 um of the southwest corner, signals on M1 to M7
 with M8 and M9 for power only and the supply pins on M9, and eight chains,
 each on one clock, balanced within two flops per clock and never ending on a
 first synchronizer stage.
+
+Results through placement
+-------------------------
+
+We have taken two versions of the RTL (``LANES = 4``) through placement at
+943 ps. Timing is at SS (0.63 V, 100 C) with placement parasitics and ideal
+clocks, so it leaves out clock skew. Every path that starts or ends at an SRAM
+rests on the typical-only SRAM views, so those slacks are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first version
+     - second version
+   * - logic cells after synthesis, buffers and ties aside
+     - 93,748
+     - 88,689
+   * - scan flops, clock gates
+     - 8,532, 260
+     - 9,320, 296
+   * - buffers after placement
+     - 23,265
+     - 6,316
+   * - utilization at start, after placement
+     - 54.0%, not measured
+     - 53.3%, 55.2%
+   * - WNS before and after timing repair
+     - -441 ps, -193 ps
+     - -159 ps, -3.8 ps
+   * - TNS after timing repair
+     - -80.7 ns
+     - -0.03 ns
+   * - SLVT cells
+     - 3.5%
+     - 0.4%
+   * - scan chains (``clk``, ``pclk``)
+     - 7 x 1,170, 338
+     - 7 x 1,283, 340
+
+The die of both runs is 288.36 x 192.24 um, derived from the first version.
+The second version needs 286.74 x 191.16 um, and the outline will be derived
+again at RTL freeze.
+
+In the first version the selector's squared correlation (-181 ps), the
+back-substitution multiply straight from the ``u_mem_r`` read port (-193 ps)
+and the lane multipliers of E3 to E6 (-155 to -162 ps, each launched by the
+stage's pass-code register) failed. In the second version these paths meet,
+and the worst paths are outside the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit or stage
+     - worst slack
+     - path
+   * - back-substitution
+     - -3.8 ps
+     - ``operand_b`` to ``m1_high``, multiply
+   * - conversion
+     - -1.2 ps
+     - ``c16_iq_0`` to ``c17_iq``
+   * - inverse square root
+     - -0.7 ps
+     - ``s5_r0`` to ``s6_rg_0``
+   * - sequencer
+     - 69 ps
+     - accumulator to ``r_own_wdata``
+   * - selector
+     - 83 ps
+     - accumulator to ``digits_i``
+   * - lane E0 to E9
+     - 50 ps (E4) to 201 ps (E1)
+     - E4 is the pass decode into the first multiplier
+
+With ``ABC_AREA = 1`` the second version closes at placement with 5.5 ps to
+spare, for 49% more logic cells and 30% more cell area (61.6% in the same
+die). We keep the default script, since the lanes have 50 ps in hand and the
+three short paths lie outside the fixed ten-cycle lane pipeline.
+
+Not run yet: the clock tree, routing, the static drop and every sign-off check
+after placement. ``signoff run --early`` on the placed database passes its
+lock, placement, sdc, constrained and exceptions checks in both modes.

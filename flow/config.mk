@@ -61,4 +61,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # REPORTS
+# The stock metrics take minutes a stage at this size. Timing is reported by our own scripts instead.
+export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
