@@ -392,51 +392,60 @@ first synchronizer stage.
 Results through placement
 -------------------------
 
-We have taken two versions of the RTL (``LANES = 4``) through placement at
-943 ps. Timing is at SS (0.63 V, 100 C) with placement parasitics and ideal
-clocks, so it leaves out clock skew. Every path that starts or ends at an SRAM
-rests on the typical-only SRAM views, so those slacks are estimates.
+We have taken three versions of the RTL (``LANES = 4``) through placement at
+943 ps, the last two after the long products were written in carry-save form.
+Timing is at SS (0.63 V, 100 C) with placement parasitics and ideal clocks, so
+it leaves out clock skew. Every path that starts or ends at an SRAM rests on
+the typical-only SRAM views, so those slacks are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - first version
-     - second version
+     - first
+     - second
+     - third
    * - logic cells after synthesis, buffers and ties aside
      - 93,748
      - 88,689
+     - 87,306
    * - scan flops, clock gates
      - 8,532, 260
      - 9,320, 296
+     - 9,179, 296
    * - buffers after placement
      - 23,265
      - 6,316
+     - 4,532
    * - utilization at start, after placement
      - 54.0%, not measured
      - 53.3%, 55.2%
+     - 53.1%, 54.7%
    * - WNS before and after timing repair
      - -441 ps, -193 ps
      - -159 ps, -3.8 ps
+     - -67 ps, -1.6 ps
    * - TNS after timing repair
      - -80.7 ns
-     - -0.03 ns
+     - -33 ps
+     - -1.6 ps
    * - SLVT cells
      - 3.5%
      - 0.4%
+     - 12 cells
    * - scan chains (``clk``, ``pclk``)
      - 7 x 1,170, 338
      - 7 x 1,283, 340
+     - 7 x 1,263, 340
 
-The die of both runs is 288.36 x 192.24 um, derived from the first version.
-The second version needs 286.74 x 191.16 um, and the outline will be derived
-again at RTL freeze.
+The die of all three is 288.36 x 192.24 um, derived from the first. The third
+needs 286.74 x 191.16 um, and the outline will be derived again at RTL freeze.
 
 In the first version the selector's squared correlation (-181 ps), the
 back-substitution multiply straight from the ``u_mem_r`` read port (-193 ps)
 and the lane multipliers of E3 to E6 (-155 to -162 ps, each launched by the
-stage's pass-code register) failed. In the second version these paths meet,
-and the worst paths are outside the lanes:
+stage's pass-code register) failed. In the third version the worst path of
+each unit and lane stage is:
 
 .. list-table::
    :header-rows: 1
@@ -444,30 +453,38 @@ and the worst paths are outside the lanes:
    * - unit or stage
      - worst slack
      - path
+   * - lane E7
+     - -1.6 ps
+     - ``e6_product_i`` to ``e7_product_i``, second multiplier
    * - back-substitution
-     - -3.8 ps
-     - ``operand_b`` to ``m1_high``, multiply
+     - -0.1 ps
+     - ``acc_i`` to ``acc_i``, accumulate
+   * - lane E4
+     - 5.7 ps
+     - ``e3_is_scale`` to ``e4_n``, pass decode into the first multiplier
    * - conversion
-     - -1.2 ps
-     - ``c16_iq_0`` to ``c17_iq``
-   * - inverse square root
-     - -0.7 ps
-     - ``s5_r0`` to ``s6_rg_0``
-   * - sequencer
-     - 69 ps
-     - accumulator to ``r_own_wdata``
+     - 34 ps
+     - ``c12_e`` to ``c13_pl``
    * - selector
-     - 83 ps
-     - accumulator to ``digits_i``
-   * - lane E0 to E9
-     - 50 ps (E4) to 201 ps (E1)
-     - E4 is the pass decode into the first multiplier
+     - 44 ps
+     - accumulator to ``magnitude_i``
+   * - lane E2, E3, E1, E6, E5
+     - 95, 116, 120, 125, 161 ps
+     -
+   * - sequencer, E0, E9
+     - 129, 162, 168 ps
+     -
 
-With ``ABC_AREA = 1`` the second version closes at placement with 5.5 ps to
+The adder tree (E8) has over 340 ps to spare, so it uses less than 70% of the
+period, which the stage table will have to show on the routed database.
+
+With ``ABC_AREA = 1`` the second version closed at placement with 5.5 ps to
 spare, for 49% more logic cells and 30% more cell area (61.6% in the same
-die). We keep the default script, since the lanes have 50 ps in hand and the
-three short paths lie outside the fixed ten-cycle lane pipeline.
+die). We keep the default script, since the third version comes within
+2 ps with repair alone and 30% less cell area.
 
-Not run yet: the clock tree, routing, the static drop and every sign-off check
-after placement. ``signoff run --early`` on the placed database passes its
-lock, placement, sdc, constrained and exceptions checks in both modes.
+``make ci-flow`` took 23 minutes on four threads (synthesis 8, floorplan 1,
+global placement 10), and the rest of placement 6 minutes. ``signoff run
+--early`` on the placed database passes its lock, placement, sdc, constrained
+and exceptions checks in both modes. Not run yet: the clock tree, routing, the
+static drop and every sign-off check after placement.

@@ -11,7 +11,6 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set site_step 0.054
 set row_step 2.16
 proc snap_down {value step} { return [expr {floor($value / $step + 1e-6) * $step}] }
-proc snap_up {value step} { return [expr {ceil($value / $step - 1e-6) * $step}] }
 
 proc macro_named {block wrapper} {
     foreach inst [$block getInsts] {
