@@ -20,6 +20,130 @@ if {[llength $::sram_clock_pins] != 8} {
   utl::error FLW 910 "expected 8 SRAM clock pins, found [llength $::sram_clock_pins]"
 }
 
+# CLOCK GATES
+# Each gate drives its 3 to 17 registers directly, so the gated nets get no tree and no level of their own. A stronger
+# gate holds the slew on those nets. The placer leaves a gate beside its enable logic, up to 110 um from its registers,
+# which put 269 clock pins over the slew limit at TT (R07). Each gate moves to the median of its registers. Where some
+# of them sit far from the rest (register copies placed near their loads), those get a copy of the gate, with the same
+# clock, enable and test enable, at their own median. The enable path takes the distance instead, and the repair after
+# the tree mends it.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set gate_reach 25.0
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc gated_sinks {gate} {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc place_at_median {inst sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set box [$inst getBBox]
+  $inst setLocation [expr {[median $xs] - [$box getDX] / 2}] [expr {[median $ys] - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+}
+proc farthest_sink {gate} {
+  lassign [centre $gate] gate_x gate_y
+  set worst 0.0
+  foreach iterm [gated_sinks $gate] {
+    lassign [centre [$iterm getInst]] x y
+    set worst [expr {max($worst, (abs($x - $gate_x) + abs($y - $gate_y)) / double($::dbu_per_um))}]
+  }
+  return $worst
+}
+set ::dbu_per_um $dbu
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    lappend gates $inst
+  }
+}
+if {[llength $gates] == 0} {
+  utl::error FLW 915 "no clock gates found"
+}
+set worst_before 0.0
+foreach gate $gates {
+  set worst_before [expr {max($worst_before, [farthest_sink $gate])}]
+}
+set copies 0
+foreach gate $gates {
+  set remaining [gated_sinks $gate]
+  if {[llength $remaining] == 0} {
+    utl::error FLW 914 "clock gate [$gate getName] drives no register"
+  }
+  set target $gate
+  while {[llength $remaining] > 0} {
+    # The group is every register within reach of the median of those left; the rest go to the next copy.
+    set xs {}
+    set ys {}
+    foreach iterm $remaining {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set mid_x [median $xs]
+    set mid_y [median $ys]
+    set group {}
+    set rest {}
+    foreach iterm $remaining x $xs y $ys {
+      if {(abs($x - $mid_x) + abs($y - $mid_y)) / double($dbu) <= $gate_reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    if {$target ne $gate} {
+      set net [odb::dbNet_create $block "[$target getName]_gclk"]
+      foreach pin {CLK ENA SE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$target findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    place_at_median $target $group
+    set remaining $rest
+    if {[llength $remaining] > 0} {
+      incr copies
+      set target [odb::dbInst_create $block $gate_master "clock_gate_copy_$copies"]
+    }
+  }
+}
+global_connect
+detailed_placement
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set worst_after 0.0
+foreach gate $gates {
+  set worst_after [expr {max($worst_after, [farthest_sink $gate])}]
+}
+puts [format "clock gates: %d now %s, %d of them copies; farthest register %.1f um before, %.1f um after" \
+  [llength $gates] [$gate_master getName] $copies $worst_before $worst_after]
+
 # TRUNK
 # From the southwest clock pin to the centroid of the core clock's sinks, a buffer at the pin and then one every 100 um
 # or so. The trunk nets after the first buffer get double width and spacing. The last net is the tap from which the
@@ -100,19 +224,6 @@ if {[llength $::trunk_nets] != $stages} {
 }
 puts [format "trunk from %.2f %.2f to the tap at %.2f %.2f over %d sinks, %d buffers" \
   $pin_x $pin_y $tap_x $tap_y $sinks $stages]
-
-# CLOCK GATES
-# Each gate drives its 3 to 17 registers directly, so the gated nets get no tree and no level of their own. A stronger
-# gate holds the slew on those nets.
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
-set gates 0
-foreach inst [$block getInsts] {
-  if {[string match "ICG*" [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-    incr gates
-  }
-}
-puts "clock gates: $gates now [$gate_master getName]"
 
 # TREE BUILDER
 # Given a list, the builder buffers only those nets, so it leaves the trunk alone. The list is split at spaces and the

@@ -46,6 +46,8 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Repair leaves a tenth of the slew limit for detailed routing: two pins were 7% over it after routing (R07).
+export SLEW_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl

@@ -35,6 +35,9 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend sram_masters [$master getName]
     }
 }
-set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+# The grid's halo is half the rows' halo. With the two equal, the last rail below a row of SRAMs lay on the halo's edge
+# and got no vias up to M5 along the banks, which gave the worst VSS drop of R07 (2.03%, all along that rail).
+set halo [list [expr {$::env(MACRO_ROWS_HALO_X) / 2}] [expr {$::env(MACRO_ROWS_HALO_Y) / 2}] \
+  [expr {$::env(MACRO_ROWS_HALO_X) / 2}] [expr {$::env(MACRO_ROWS_HALO_Y) / 2}]]
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -halo $halo
 add_pdn_connect -grid sram -layers {M4 M5}
