@@ -37,7 +37,7 @@ proc latest_register {} {
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each macro gets a buffer of its own, fed from the nearest net of the register tree that is early enough. Nets below a gate are left out, so no enable stops a macro clock. Upper nets of the tree count too, since the
 # north-east macros have no free leaf within 90 um, and the macro is matched alone later.
-set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaves {}
 set pending [list [$block findNet $::clock_tap_net]]
 while {[llength $pending] > 0} {
@@ -62,15 +62,17 @@ while {[llength $pending] > 0} {
 if {[llength $leaves] == 0} {
   utl::error FLW 912 "no buffered net below the clock tap"
 }
-# A macro pin arrives about 30 ps after its source plus 1.2 ps for each um of wire, as measured on this tree. Each
-# macro takes the source whose estimate comes nearest to its target, without passing it by more than 20 ps.
+# Each macro is fed by two buffers: one at its source drives the wire, one beside the macro's pin drives the pin. With one
+# buffer at the source, the far macros' pins saw 154 ps of wire and 349 ps of slew (R08, SLVT trial). A macro pin is
+# taken to arrive about 50 ps after its source plus 0.6 ps for each um between them. Each macro takes the source whose
+# estimate comes nearest to its target, without passing it by more than 20 ps; the rounds below correct the estimate.
 proc pick_source {leaves pin_x pin_y target} {
   set best {}
   set best_error 1e9
   foreach leaf $leaves {
     lassign $leaf net x y arrival
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set estimate [expr {$arrival + 30.0 + 1.2 * $distance}]
+    set estimate [expr {$arrival + 50.0 + 0.6 * $distance}]
     set error [expr {$estimate > $target + 20.0 ? 1e6 + $estimate : abs($estimate - $target)}]
     if {$error < $best_error} {
       set best [list $net $distance $x $y]
@@ -80,21 +82,22 @@ proc pick_source {leaves pin_x pin_y target} {
   return $best
 }
 
-# A near macro gets its buffer on its pin side. For a far one the buffer sits at the source and drives the long wire.
-# Both are legalized with the others below.
-proc hang_macro {inst buffer leaves target} {
+# The pin's buffer sits on the macro's pin side, the driving buffer at the source. Both are legalized with the others
+# below.
+proc hang_macro {inst leaves target} {
   set iterm [$inst findITerm clk]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $::dbu}]
   lassign [pick_source $leaves $pin_x $pin_y $target] net distance x y
-  if {$distance <= 40.0} {
-    set x [expr {$pin_x + ([$inst getOrient] eq "MY" ? 2.0 : -2.0)}]
-    set y $pin_y
-  }
-  $buffer setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
+  set driver [dict get $::macro_drivers [$inst getName]]
+  set buffer [dict get $::macro_buffers [$inst getName]]
+  $buffer setLocation [expr {int(($pin_x + ([$inst getOrient] eq "MY" ? 2.0 : -2.0)) * $::dbu)}] \
+    [expr {int($pin_y * $::dbu)}]
   $buffer setPlacementStatus PLACED
-  set input [$buffer findITerm A]
+  $driver setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
+  $driver setPlacementStatus PLACED
+  set input [$driver findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
@@ -104,14 +107,24 @@ proc hang_macro {inst buffer leaves target} {
 }
 
 set target [expr {[latest_register] - 20.0}]
+set ::macro_drivers [dict create]
+set ::macro_buffers [dict create]
 foreach entry $::sram_clock_pins {
   set inst [$block findInst [lindex $entry 0]]
-  set buffer [odb::dbInst_create $block $macro_buffer clk_macro_[$inst getId]]
-  set macro_net [odb::dbNet_create $block clk_macro_net_[$inst getId]]
+  set id [$inst getId]
+  set driver [odb::dbInst_create $block $macro_buffer clk_macro_drive_$id]
+  set buffer [odb::dbInst_create $block $macro_buffer clk_macro_$id]
+  set feed_net [odb::dbNet_create $block clk_macro_feed_$id]
+  set macro_net [odb::dbNet_create $block clk_macro_net_$id]
+  $feed_net setSigType CLOCK
   $macro_net setSigType CLOCK
+  [$driver findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $macro_net
   [$inst findITerm clk] connect $macro_net
-  hang_macro $inst $buffer $leaves $target
+  dict set ::macro_drivers [$inst getName] $driver
+  dict set ::macro_buffers [$inst getName] $buffer
+  hang_macro $inst $leaves $target
 }
 global_connect
 detailed_placement
@@ -127,8 +140,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$arrival <= $latest} {
       continue
     }
-    set buffer [[[$inst findITerm clk] getNet] getFirstOutput]
-    hang_macro $inst [$buffer getInst] $leaves [expr {$target - ($arrival - $target)}]
+    hang_macro $inst $leaves [expr {$target - ($arrival - $target)}]
     incr moved
   }
   if {$moved == 0} {
@@ -172,9 +184,11 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 
 # MATCHING DELAY
-# A register leaf whose latest pin still arrives a buffer's delay (50 ps at most) ahead of the latest register pin gets
-# one buffer at its driver, so no leaf can end up later than that pin. A leaf that also feeds a macro's buffer is left
-# alone, since the buffer would delay the macro with it.
+# A register leaf whose latest pin arrives well ahead of the latest register pin gets small buffers ahead of its driver,
+# one a round, while the step that the last one gave still fits under that pin. The buffer drives only the leaf's driver,
+# so it adds some 20 ps and leaves the leaf's slew alone; a buffer after the driver carried its 20 registers, added 76 ps
+# with 139 ps of slew and became the latest pin itself (R08). A leaf that also feeds a macro's buffer is left alone,
+# since the buffer would delay the macro with it.
 proc feeds_macro {net} {
   foreach iterm [$net getITerms] {
     if {[string match "clk_macro*" [[$iterm getInst] getName]]} {
@@ -184,24 +198,67 @@ proc feeds_macro {net} {
   return 0
 }
 
+# A delay ahead of the driver delays every load of the driver, so the net may clock registers only: no buffer, no gate.
+proc only_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|ICG|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The driver's clock input: A of a buffer, CLK of a clock gate.
+proc clock_input {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK]
+  }
+  return $iterm
+}
+
 set delay_buffer BUFx2_ASAP7_75t_L
-set buffer_delay 50.0
 set latest [latest_register]
 set inserted 0
-dict for {name arrivals} [leaf_groups] {
-  if {[tcl::mathfunc::max {*}$arrivals] + $buffer_delay > $latest || [string match "clk_macro_net_*" $name]} {
-    continue
+set steps [dict create]
+for {set round 1} {$round <= 6} {incr round} {
+  set count 0
+  dict for {name arrivals} [leaf_groups] {
+    if {[string match "clk_macro_net_*" $name]} {
+      continue
+    }
+    set arrival [tcl::mathfunc::max {*}$arrivals]
+    if {[dict exists $steps $name]} {
+      lassign [dict get $steps $name] before step
+      set step [expr {$arrival - $before}]
+    } else {
+      set step 20.0
+    }
+    if {$arrival >= $latest - 25.0 || $arrival + $step > $latest} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [feeds_macro $net] || ![only_registers $net]} {
+      continue
+    }
+    set input [clock_input [$driver getInst]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    dict set steps $name [list $arrival $step]
+    insert_buffer -net [[$input getNet] getName] -load_pins [get_pins [[$driver getInst] getName]/[[$input getMTerm] getName]] \
+      -buffer_cell $delay_buffer -location [location_of [$driver getInst]] -buffer_name clk_match -net_name clk_match_net
+    incr count
   }
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [feeds_macro $net]} {
-    continue
+  set inserted [expr {$inserted + $count}]
+  if {$count == 0} {
+    break
   }
-  incr inserted
-  insert_buffer -net $name -buffer_cell $delay_buffer -location [location_of [$driver getInst]] \
-    -buffer_name clk_match -net_name clk_match_net
+  estimate_parasitics -placement
 }
-puts [format "matching: latest register pin %.1f ps, %d leaves delayed" $latest $inserted]
+puts [format "matching: latest register pin %.1f ps, %d delay buffers ahead of %d leaves" $latest $inserted \
+  [dict size $steps]]
 estimate_parasitics -placement
 
 set arrivals {}

@@ -1,3 +1,6 @@
+# The clock's own cells (trunk, tree, gates, macro buffers) are SLVT: on the tree of R08 that took the latest clock pin
+# from 395.8 to 353.7 ps at SS (estimated wires), for some 900 cells, far inside the SLVT share. Delay cells that match
+# early leaves stay LVT.
 # Estimates for clock wires follow M5, where the tree is routed, instead of the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 
@@ -27,7 +30,7 @@ if {[llength $::sram_clock_pins] != 8} {
 # of them sit far from the rest (register copies placed near their loads), those get a copy of the gate, with the same
 # clock, enable and test enable, at their own median. The enable path takes the distance instead, and the repair after
 # the tree mends it.
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 set gate_reach 25.0
 proc median {values} {
   set values [lsort -real $values]
@@ -148,7 +151,7 @@ puts [format "clock gates: %d now %s, %d of them copies; farthest register %.1f 
 # From the southwest clock pin to the centroid of the core clock's sinks, a buffer at the pin and then one every 100 um
 # or so. The trunk nets after the first buffer get double width and spacing. The last net is the tap from which the
 # tree is built.
-set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_pitch 100.0
 
 set root_net [$block findNet clk]
@@ -231,5 +234,5 @@ puts [format "trunk from %.2f %.2f to the tap at %.2f %.2f over %d sinks, %d buf
 # in both, the register arrivals spread over 400 ps.
 set ::env(CTS_ARGS) [list -clk_nets "$::clock_tap_net pclk" -sink_clustering_enable \
   -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
   -repair_clock_nets]
