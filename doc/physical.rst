@@ -203,6 +203,11 @@ for a minimum-width wire before the final report. The static drop (2% per
 rail with 3 mW per 256x256, 1.5 mW per 64x256 and 1 mW for the 256x64) is
 judged by sign-off on the routed database.
 
+The macro grid's halo is half the rows' halo (0.54 um). With the two equal,
+the last rail below each row of SRAMs lay on the halo's edge and got no vias
+up to M5 along the banks; in R07 that rail carried the worst VSS drop (2.03%,
+14.2 mV, all along it).
+
 Clock plan
 ----------
 
@@ -213,38 +218,81 @@ APB pins. Our two hooks build the tree for ``clk`` in the clock tree stage.
 
 - It takes the eight SRAM clock pins off the net, so the builder can't put the
   macros on a tree of their own.
+- It swaps the clock gates to ICGx3 and moves each to the median of its
+  registers. Each gate drives its 3 to 17 registers directly, so the gate is
+  the last level of the tree. Where some of a gate's registers lie more than
+  25 um from the median of the rest (register copies placed near their loads),
+  they get a copy of the gate, with the same clock, enable and test enable, at
+  their own median. On the frozen RTL's placement that made 18 copies and
+  brought the farthest register from 112 um to 25 um of its gate; in R07, with
+  the gates left where the placer put them, 269 clock pins behind them broke
+  the 60 ps slew limit at TT.
 - It places a trunk of two BUFx16f, one at the pin and one halfway along an L
-  from the pin to the centroid of the ``clk`` sinks, and gives both trunk nets
-  a double-width, double-spacing rule. Clock nets are routed on M4 to M7.
-- It swaps the 296 clock gates to ICGx3 (LVT). Each drives its 3 to 17
-  registers directly, so the gate is the last level of the tree.
+  from the pin to the centroid of the ``clk`` sinks, and gives the trunk nets
+  after the first buffer a double-width, double-spacing rule. The port's own
+  net keeps the default rule, since the doubled rule left six markers at the
+  pin in R07. Clock nets are routed on M4 to M7.
 - It hands the builder only the tap net and ``pclk``, so the trunk is not
-  buffered again and the gated nets get no level of their own.
+  buffered again and the gated nets get no level of their own. The builder
+  uses BUFx4, BUFx8 and BUFx12f with clusters of 20 sinks within 50 um.
 
 ``flow/clock_leaves.tcl`` runs after it:
 
 - It reads the SDC again with ``::clock_tree_built`` set, so the clocks are
   propagated and the port budgets count from the mean register arrival.
-- Each SRAM gets its own BUFx12f, fed from the tree net whose estimated
-  arrival comes nearest to 20 ps ahead of the latest register. A macro that
-  lands later than that register moves to an earlier source, and one that is
-  more than 30 ps early gets small buffers ahead of its own, stepped by the
+- Each SRAM gets two BUFx12f: one at the tree net whose estimated arrival
+  comes nearest to 20 ps ahead of the latest register, and one beside the
+  macro's clock pin. With a single buffer at the source, the far macros saw
+  154 ps of wire and 349 ps of slew at their pins. A macro that lands later
+  than the latest register moves to an earlier source, and one that is more
+  than 30 ps early gets small buffers ahead of its pin buffer, stepped by the
   delay that the last one gave.
-- A register leaf whose latest pin is still more than 50 ps ahead of the
-  latest register gets one BUFx2 at its driver, unless it also feeds a
-  macro's buffer.
+- A register leaf whose latest pin is more than 25 ps ahead of the latest
+  register gets BUFx2 delay cells ahead of its driver, one a round while the
+  last step still fits, unless the leaf also drives a buffer, a gate or a
+  macro's buffer. A delay cell placed after the driver carried the leaf's 20
+  registers, added 76 ps with 139 ps of slew and became the latest pin itself
+  (R08).
 - Setup and hold are then repaired and the cells legalized.
 
-Clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51
-ohm/um in both hooks and in our own scripts. The budget for insertion delay
-was 90 ps for the port and trunk, 200 ps for the tree and 50 ps for the gate
-level, 340 ps against the limit of 350 ps. On the R04 netlist (run R06) the
-trunk took 108 ps, the builder's tree from the tap 205 to 245 ps to the free
-registers, and the gates arrive 25 to 70 ps after their inputs. Skew came to
-58 ps and insertion to 373 ps, and 366 ps and 91 ps once routed (R07). The
-frozen RTL gave 396 ps and 73 ps after the tree (R08). The port's own net
-keeps the default rule, since the doubled rule left six markers at the pin
-in R07.
+The clock's own cells (trunk, tree, gates and macro buffers) are SLVT, and
+only the delay cells are LVT. Clock wires are estimated on M5 (19 ohm/um)
+instead of the platform's 51 ohm/um in both hooks and in our own scripts.
+
+Insertion delay and skew at SS, estimated wires after the tree unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - insertion (ps)
+     - skew (ps)
+   * - R05
+     - stock tree
+     - 564
+     -
+   * - R06
+     - designed trunk, gates listed to the builder
+     - 410
+     -
+   * - R06
+     - designed trunk, gates driving their registers directly
+     - 373
+     - 58
+   * - R07
+     - the same, routed
+     - 366
+     - 91
+   * - R08
+     - the same on the frozen RTL
+     - 395.8
+     - 73.0
+   * - trial on R08's placement
+     - SLVT clock cells, gates at their registers, two buffers a macro,
+       delays ahead of the leaf drivers
+     - 316.2
+     - 29.7
 
 Scan
 ----
@@ -388,6 +436,8 @@ Settings that differ from the platform, by stage:
   ``*x1p*`` and ``*xp*`` cells stay out.
 - Repair works on both corners (``CORNERS = slow fast``, the SRAM views in
   both), and may use RVT and SLVT. SLVT must stay under a quarter of the cells.
+- Design repair keeps a tenth of the slew limit in hand (``SLEW_MARGIN =
+  10``), since two pins were 7% over the limit after routing in R07.
 - Timing repair at the floorplan is turned off, because without wires it moved
   thousands of cells to SLVT. The placed netlist is repaired instead
   (``3_6_place_repair_timing``), and that database is ``3_place.odb``.

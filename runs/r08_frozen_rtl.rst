@@ -58,5 +58,6 @@ setup with 309 more hold buffers.
 
 The first detailed route was killed by the kernel for lack of memory after 83
 minutes (32 GB), while R07's sign-off run shared the machine. It was started
-again from the global route alone. Not done yet: detailed routing, the GDS,
-the ``signoff`` run and the project's scripts on the routed database.
+again from the global route alone, and that run ended with the session before
+it finished. R08 has no routed database; the frozen RTL was routed in R09,
+with the clock and grid changes that R07's sign-off and R08's tree called for.
