@@ -100,6 +100,13 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-gds
 	touch $@
 
+# ECO TRIAL
+# flow/eco.tcl on a copy of the router's database, written to 5_4_eco.odb; make final does not read it (see the script).
+.PHONY: eco-trial
+eco-trial: route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 # CHECKS
 die-size: synth
 	$(ODB_PYTHON) flow/die_size.py $(RESULTS)/1_synth.odb

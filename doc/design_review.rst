@@ -65,18 +65,21 @@ argument (verification.rst).
        row arithmetic and bank steering. The tap select moves into E1.
      - lane stage table on placed and routed timing at SS: E0 79% and E1 65%
        routed before the freeze (R07), 89% and 81% after the tree of the
-       frozen RTL (R08)
+       frozen RTL (R08), 78% and 76% routed (R09)
    * - DR-07
      - A gate on 170 flops needs its own buffer level and clocks them about
        70 ps late. A trunk-fed tree does not balance gated branches.
      - high
      - Each gate drives its 3 to 17 clock pins directly as the last tree
-       level (an ICGx3), clock wires are estimated on M5, the SRAM clocks are
-       hung on the register tree, and early leaves get matching delay after
-       the tree.
+       level (an SLVT ICGx3 at the median of its registers, copied where they
+       split), clock wires are estimated on M5, the SRAM clocks are hung on
+       the register tree by two buffers each, and early leaves get matching
+       delay ahead of their drivers.
      - insertion and skew script after the tree and on the routed database:
-       skew 58 ps (R06), 91 ps routed (R07) and 73 ps (R08); insertion 366 to
-       396 ps against 350, open in signoff/pending
+       skew 58 ps (R06), 91 ps routed (R07), 73 ps (R08), 30.0 ps after the
+       tree and 49.9 ps routed (R09); insertion 366 to 396 ps before R09,
+       316.6 ps after the tree and 324.4 ps routed in R09 (limit 350); the
+       sign-off's clock-pin slew at TT 42.7 ps (R09, limit 60)
    * - DR-08
      - The kit models of two macro types OR each write into the stored word,
        and one type ships no model.

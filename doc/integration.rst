@@ -33,7 +33,9 @@ Clocks and resets
 - ``clk`` enters at the southwest corner of the macro, where the chip's clock
   spine drops. The block's own tree is balanced from that pin. The chip-level
   clock must arrive there with the slew that the port's driving cell in the
-  constraints assumes.
+  constraints assumes. From the pin, the tree of R09 reaches the registers
+  at SS in 288.9 to 324.4 ps and the SRAMs in 274.4 to 299.6 ps (extracted,
+  the project's ``clock_report.tcl``).
 - ``pclk`` is asynchronous to ``clk``. No chip-level relation may be assumed
   between them, and none is needed.
 - ``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronized in
@@ -76,4 +78,6 @@ Power
 The block's supply pins are its M9 straps (VDD and VSS). The static IR-drop
 limit of 2% per rail applies to the block alone, fed at its pins. At the chip
 level the drops of the chip grid and of the block add, so the chip's own share
-must be allotted from the chip's budget.
+must be allotted from the chip's budget. In R09 the block drew 71.3 mW at
+TT on the bench's workload (41.7 mW of it in the SRAMs, by their Liberty
+figures), and its own static drop was 0.72% on VDD and 0.64% on VSS.

@@ -446,6 +446,30 @@ Settings that differ from the platform, by stage:
 - The stock metrics reports are skipped, since they took several minutes a
   stage.
 
+An ECO on the routed database is written but not yet part of ``make final``.
+``make eco-trial`` runs ``flow/eco.tcl`` on a copy of the router's database
+(``5_2_route_drt.odb``) and writes ``5_4_eco.odb``, which nothing reads yet. The
+script extracts the layout with the platform's rules, as the final report
+does, and then:
+
+- puts one BUFx2 ahead of every endpoint whose hold slack is under 3 ps at
+  either corner, where the endpoint keeps 40 ps of setup slack;
+- gives every net with a pin over 95% of the slew limit a second driver (a
+  copy of a buffer driver, or a BUFx4) for the half of its loads farthest
+  from the driver;
+- takes the trunk's double-width rule off the nets that carry it, since a
+  0.29 um M5 jog at that width broke the deck's M5.W.3 in R09;
+- legalizes the new cells with every other cell locked, removes the wires of
+  every touched net, and routes those again (global route incremental, then
+  the detailed router).
+
+It stops with an error rather than make over 200 edits. On R09 its
+extraction gave the sign-off's worst hold (-1.38 ps) to within 0.01 ps, and it
+chose three hold endpoints, two nets near the slew limit and two trunk nets.
+The detailed router's first pass then ran clean over 20% of the die and
+jumped to 978,447 markers at 38 GB, and the run was stopped: the cause is not
+found, so the last hold, slew and deck misses of R09 stay open.
+
 ``make ci-flow`` runs synthesis through global placement for CI, then
 ``scripts/check_floorplan.py`` and ``flow/ci_checks.tcl`` in both modes.
 The latter fails on a constraint that matches nothing, on an unconstrained

@@ -104,3 +104,13 @@ Runs
      - not routed
      - 29,039 placed with macros, 56%
      - r08_frozen_rtl.rst
+   * - R09 frozen RTL to GDS, whole signoff run
+     - 7646517
+     - GDS and a whole signoff run
+     - +14.0 (signoff, SS)
+     - 0.0
+     - -1.4 (``u_mem_r`` write data, FF)
+     - 0
+     - 0 router markers; 2 deck markers (M5.W.3)
+     - 29,087 with macros, 55.8%; 581,612 um of wire
+     - r09_frozen_rtl_routed.rst

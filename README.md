@@ -13,7 +13,7 @@ thresholds. The block is one flat ASAP7 macro with eight SRAMs, clocked at
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of run R07, as the flow's final report draws
+The picture is the routed design of run R09, as the flow's final report draws
 it (`final_routing.webp.png` in the reports folder, scaled to 1000 pixels wide
 with ImageMagick's `convert`): the Q banks along the north edge, the capture and working memories on the
 west edge, `u_mem_r` on the south edge, and the lane field in the middle. The
@@ -26,38 +26,52 @@ a die of 285.12 x 190.08 um (core 280.80 x 185.76 um, 54% of it taken by the
 synthesized cells and the SRAMs at the start). From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test.
 
-The first full pass (R07) took the netlist from before the freeze to GDS and
-through a whole `signoff run`: setup at 943 ps is met at SS with extracted
-parasitics (+10.3 ps), and LVS, equivalence, the RTL comparison, the bench on
-both netlists, power and the grid pass. Hold at one scan port, clock-pin slew
-at TT, one slew limit and the VSS drop (2.03%) failed, and the router left 6
-markers at the clock pin. The failed crossing and structure lists and the
-shift-mode reset paths were fixed in the constraints and configuration and
-pass on the same database. The run's drc and routing checks had not ended
-when this README was written (commit 410bc96).
-The frozen RTL (R08) has reached global routing with setup met, the stage
-table passing after the tree and the fanout within 24. Its detailed routing,
-GDS and sign-off run are not done. Every open item is listed in
-`signoff/pending`.
+Run R09 took the frozen RTL to GDS with the flow of commit 7646517 and through
+a whole `signoff run` in both modes at SS, TT and FF on the extracted
+database (`runs/r09_frozen_rtl_routed.rst`). Closed in it: setup at 943 ps
+(+14.0 ps at SS), routing (no router marker, no open, no short), LVS,
+equivalence, the RTL comparison, the bench on the synthesized and final
+netlists, coverage, mutants, structure, crossings, constraints, power, the
+static drop (0.72% VDD, 0.64% VSS), clock-pin slew at TT (42.7 ps at worst)
+and port buffers; our own scripts on the same database pass (insertion
+324.4 ps, skew 49.9 ps, every lane stage, fanout, SLVT share, scan shift,
+four-state reset). Open, each in `signoff/pending` with its figure:
+
+- hold at FF: -1.4 ps on three endpoints (two `u_mem_r` write-data pins and
+  `cap_tdata[55]`);
+- slew at FF: 16 pins up to 0.3256 ns against 0.32 ns, the loads of one
+  buffer of 90 loads;
+- two deck markers (M5.W.3) on a 0.29 um jog of a clock-trunk net that keeps
+  the trunk's double-width rule;
+- logic cells: 82,804 against the requirements' 50,000.
+
+An ECO for the first three (`flow/eco.tcl`, `make eco-trial`) chooses its
+edits from its own extraction, which reads the same hold as the sign-off,
+but its detailed-router pass failed on R09 and was stopped; it is not part of
+`make final` yet. The figures below come from R09 (commit 7646517, sign-off
+recorded in `runs/signoff.csv`) unless the table names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | bench `workload`, cdd1e4d |
-| coefficients against the model | bit-exact | bit-exact in 9 runs, 14 cases | bench, cdd1e4d |
-| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `--only mutants`, cdd1e4d |
+| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | R09 sign-off bench, 7646517 |
+| coefficients against the model | bit-exact | bit-exact in 9 runs, 14 cases | R09 sign-off bench, 7646517 |
+| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R09 sign-off, 7646517 |
 | RTL lines and branches covered | 90% | 99.6%, 98.8% | `--only coverage`, 4f14b80 |
-| size | about 50,000 cells | 82,804 logic cells at 4 lanes (open) | R08, 4f14b80 |
+| size | about 50,000 cells | 82,804 logic cells at 4 lanes (open) | R09, 7646517 |
 | lane count | 4 to 8 | 4 | R01 |
-| 943 ps at SS, routed | met | +10.3 ps (R07); R08 not routed | R07, 8fda30e |
-| hold at every corner, routed | met | -7.9 ps at `scan_in[7]` (open) | R07, 8fda30e |
-| SLVT share | at most 25% | 0.1% routed | R07 |
-| insertion delay, skew | 350 ps, 80 ps | 366 ps, 91 ps routed (R07); 396 ps, 73 ps after the tree (R08) (open) | R07, R08 |
-| lane stage table | every stage positive and 70% of the period | all pass after the tree (77% to 95%, R08); R07 routed E1 65%, E8 57% | R08, R07 |
-| fanout of lane and sequencer flops | at most 24 sinks | at most 20 placed (R08); 280 before the freeze (R07) | R08, R07 |
-| static IR drop | 2% per rail | VSS 2.03%, VDD within (open) | R07 |
-| bench on the synthesized and final netlists | every run passes | 16 of 16 | R07 |
-| scan shift through every chain | clean | 8 chains clean | R07 |
-| no unknown control output after reset | none | none, RTL and R07 netlist | R07, cdd1e4d |
+| 943 ps at SS, routed | met | +14.0 ps | R09, 7646517 |
+| hold at every corner, routed | met | -1.4 ps at FF, 3 endpoints (open) | R09, 7646517 |
+| slew limit at every corner | 0.32 ns | 0.3256 ns at FF, 16 pins (open) | R09, 7646517 |
+| deck markers | none | 2 (M5.W.3, open) | R09, 7646517 |
+| SLVT share | at most 25% | 1.0% routed | R09, 7646517 |
+| insertion delay, skew | 350 ps, 80 ps | 324.4 ps, 49.9 ps routed | R09, 7646517 |
+| lane stage table | every stage positive and 70% of the period | all pass routed (76% to 92%) | R09, 7646517 |
+| fanout of lane and sequencer flops | at most 24 sinks | at most 20 routed | R09, 7646517 |
+| static IR drop | 2% per rail | VDD 0.72%, VSS 0.64% | R09, 7646517 |
+| clock-pin slew at TT | 60 ps | 42.7 ps | R09, 7646517 |
+| bench on the synthesized and final netlists | every run passes | 18 of 18 | R09, 7646517 |
+| scan shift through every chain | clean | 8 chains clean | R09, 7646517 |
+| no unknown control output after reset | none | none, RTL and R09 netlist | R09, 7646517 |
 
 ## Repository
 
@@ -95,6 +109,7 @@ database. It took 32 minutes in a fresh clone on this machine at bce2559.
 `make signoff` runs every stage, the `signoff` command with `--record`, and the
 project's own scripts (`make own-checks`, `doc/checks.rst`) on the routed
 database; each stage is redone only when its inputs change. A flat run needs
-about 33 GB in detailed routing and took about three and a half hours on 8
-threads (R07), so nothing else large should share the machine with it.
+about 35 GB in detailed routing; on 12 threads R09 took two hours and ten
+minutes from the floorplan to GDS (81 minutes of it in detailed routing) and the sign-off 55
+minutes, so nothing else large should share the machine with it.
 `build/` holds every generated file.
