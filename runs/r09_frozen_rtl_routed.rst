@@ -66,7 +66,13 @@ passes except these:
        nothing left to hold: the router's markers, the VSS drop, the
        clock-pin slew and the scan port buffers all pass now
 
-Figures from the same run: static drop VDD 0.72%, VSS 0.64% (2.03% in R07);
+With ``signoff/pending`` brought up to date (the four rows that held nothing
+removed, the three misses above listed with their figures), the whole run was
+made again on the same database (-j 8, 57 minutes, ``--record``): **SIGNOFF
+OPEN**, 25 checks passed, open: drc, slack, electrical; not applicable:
+frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults.
+
+Figures from the first run: static drop VDD 0.72%, VSS 0.64% (2.03% in R07);
 clock-pin slew at TT 42.7 ps at worst (167.7 ps in R07); port skew of ``clk``
 11 ps at SS; power 71.3 mW at TT on the workload, 41.7 mW of it in the SRAMs;
 LVS, equivalence, the RTL comparison, the bench on the synthesized and final

@@ -106,7 +106,7 @@ Runs
      - r08_frozen_rtl.rst
    * - R09 frozen RTL to GDS, whole signoff run
      - 7646517
-     - GDS and a whole signoff run
+     - GDS and a whole signoff run (SIGNOFF OPEN)
      - +14.0 (signoff, SS)
      - 0.0
      - -1.4 (``u_mem_r`` write data, FF)

@@ -28,7 +28,8 @@ change needs a reason from a report, a review or a failing test.
 
 Run R09 took the frozen RTL to GDS with the flow of commit 7646517 and through
 a whole `signoff run` in both modes at SS, TT and FF on the extracted
-database (`runs/r09_frozen_rtl_routed.rst`). Closed in it: setup at 943 ps
+database (`runs/r09_frozen_rtl_routed.rst`); its verdict is **SIGNOFF OPEN**:
+25 checks pass and drc, slack and electrical are open. Closed in it: setup at 943 ps
 (+14.0 ps at SS), routing (no router marker, no open, no short), LVS,
 equivalence, the RTL comparison, the bench on the synthesized and final
 netlists, coverage, mutants, structure, crossings, constraints, power, the
