@@ -466,9 +466,11 @@ does, and then:
 It stops with an error rather than make over 200 edits. On R09 its
 extraction gave the sign-off's worst hold (-1.38 ps) to within 0.01 ps, and it
 chose three hold endpoints, two nets near the slew limit and two trunk nets.
-The detailed router's first pass then ran clean over 20% of the die and
-jumped to 978,447 markers at 38 GB, and the run was stopped: the cause is not
-found, so the last hold, slew and deck misses of R09 stay open.
+The detailed router then assigned tracks to every wire of the block, ran its
+first pass clean over 20% of the die and jumped to 978,447 markers at 38 GB,
+and the run was stopped. A second trial, with the other cells unlocked only
+after routing, gave the same count. The cause is not found, so the last hold,
+slew and deck misses of R09 stay open.
 
 ``make ci-flow`` runs synthesis through global placement for CI, then
 ``scripts/check_floorplan.py`` and ``flow/ci_checks.tcl`` in both modes.

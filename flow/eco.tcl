@@ -1,6 +1,9 @@
 # ECO ON THE ROUTED DATABASE (TRIAL, NOT PART OF make final)
-# Run by 'make eco-trial'. Its one run, on R09, went wrong in the detailed router: the first 20% of the first pass was
-# clean, then 978,447 markers and 38 GB, and it was stopped. Until that is understood, make final does not use it.
+# Run by 'make eco-trial'. On R09 it went wrong twice in the detailed router: the router assigned tracks to every wire of
+# the block (359,730 vertical, 251,456 horizontal), the first 20% of its first pass was clean, then it reported 978,447
+# markers at 38 GB and was stopped. Unlocking the other cells only after routing, instead of while the incremental
+# global route was open, gave the same count, so that is not the cause. Until the cause is found, make final does not
+# use this script.
 # Reads a copy of the router's database (5_2_route_drt.odb), extracts it, and mends what the corners still find there:
 # - a hold slack under 3 ps at either corner: one BUFx2 ahead of the endpoint pin, where the endpoint keeps at least
 #   40 ps of setup slack (the flow's extraction gave sign-off's worst hold to 0.01 ps in R09);
@@ -157,9 +160,12 @@ if {[llength $hold_edits] + [llength $slew_nets] + [llength $ndr_nets] > $max_ed
 set touched {}
 set new_cells {}
 if {[llength $hold_edits] + [llength $slew_nets] + [llength $ndr_nets] > 0} {
+  # Only the new cells may move. The others are locked here and unlocked after routing.
+  set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   global_route -start_incremental
@@ -231,11 +237,6 @@ if {[llength $hold_edits] + [llength $slew_nets] + [llength $ndr_nets] > 0} {
 
   global_connect
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
   # Each touched net and each net on a moved cell is routed again.
   foreach cell $new_cells {
     foreach iterm [$cell getITerms] {
@@ -253,6 +254,9 @@ if {[llength $hold_edits] + [llength $slew_nets] + [llength $ndr_nets] > 0} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   if {![design_is_routed]} {
     utl::error FLW 931 "the ECO left nets unrouted"
   }

@@ -106,5 +106,10 @@ the two nets near the slew limit (``net7944``, 90 loads, and
 ``u_seq/_0924_``) and the two nets on the trunk rule (``net9727``,
 ``clk_trunk_net_29726``). The five new cells legalized within 9.9 um. The
 detailed router's first pass was clean over 20% of the die, then reported
-978,447 markers at 38 GB, and the run was stopped. R09's database is left as
-the router made it, and its misses stay open in ``signoff/pending``.
+978,447 markers at 38 GB, and the run was stopped. A second trial, which
+unlocked the other cells only after routing instead of while the incremental
+global route was open, gave the same 978,447 markers at the same point (30% of
+the first pass) and was stopped too. In both the router assigned tracks to
+every wire of the block (359,730 vertical and 251,456 horizontal). R09's
+database is left as the router made it, and its misses stay open in
+``signoff/pending``.
