@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 12
 FLOW_WORK ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_ARGS ?=

@@ -7,6 +7,25 @@ source $::env(PROJECT_DIR)/flow/flow.sdc
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
+# TRUNK RULE
+# The tree builder's wire repair splits long trunk nets with buffers of its own. Every net from the port's first buffer
+# to the tap gets the trunk rule again, so no piece of a split trunk is left on another rule.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set net [[$block findBTerm clk] getNet]
+set trunk_count 0
+while {[$net getName] ne $::clock_tap_net} {
+  if {[llength [$net getBTerms]] == 0} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_count
+  }
+  set loads [lmap iterm [$net getITerms] { if {[$iterm getIoType] ne "INPUT"} continue; set iterm }]
+  if {[llength $loads] != 1 || ![string match "BUF*" [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 921 "trunk net [$net getName] has [llength $loads] loads before the tap"
+  }
+  set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
+puts "trunk rule on $trunk_count nets from the port to the tap"
+
 proc location_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]

@@ -183,7 +183,9 @@ set rise [expr {$tap_y - $pin_y}]
 set run [expr {$tap_x - $pin_x}]
 set length [expr {abs($rise) + abs($run)}]
 set stages [expr {max(2, int(ceil($length / $trunk_pitch)))}]
-create_ndr -name clock_trunk -spacing *2 -width *2
+# The deck bars a width of an even multiple of the minimum on M4 to M7 (M4.W.3 to M7.W.3), which double width broke at a
+# jog (R09). The trunk keeps the minimum width and doubles only its spacing.
+create_ndr -name clock_trunk -spacing *2 -width *1
 set reference [lindex [$root_net getITerms] 0]
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set along [expr {$length * ($stage - 1) / double($stages)}]

@@ -62,3 +62,9 @@ output_ns = [0.0, 5.0]
 figure = "solve_cycles_at_8_lanes"
 value = "bench_solve_cycles * bench_lanes / 8"
 max = 40000
+
+# Outline fixed at RTL freeze: 285.12 x 190.08 um, 3:2, from 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 54195
+max = 54196
