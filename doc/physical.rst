@@ -229,9 +229,11 @@ APB pins. Our two hooks build the tree for ``clk`` in the clock tree stage.
   the 60 ps slew limit at TT.
 - It places a trunk of two BUFx16f, one at the pin and one halfway along an L
   from the pin to the centroid of the ``clk`` sinks, and gives the trunk nets
-  after the first buffer a double-width, double-spacing rule. The port's own
-  net keeps the default rule, since the doubled rule left six markers at the
-  pin in R07. Clock nets are routed on M4 to M7.
+  after the first buffer a rule of minimum width and double spacing. The deck
+  allows only odd multiples of the minimum width on M4 to M7 (M4.W.3 to
+  M7.W.3), and a double-width M5 jog broke that in R09. The port's own net
+  keeps the default rule, since a wider rule left six markers at the pin in
+  R07. Clock nets are routed on M4 to M7.
 - It hands the builder only the tap net and ``pclk``, so the trunk is not
   buffered again and the gated nets get no level of their own. The builder
   uses BUFx4, BUFx8 and BUFx12f with clusters of 20 sinks within 50 um.
@@ -240,6 +242,9 @@ APB pins. Our two hooks build the tree for ``clk`` in the clock tree stage.
 
 - It reads the SDC again with ``::clock_tree_built`` set, so the clocks are
   propagated and the port budgets count from the mean register arrival.
+- It walks the trunk from the port to the tap and gives every net the trunk
+  rule again. The builder's wire repair splits long trunk nets with buffers of
+  its own (``wire9728`` in R09), and each piece must carry the same rule.
 - Each SRAM gets two BUFx12f: one at the tree net whose estimated arrival
   comes nearest to 20 ps ahead of the latest register, and one beside the
   macro's clock pin. With a single buffer at the source, the far macros saw
@@ -423,8 +428,8 @@ Flow
 ----
 
 ``make synth``, ``floorplan``, ``global_place``, ``place``, ``cts``, ``route``
-and ``final`` run the stages into ``build/flow/`` with four threads
-(``NUM_CORES``). A stage is redone when the content of its inputs, its section
+and ``final`` run the stages into ``build/flow/`` with twelve threads
+(``NUM_CORES``), fixed because the detailed router's result depends on it. A stage is redone when the content of its inputs, its section
 of ``flow/config.mk`` or an earlier stage changes, and file dates do not count,
 so a fresh checkout over an old build folder redoes nothing.
 
@@ -438,6 +443,44 @@ Settings that differ from the platform, by stage:
   both), and may use RVT and SLVT. SLVT must stay under a quarter of the cells.
 - Design repair keeps a tenth of the slew limit in hand (``SLEW_MARGIN =
   10``), since two pins were 7% over the limit after routing in R07.
+- No net may drive more than 48 loads (``set_max_fanout`` in
+  ``flow/flow.sdc``), which design repair obeys at both corners. In R09 one
+  repair buffer drove 90 loads over about 60 um near the capture memories,
+  and its loads ended 2% over the slew limit at FF after extraction.
+- Hold is repaired with 10 ps of margin (``HOLD_SLACK_MARGIN``) at both
+  corners, and two path classes get more, set from the error measured on R09
+  between the flow's last view (global-route parasitics, fast corner) and
+  sign-off's extraction at FF, over every endpoint within 60 ps of its limit:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - class
+       - endpoints
+       - flow minus sign-off, mean (ps)
+       - largest (ps)
+       - margin in the flow (ps)
+     * - register to register
+       - 16,859
+       - 0.9
+       - 11.1
+       - 10
+     * - SRAM data and address inputs
+       - 994
+       - -3.2
+       - 17.3
+       - 22, by a hold uncertainty of 20 ps at the SRAM clock pins
+     * - input ports to registers
+       - 260
+       - 3.5
+       - 23.9
+       - 30, by a minimum input delay of -20 ps
+
+  The SRAM pins sit on the macros' left edges on M4, where the global-route
+  estimate misses the extracted wire most, and the input ports are driven
+  from the die edge against a reference pin at the mean clock arrival. The
+  larger margins live only in ``flow/flow.sdc``, so sign-off still times the
+  specified budgets.
 - Timing repair at the floorplan is turned off, because without wires it moved
   thousands of cells to SLVT. The placed netlist is repaired instead
   (``3_6_place_repair_timing``), and that database is ``3_place.odb``.
@@ -589,3 +632,89 @@ global placement 10), and the rest of placement 6 minutes. ``signoff run
 --early`` on the placed database passes its lock, placement, sdc, constrained
 and exceptions checks in both modes. Not run yet: the clock tree, routing, the
 static drop and every sign-off check after placement.
+
+Placement density in R09
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout of R09 (``runs/routed.png``) shows the east fifth of the
+core, under and beside ``u_mem_q3``, almost free of standard cells, while the
+lane field is packed and global routing used 32% of M2. We measured the cell
+area against the free row area (macros, their halos and the tap cells taken
+out) in square bins of 5.616 um, a fiftieth of the core width, on R09's global
+placement (``3_3_place_gp.odb``) and on its repaired placement
+(``3_place.odb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free rows (um2)
+     - cells, global placement (um2)
+     - fill
+     - cells, placement (um2)
+     - fill
+   * - core
+     - 34,156
+     - 12,250
+     - 35.9%
+     - 12,285
+     - 36.0%
+   * - lane field, x 41 to 221 um, y 41 to 98 um
+     - 9,997
+     - 5,693
+     - 56.9%
+     - 5,690
+     - 56.9%
+   * - east fifth, x from 226.8 um
+     - 7,471
+     - 687
+     - 9.2%
+     - 684
+     - 9.2%
+   * - south of ``u_mem_q3``, x from 249 um
+     - 3,368
+     - 128
+     - 3.8%
+     - 127
+     - 3.8%
+
+After the clock tree and its hold buffers (``4_cts.odb``) the lane field is at
+58.3% and the east fifth is still at 9.2%. The routed database itself was not
+measured.
+
+The empty east follows from the density target. The cells need 36% of the
+free rows, and the global placer spreads them only until no bin is fuller than
+``PLACE_DENSITY`` (0.60). The cells therefore take about 0.36 / 0.60 = 60% of
+the rows, and the rest stays empty. The placer's own summary, which counts the
+free area a little smaller, says the same:
+
+.. code-block:: text
+
+   [INFO GPL-1002] Placed Cell Area            13230.0646
+   [INFO GPL-1003] Available Free Area         32885.3650
+   [INFO GPL-1004] Minimum Feasible Density        0.4000 (cell_area / free_area)
+   [INFO GPL-1007]     - For 90% usage of free space: 0.4470
+
+Wirelength and timing decide where the empty rows lie, and nothing pulls cells
+to the east:
+
+- Every port but the APB group is on the west edge or the western part of the
+  south edge. The APB pins reach the east fifth along the south edge, and the
+  APB registers (249 um2) sit beside them.
+- ``u_mem_q3`` stands flush with the east edge and faces its pins west into
+  the channel it shares with ``u_mem_q2`` (x 224.7 to 249.7 um). Its read data
+  go to 288 cells of the four lanes between x 133 and 226 um, and its address,
+  enables and write data are driven from the lane field and the bank channels.
+  None of its connections lies in the rows south of it.
+- The lanes read seven of the eight macros, so the lane field centres between
+  the west column and the bank row (lane centroids at x 157 to 171 um). Its
+  east edge, a bulge between y 60 and 100 um, holds most of the cells in the
+  east fifth (582 of 684 um2).
+- Routability-driven placement found little to relieve. Its inflation added
+  48 um2 (0.37%), and the global route of R09 had no overflow. Timing-driven
+  placement added 280 um2 of repair and raised the target to 0.609.
+
+We keep ``PLACE_DENSITY`` at 0.60. The empty rows in the east, about
+6,800 um2, are spare room. They will be used on purpose, by a lower density or
+a placement region, only if a closure run needs them, for example for
+congestion or for hold buffers at the SRAM inputs.
