@@ -215,8 +215,14 @@ of ``winner95``) and stops with an error if the model disagrees.
      - 2
      - 0
      - 0
+   * - ``rounding_tie``
+     - every observed sample is (25448, 17193), whose ``p * r1`` lies 109 LSBs below the rounding tie of ``m``, with all thresholds at ``m - 64`` and all taps 0, so one LSB of ``m`` moves the coefficient by about 1.5%
+     - 1
+     - 1
+     - 0
+     - 0
 
 Every case but ``terms16`` and ``early_stop`` uses at most four terms, so that
 the testbench stays short. The reset thresholds (``b * 1024``) are used by
 every case except the four workloads, ``early_stop``, ``zero_terms``,
-``winner91`` and ``real_only``.
+``winner91``, ``real_only`` and ``rounding_tie``.

@@ -12,6 +12,7 @@ sys.path.insert(0, str(HERE))
 import dpd_model as model  # noqa: E402
 
 CASES = HERE.parent / "tests" / "cases"
+FAULTS = "faults"  # hand-written bad inputs for the sign-off faults
 
 # Newton error from the worst table seed (v = 1 against the midpoint 33/32 of
 # entry 16), then the truncation of X to v and the roundings of t, h and r1.
@@ -133,14 +134,16 @@ def test_cases_reproducible(tmp_path):
     subprocess.run([sys.executable, str(HERE / "gen_cases.py"), "--out", str(tmp_path), "--quiet"],
                    check=True)
     names = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
-    committed = sorted(path.relative_to(CASES) for path in CASES.rglob("*") if path.is_file())
+    committed = sorted(path.relative_to(CASES) for path in CASES.rglob("*")
+                       if path.is_file() and path.relative_to(CASES).parts[0] != FAULTS)
     assert names == committed
     match, mismatch, errors = filecmp.cmpfiles(tmp_path, CASES, [str(name) for name in names],
                                                shallow=False)
     assert mismatch == [] and errors == []
 
 
-@pytest.mark.parametrize("name", sorted(path.name for path in CASES.iterdir() if path.is_dir()))
+@pytest.mark.parametrize("name", sorted(path.name for path in CASES.iterdir()
+                                         if path.is_dir() and path.name != FAULTS))
 def test_case_expectation(name):
     config, beats = model.read_case(CASES / name)
     result = model.run(config, beats)

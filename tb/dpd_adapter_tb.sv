@@ -1086,6 +1086,7 @@ module dpd_adapter_tb;
     run_case("real_only");
     run_case("taps7");
     run_case("winner91");
+    run_case("rounding_tie");
   endtask
 
   // MAIN

@@ -58,7 +58,7 @@ def more_slvt(text, args):
 def merged_register(text, args):
     cells = instances(text)
     loads = Counter()
-    for master, pins in cells.values():
+    for _, pins in cells.values():
         for net, _, _ in pins.values():
             loads[net] += 1
     lane_flops = []
@@ -74,8 +74,8 @@ def merged_register(text, args):
 
     # Every input on the second flop's net moves to the first, as if the two copies had been merged back.
     edits = []
-    for name, (master, pins) in cells.items():
-        for pin, (net, start, end) in pins.items():
+    for name, (_, pins) in cells.items():
+        for net, start, end in pins.values():
             if net == moved_net and name != moved:
                 edits.append((start, end, net_text(kept_net)))
     print(f"{len(edits)} loads of {moved} ({moved_loads} direct) moved to {kept} ({kept_loads} direct)")
