@@ -19,10 +19,10 @@ while {[$net getName] ne $::clock_tap_net} {
     incr trunk_count
   }
   set loads [lmap iterm [$net getITerms] { if {[$iterm getIoType] ne "INPUT"} continue; set iterm }]
-  if {[llength $loads] != 1 || ![string match "BUF*" [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] != 1 || ![string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     utl::error FLW 921 "trunk net [$net getName] has [llength $loads] loads before the tap"
   }
-  set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+  set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
 }
 puts "trunk rule on $trunk_count nets from the port to the tap"
 
