@@ -35,7 +35,8 @@ GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl,PLACEMENT)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/supplies.tcl,PLACEMENT)
 CTS_KEY := $(call key,$(PLACE_KEY),flow/clock_trunk.tcl flow/clock_leaves.tcl flow/flow.sdc constraints/func.sdc,CLOCK_TREE)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/supplies.tcl,ROUTING)
-FINAL_KEY := $(call key,$(ROUTE_KEY),flow/layer_rc.tcl,REPORTS)
+ECO_KEY := $(call key,$(ROUTE_KEY) $(ECO_HOLD_PIN),flow/eco.tcl,ECO)
+FINAL_KEY := $(call key,$(ECO_KEY),flow/layer_rc.tcl,REPORTS)
 
 # A stamp counts only while its database is there.
 stamp = $(if $(wildcard $(RESULTS)/$(2)),,$(shell rm -f $(STAMPS)/$(1).*))$(STAMPS)/$(1).$(3)
@@ -46,15 +47,17 @@ GLOBAL_PLACE_STAMP := $(call stamp,global_place,3_3_place_gp.odb,$(GLOBAL_PLACE_
 PLACE_STAMP := $(call stamp,place,3_place.odb,$(PLACE_KEY))
 CTS_STAMP := $(call stamp,cts,4_cts.odb,$(CTS_KEY))
 ROUTE_STAMP := $(call stamp,route,5_route.odb,$(ROUTE_KEY))
+ECO_STAMP := $(call stamp,eco,5_4_eco.odb,$(ECO_KEY))
 FINAL_STAMP := $(call stamp,final,6_final.odb,$(FINAL_KEY))
 
-.PHONY: synth floorplan global_place place cts route final check-floorplan ci-flow die-size
+.PHONY: synth floorplan global_place place cts route eco final check-floorplan ci-flow die-size
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global_place: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
 # STAGES
@@ -94,18 +97,25 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-route
 	touch $@
 
-$(FINAL_STAMP): | $(ROUTE_STAMP)
-	rm -f $(STAMPS)/final.*
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-finish
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-gds
+# The ECO picks its edits in one session and makes them in a second, fresh one (see flow/eco.tcl). ECO_HOLD_PIN=PIN
+# replaces the choice with a single hold buffer ahead of PIN, which proves the stage on a database that needs nothing.
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMPS)/eco.* $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_edits.txt
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=select ECO_HOLD_PIN='$(ECO_HOLD_PIN)' run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_select
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=apply run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-# ECO TRIAL
-# flow/eco.tcl on a copy of the router's database, written to 5_4_eco.odb; make final does not read it (see the script).
-.PHONY: eco-trial
-eco-trial: route
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# ORFS's do-finish starts from 5_route.odb. Density fill is off on this platform, so its first step is only a copy,
+# and the final stage copies the ECO's database in its place.
+$(FINAL_STAMP): | $(ECO_STAMP)
+	rm -f $(STAMPS)/final.*
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-6_final.sdc do-6_report elapsed
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-gds
+	touch $@
 
 # CHECKS
 die-size: synth
@@ -174,3 +184,77 @@ own-checks:
 	scripts/xprop_sim --netlist $(RESULTS)/6_final.v > $(CHECKS_OUT)/xprop_sim.txt 2>&1 || status=1; \
 	tail -n 1 $(CHECKS_OUT)/xprop_sim.txt; \
 	exit $$status
+
+# HANDOFF
+# Views for chip integration from the routed database and the parasitics that the signoff command extracted. The text
+# views are copied to views/ by handoff-views and committed. GDS, netlist and SPEF stay in the build folder, listed
+# with their checksums in the manifest.
+HANDOFF_OUT ?= build/handoff
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_PARASITICS ?= build/signoff/dpd_adapter/parasitics
+HANDOFF_CHECKS ?= $(CHECKS_OUT)
+HANDOFF_RUN ?= final stage $(FINAL_KEY)
+
+HANDOFF_RESULTS = $(dir $(HANDOFF_ODB))
+HANDOFF_VIEWS = dpd_adapter.lef dpd_adapter_ss.lib dpd_adapter_ff.lib func.sdc shift.sdc stage_table.txt fanout_table.txt
+HANDOFF_BUILT = dpd_adapter.gds dpd_adapter.v dpd_adapter_ss.spef dpd_adapter_ff.spef
+HANDOFF_SESSION = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads 4
+
+# Two commands side by side, each into its own report. Prints each report's last line and fails when either fails.
+side_by_side = ( $(1) ) > $(2) 2>&1 & first=$$!; ( $(3) ) > $(4) 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	tail -n 1 $(2) $(4); [ $$first_status = 0 ] && [ $$second_status = 0 ]
+
+# A table script exits 1 on a miss, which the table records. It does not stop the hand-off.
+table = ODB=$(HANDOFF_ODB) $(HANDOFF_SESSION) scripts/$(1).tcl || [ $$? = 1 ]
+
+.PHONY: handoff handoff-views check-handoff check-handoff-lef check-handoff-liberty
+handoff:
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)/work
+	cp $(HANDOFF_RESULTS)6_final.gds $(HANDOFF_OUT)/dpd_adapter.gds
+	cp $(HANDOFF_RESULTS)6_final.v $(HANDOFF_OUT)/dpd_adapter.v
+	cp $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_OUT)/dpd_adapter_ss.spef
+	cp $(HANDOFF_PARASITICS)/FF.spef $(HANDOFF_OUT)/dpd_adapter_ff.spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_OUT)/
+	$(call side_by_side, \
+	    CORNER=SS ODB=$(HANDOFF_ODB) SPEF=$(HANDOFF_OUT)/dpd_adapter_ss.spef LIBERTY=$(HANDOFF_OUT)/dpd_adapter_ss.lib \
+	    LEF=$(HANDOFF_OUT)/dpd_adapter.lef WORK=$(HANDOFF_OUT)/work $(HANDOFF_SESSION) flow/handoff_views.tcl, \
+	    $(HANDOFF_OUT)/work/views_ss.log, \
+	    CORNER=FF ODB=$(HANDOFF_ODB) SPEF=$(HANDOFF_OUT)/dpd_adapter_ff.spef LIBERTY=$(HANDOFF_OUT)/dpd_adapter_ff.lib \
+	    WORK=$(HANDOFF_OUT)/work $(HANDOFF_SESSION) flow/handoff_views.tcl, \
+	    $(HANDOFF_OUT)/work/views_ff.log)
+	$(call side_by_side, \
+	    $(call table,stage_table), $(HANDOFF_OUT)/stage_table.txt, \
+	    $(call table,fanout_table), $(HANDOFF_OUT)/fanout_table.txt)
+	scripts/handoff_manifest.py --run "$(HANDOFF_RUN)" --database $(HANDOFF_ODB) \
+	    --signoff-report $(HANDOFF_PARASITICS)/../report.json --committed "$(HANDOFF_VIEWS)" \
+	    $(HANDOFF_OUT) $(HANDOFF_VIEWS) $(HANDOFF_BUILT)
+	$(MAKE) --no-print-directory check-handoff
+
+handoff-views:
+	test -f $(HANDOFF_OUT)/MANIFEST
+	mkdir -p views
+	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS) MANIFEST) views/
+
+check-handoff:
+	status=0; \
+	$(MAKE) --no-print-directory check-handoff-lef || status=1; \
+	$(MAKE) --no-print-directory check-handoff-liberty || status=1; \
+	exit $$status
+
+check-handoff-lef:
+	mkdir -p $(HANDOFF_CHECKS)
+	$(ODB_PYTHON) scripts/check_handoff_lef.py --odb $(HANDOFF_ODB) $(HANDOFF_OUT)/dpd_adapter.lef \
+	    > $(HANDOFF_CHECKS)/check_handoff_lef.txt 2>&1; \
+	status=$$?; tail -n 1 $(HANDOFF_CHECKS)/check_handoff_lef.txt; exit $$status
+
+check-handoff-liberty:
+	mkdir -p $(HANDOFF_CHECKS)/handoff_liberty
+	$(call side_by_side, \
+	    FLOW_HOME=$(FLOW_HOME) scripts/check_handoff_liberty.py --corner SS --odb $(HANDOFF_ODB) \
+	    --spef $(HANDOFF_OUT)/dpd_adapter_ss.spef --work $(HANDOFF_CHECKS)/handoff_liberty $(HANDOFF_OUT)/dpd_adapter_ss.lib, \
+	    $(HANDOFF_CHECKS)/check_handoff_liberty_ss.txt, \
+	    FLOW_HOME=$(FLOW_HOME) scripts/check_handoff_liberty.py --corner FF --odb $(HANDOFF_ODB) \
+	    --spef $(HANDOFF_OUT)/dpd_adapter_ff.spef --work $(HANDOFF_CHECKS)/handoff_liberty $(HANDOFF_OUT)/dpd_adapter_ff.lib, \
+	    $(HANDOFF_CHECKS)/check_handoff_liberty_ff.txt)

@@ -241,3 +241,194 @@ was run once on a copy of that list with one flop line deleted and failed
 A missing input fails too (``FAIL: vt_share, no netlist ...``), as does a
 stage or a group of flops that is not found. A script that stops on a Tcl or
 tool error exits non-zero without a verdict line.
+
+Sign-off faults
+---------------
+
+Every whole sign-off run also shows that each script can still fail. The
+``faults`` check of ``signoff`` plants one bad input for each script in a
+throw-away copy of the project and its build folder, and runs the script there
+on the routed files that ``make own-checks`` reads, unless the table says
+otherwise. A fault counts as caught when the script exits non-zero and prints
+the text below, and the same command must pass on an unchanged copy first.
+The entries are the ``[[fault]]`` blocks under OWN CHECK FAULTS in
+``signoff/dpd_adapter.toml``, and the files that plant them are in
+``tests/cases/faults/``. A build that finds nothing to
+change stops with an error, which sign-off counts as a failed fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - fault and how it is planted
+     - caught by
+   * - ``clock_report.tcl``
+     - ``clock_trunk_weak``: ``weak_clock_trunk.tcl`` follows the chain of
+       buffers from the ``clk`` port to the tap and swaps each for
+       BUFx2_ASAP7_75t_SL in the copy's ``6_final.odb``. No net changes, so
+       the extracted parasitics still fit.
+     - the verdict line ``FAIL: clock_report``
+   * - ``stage_table.tcl``
+     - ``adder_tree_rvt``: ``slow_adder_tree.tcl`` gives every cell under
+       ``u_tree``, clock gates aside, its RVT twin in the copy's database.
+     - ``stage(s) with slack at or below zero``
+   * - ``fanout_table.tcl``
+     - ``lane_flops_merged``: ``netlist_faults.py fanout`` moves every load of
+       the lane flop with the second most direct loads to the one with the
+       most, as if two register copies had been merged. The script reads the
+       netlist (``NETLIST``), which takes one minute instead of three.
+     - ``flop(s) over 24 sinks``
+   * - ``vt_share.py``
+     - ``slvt_share_high``: ``netlist_faults.py slvt`` moves every third LVT
+       cell of the netlist to SLVT.
+     - ``FAIL: vt_share, SLVT``
+   * - ``scan_shift_sim``
+     - ``scan_flop_skipped``: ``netlist_faults.py scan`` connects the SI of
+       the flop after the middle of chain 3 to the flop before the middle, so
+       the chain is one flop shorter than its description.
+     - ``1 chain(s) did not shift the pattern through``
+   * - ``xprop_sim``
+     - ``irq_reset_missing``: ``irq_reset.patch`` takes ``core_irq`` out of
+       the sequencer's reset, and the script runs on the patched RTL.
+     - ``XPROP unknown irq``
+
+We ran the six with ``signoff run signoff/dpd_adapter.toml --only faults -j 4``
+on a copy of R09's build folder. Every command passed on the unchanged copy,
+and every fault was caught. The run took 31 minutes, most of it in the two
+scan simulations of 15 minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - unchanged copy
+     - with the fault
+   * - ``clock_trunk_weak``
+     - insertion 324.4 ps, skew 49.9 ps
+     - insertion 381.2 ps, skew 50.0 ps (three trunk buffers swapped)
+   * - ``adder_tree_rvt``
+     - every stage passes, E8 +139.0 ps, E9 +74.2 ps
+     - E8 -76.3 ps, E9 -195.4 ps (2,892 cells swapped)
+   * - ``lane_flops_merged``
+     - at most 20 sinks
+     - 38 sinks on ``g_lane[0].u_lane/e1_is_fused``
+   * - ``slvt_share_high``
+     - SLVT 1.0%
+     - SLVT 33.3%
+   * - ``scan_flop_skipped``
+     - eight chains clean
+     - chain 3 with 742 errors in 1,442 bits, the other seven clean
+   * - ``irq_reset_missing``
+     - no unknown output
+     - 564 unknown samples, the ten reported all ``irq`` from the first
+       sample on
+
+Hand-off checks
+---------------
+
+``make handoff`` writes the views for chip integration (Integration notes,
+Hand-off views) and then runs two more scripts, which hold the abstract and
+the timing models to the routed database. They print a table and a verdict
+line like the scripts above, exit 1 on a difference and 2 when they can't run,
+and write their reports to ``build/checks/``. ``make check-handoff`` runs
+them again on the views in ``build/handoff/``.
+
+Abstract
+~~~~~~~~
+
+``check_handoff_lef.py`` (``openroad -python``) reads ``dpd_adapter.lef`` and
+``6_final.odb`` and passes when:
+
+- the macro's size is the die's;
+- every port of the database, signal or supply, has a pin of the same name and
+  direction, and the LEF has no other pin;
+- each pin has exactly the shapes of the database, layer and rectangle to the
+  database unit;
+- each signal pin touches one edge of the die, the same one in both, and
+  VDD and VSS are on M9 alone;
+- the blockages on M1 to M7 each cover the whole die.
+
+Timing models
+~~~~~~~~~~~~~
+
+``check_handoff_liberty.py`` compares the view of one corner with flat timing
+of the block at that corner. It runs its own openroad session on the kit's
+Liberty of the corner, ``6_final.odb`` and the SPEF that the view was written
+from. It reads ``constraints/func.sdc`` without its driving cells and without
+derates, as the view is written, and makes that copy itself instead of taking
+the one of the views stage.
+
+- Setup of an input is the data delay from the port, less the clock latency
+  from the clock pin to the same register, plus the register's setup time,
+  the worst over every register that the port reaches. Hold is the latency
+  less the data delay plus the hold time. Both are taken for each clock.
+- Clock-to-output of an output is the late arrival at the port from the
+  launching edge of each clock.
+- The view gives the larger of the rise and fall constraints, and the larger
+  of the rise and fall tables read at the port load.
+
+A figure passes within 2 ps or 1% of the flat figure, whichever is larger.
+An arc that only one side has fails, and so do a clock pin without
+capacitance and a cell without area. ``rst_n`` and ``presetn`` reach only
+their synchronizers under ``set_max_delay``, so flat timing has no setup
+check to compare with their arcs, and the report lists them as not compared.
+The script parses the view itself and has OpenSTA read it once, which fails
+the check if it can't.
+
+Hand-off failure runs
+~~~~~~~~~~~~~~~~~~~~~
+
+Both scripts were run on the views of R09 (``6_final.odb`` and the SPEF of
+its sign-off run) with ``make handoff``, and on inputs that must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - input
+     - result
+   * - ``check_handoff_lef.py``
+     - the abstract of R09
+     - PASS, 243 pins: 68 on M4 and 68 on M6 at the west edge, 105 on M5 at
+       the south edge, 13 each of VDD and VSS on M9
+   * - ``check_handoff_lef.py``
+     - the abstract as ``write_abstract_lef`` wrote it, before its blockages
+       were widened
+     - FAIL, 7 differences: the blockages on M1 to M7 end at 282.96 by
+       188.969 um
+   * - ``check_handoff_liberty.py``
+     - the SS and FF views of R09
+     - PASS at both corners. Setup and hold of all 121 inputs agree to
+       0.01 ps, clock-to-output of the 75 outputs within 0.16 ps at SS and
+       0.09 ps at FF.
+   * - ``check_handoff_liberty.py``
+     - the SS view as ``write_timing_model`` wrote it, before
+       ``handoff_liberty.py``
+     - FAIL, 70 outputs off by -21.8 ps (``apb_rdata[10]``) to +11.6 ps
+
+The sign-off configuration plants one fault for each script
+(``[[fault]]`` under HAND-OFF VIEWS in ``signoff/dpd_adapter.toml``), both
+in the built views of the copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - planted by
+     - caught by
+   * - ``handoff_clock_pin_layer``
+     - ``sed`` moves the ``clk`` pin of ``dpd_adapter.lef`` from M5 to M4
+     - ``of the database is not in the LEF``
+   * - ``handoff_liberty_corner``
+     - the FF view is copied over the SS view
+     - ``figure(s) of the SS view off flat timing``
+
+We ran both with ``signoff run --only rebuilt,faults -j 1`` in a scratch copy
+of the project whose build folder held the R09 database and the views above.
+Both commands passed on the unchanged copy, and both faults were caught. The
+abstract showed 2 differences (the ``clk`` shape on M5 missing, one on M4
+extra), and the SS check 314 figures off, the worst a setup figure 234.6 ps
+below flat timing (``apb_addr[4]``). The two took 394 s. In the same copy,
+``rebuilt`` passed on all seven views, failed when one setup value of the
+committed SS view was changed by 4%, and failed when ``build/handoff`` was
+missing.

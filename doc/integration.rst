@@ -1,83 +1,450 @@
 Integration notes
 =================
 
-The chip carries four ``dpd_adapter`` macros, each shared by two transmit
-branches. This note lists what the chip level must provide and what it gets.
+The chip carries four ``dpd_adapter`` macros, and each copy serves two
+transmit branches. A capture brings its branch on ``cap_tuser``, and the
+coefficients of its solve carry it back on ``coef_tuser``, so the two branches
+of a copy take turns on one capture port. The figures below are from R09,
+the frozen RTL routed, and each names its run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes these into ``build/handoff/`` from the final database.
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+database (``6_final.odb`` and the files beside it) and the parasitics that
+the ``signoff`` command extracted at each corner, and then runs the two
+hand-off checks (Project checks, Hand-off checks). The text views are
+committed in ``views/``. Netlist, SPEF and GDS stay in the build folder, and
+the manifest gives the SHA-256 of every file with the run and the commit that
+built it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
+     - kept in
+   * - layout, the GDS that sign-off reads
      - ``dpd_adapter.gds``
+     - build folder
    * - abstract
      - ``dpd_adapter.lef``
-   * - timing at SS and FF
-     - ``dpd_adapter_ss.lib``, ``dpd_adapter_ff.lib``, each written in a session with that corner alone
-   * - netlist
-     - ``dpd_adapter.v`` (scan stitched)
-   * - parasitics
+     - ``views/``
+   * - timing in mode func, at SS and FF
+     - ``dpd_adapter_ss.lib``, ``dpd_adapter_ff.lib``
+     - ``views/``
+   * - netlist, scan stitched
+     - ``dpd_adapter.v``
+     - build folder
+   * - parasitics at SS and FF
      - ``dpd_adapter_ss.spef``, ``dpd_adapter_ff.spef``
-   * - constraints
+     - build folder
+   * - constraints by mode
      - ``func.sdc``, ``shift.sdc``
+     - ``views/``
+   * - lane stage table and fanout table at SS
+     - ``stage_table.txt``, ``fanout_table.txt``
+     - ``views/``
+   * - manifest
+     - ``MANIFEST``
+     - ``views/``
 
-Clocks and resets
------------------
+The abstract has the outline, every pin on its edge and layer as routed,
+blockages over the whole block on M1 to M9 and the implant layers, and VDD
+and VSS as their 13 M9 straps each. The two tables come from
+``stage_table.tcl`` and ``fanout_table.tcl`` on the flow's own extraction
+beside the database (``6_final.spef``), as ``make own-checks`` runs them.
 
-- ``clk`` enters at the southwest corner of the macro, where the chip's clock
-  spine drops. The block's own tree is balanced from that pin. The chip-level
-  clock must arrive there with the slew that the port's driving cell in the
-  constraints assumes. From the pin, the tree of R09 reaches the registers
-  at SS in 288.9 to 324.4 ps and the SRAMs in 274.4 to 299.6 ps (extracted,
-  the project's ``clock_report.tcl``).
-- ``pclk`` is asynchronous to ``clk``. No chip-level relation may be assumed
-  between them, and none is needed.
-- ``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronized in
-  the block, so either can be asserted alone and at any time. The core needs
-  ``clk`` running to enter and leave reset, and the APB side needs ``pclk``.
+Each timing model is written by ``write_timing_model`` in an openroad session
+that has only its own corner's Liberty and SPEF loaded. Its arcs count from
+the block's pins: setup and hold of every input against ``clk`` or ``pclk``,
+clock-to-output of every output that is not constant, as a table over the
+load, and the insertion delay of each clock. It also gives the pin
+capacitances and the outline area (54,195.6 um2). The chip should note that:
 
-Port budgets
-------------
+- The models are written from ``constraints/func.sdc`` without its driving
+  cells, and ``write_timing_model`` sets its derates aside, so the chip's own
+  drivers and OCV derate count once.
+- Each output has one clock-to-output table, from the late arrival, so a hold
+  check at the chip reads the late arrival.
+- ``write_timing_model`` leaves the wire between an output's last buffer and
+  its pin out of the tables and gives it as the output pin's capacitance.
+  ``flow/handoff_liberty.py`` reads each table again at its load plus that
+  wire less the 4 fF port load of the constraints, so the table gives the flat
+  arrival at 4 fF and the buffer's slope around it. The tables already count
+  the wire, so the chip must not add the output pin's capacitance to its net.
+- The constraints source the ``signoff`` command's ``sdc.tcl`` for the mean
+  clock arrival that the port budgets count from. They time the block alone,
+  and the chip times each copy by its Liberty view.
 
-The port budgets count from the mean clock arrival at the block's registers.
-The chip must meet the complement of each budget outside the block.
+To rebuild the views of a new routed database, sign it off first, since the
+views read its parasitics:
+
+.. code-block:: sh
+
+   make signoff
+   make handoff HANDOFF_RUN=R10
+   make handoff-views
+
+``make handoff-views`` copies the text views and the manifest into
+``views/`` for the commit. The sign-off configuration holds each committed
+view equal to the one in ``build/handoff/`` (``[[rebuilt]]``), and fails when
+that folder is missing. The first sign-off run of a new database therefore
+fails ``rebuilt``, and the run after ``make handoff-views`` judges the views.
+The manifest is left out of that comparison, since it names the commit. The
+SS and FF SPEF files hold the same extraction, because the kit has one set of
+RC rules.
+
+Outline and pins
+----------------
+
+The block is a 285.12 x 190.08 um rectangle, fixed at RTL freeze, with its
+core 2.16 um inside the edge on every side. Every signal pin lies on the west
+or the south edge, 0.5 um deep, and the north and east edges have none.
+Positions are in um from the southwest corner of the block in R0, read from
+the R09 database.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - inside the block (func)
-   * - capture stream in and ``cap_tready``
-     - 425 ps
-   * - coefficient stream and ``coef_tready``
-     - 380 ps
+   * - pins
+     - count
+     - edge
+     - layer
+     - position (um)
+   * - ``coef_tdata[63:0]``, ``coef_tvalid``, ``coef_tready``,
+       ``coef_tlast``, ``coef_tuser``
+     - 68
+     - west
+     - M4
+     - y 3.04 to 40.00
+   * - ``cap_tdata[63:0]``, ``cap_tvalid``, ``cap_tready``, ``cap_tlast``,
+       ``cap_tuser``
+     - 68
+     - west
+     - M6
+     - y 43.09 to 135.50
+   * - ``clk``
+     - 1
+     - south
+     - M5
+     - x 3.04
+   * - ``rst_n``
+     - 1
+     - south
+     - M5
+     - x 5.00
+   * - ``scan_en``, ``test_mode``, then ``scan_in[i]`` and ``scan_out[i]``
+       for i = 0 to 7
+     - 18
+     - south
+     - M5
+     - x 10.04 to 85.50
    * - ``done``, ``irq``
+     - 2
+     - south
+     - M5
+     - x 102.68, 114.01
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - 83
+     - south
+     - M5
+     - x 165.37 to 276.54
+
+The capture pins lie on M6 over the two capture memories and the coefficient
+pins on M4 below them, so both streams face the predistorter datapath west of
+the copy. Every copy must be placed in R0. A mirrored copy would move ``clk``
+away from the southwest corner, where the chip's clock spine drops, and the
+streams off the west edge.
+
+The pins sit on the platform's tracks as ``make_tracks`` lays them from the
+block's origin (M4 and M5 at a 0.048 um pitch from 0.012 um, M6 at 0.064 um
+from 0.016 um). With the chip's tracks laid the same way from its own origin,
+a copy's pins stay on the chip's tracks when its origin is on a multiple of
+0.048 um in x and 0.192 um in y.
+
+Keep-outs:
+
+- The block's signals use M2 to M7 and its supply mesh M8 and M9 over the
+  whole outline, so no chip wire may cross it. The chip's supply joins the M9
+  straps from above (see Power).
+- The block is timed with each output driving 4 fF, about 20 um of wire and a
+  few gate inputs, so the chip's first cell on each output and its last cell
+  on each input must sit within about 20 um of the pin. The west edge from
+  y = 3 to 136 um and the south edge from x = 3 to 277 um need room for those
+  cells and an escape track for every pin (0.53 um apart on M4, 1.09 um on M6,
+  1.2 um or more on M5), so no other macro may abut them.
+
+Clocks
+------
+
+``clk`` enters on M5 at x = 3.04 um, 3 um from the southwest corner, and the
+block balances its own tree from that pin. A trunk of buffers runs to the
+centroid of the sinks, a built tree follows, and every clock gate sits among
+its registers (Physical design, Clock plan). ``pclk`` enters with the APB pins at
+x = 165.37 um and has its own tree. The two clocks are asynchronous, and the
+chip need not relate them.
+
+The chip balances the registers that exchange data with a copy to the
+arrival of ``clk`` at the copy's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrival from the pin, extracted
+     - SS
+     - FF
+     - source
+   * - ``clk``, mean over the registers
+     - 282.6 ps
+     - 198.0 ps
+     - R09 sign-off
+   * - ``clk``, registers, earliest and latest with the 5% late derate
+     - 288.9 to 324.4 ps
+     - not measured
+     - R09, ``clock_report.tcl``
+   * - ``clk``, SRAM clock pins, the same
+     - 274.4 to 299.6 ps
+     - not measured
+     - R09, ``clock_report.tcl``
+   * - ``pclk``, mean over the registers
+     - 86.4 ps
+     - 55.0 ps
+     - R09 sign-off
+
+The specification limits insertion to 350 ps and skew to 80 ps at SS. R09
+measured 324.4 ps and 49.9 ps with our own script, and sign-off found the
+register arrivals of each clock at most 32.4 ps apart at any corner. The
+constraints assume that ``clk`` reaches the pin through a BUFx4, as every
+input does.
+
+Port budgets
+------------
+
+Each budget is the part of the period that the chip takes outside the block,
+counted from the mean arrival of the port's clock at the block's registers.
+For an input it is the latest time after that edge at which the pin may
+change, and for an output it is the time that the chip's path needs after the
+pin, setup of its capture register included. The minimum delays are zero, so
+the chip may not change an input before the edge at the registers. The
+functional budgets of the first four rows are the specification's
+(``signoff/dpd_adapter.limits.toml``). The others, and every shift budget, are
+ours (``constraints/func.sdc``, ``constraints/shift.sdc`` and
+``signoff/dpd_adapter.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, in and out
+     - shift, in and out
+   * - ``cap_tdata``, ``cap_tvalid``, ``cap_tlast``, ``cap_tuser``,
+       ``cap_tready``
+     - ``clk``
+     - 425 ps
+     - 5 ns
+   * - ``coef_tdata``, ``coef_tvalid``, ``coef_tlast``, ``coef_tuser``,
+       ``coef_tready``
+     - ``clk``
+     - 380 ps
+     - 5 ns
+   * - ``done``, ``irq``
+     - ``clk``
      - 470 ps
-   * - APB (on ``pclk``)
-     - 5 ns in and out
+     - 5 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 470 ps
+     - 5 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - 943 ps from the pin to the synchronizer
+     - 943 ps
 
-Software sequence
------------------
+Every input is driven by a BUFx4_ASAP7_75t_L and every output loads 4 fF, in
+both modes. A chip that drives a pin more weakly or loads it more must time
+the difference itself. Each port has its own buffer inside the block, and in
+R09 the registers at the ports were at most 11 ps from the mean ``clk``
+arrival at SS (sign-off's port skew).
 
-Software programs TERMS, TAPn and THRESHn, writes CTRL.START and then sends a
-capture. It waits for ``irq`` (or polls STATUS.BUSY), reads STATUS.COUNT and
-EARLY_STOP, and clears the interrupt with CTRL.IRQ_CLEAR. The coefficients
-arrive on the coefficient stream, tagged with the capture's branch. A capture
-that is rejected sets STATUS.BAD_CAPTURE and leaves the solve armed, so the
-source simply sends the next capture.
+Resets and bring-up
+-------------------
+
+``rst_n`` resets the core, which is everything on ``clk``, and ``presetn``
+resets the APB registers and the APB side of the crossings. Both are
+asynchronous and active low, and each passes two plain flops of its own clock
+before it acts, because no ASAP7 scan flop has an asynchronous clear.
+Assertion and release both take effect two rising edges later, so the clock
+must run throughout. Hold each reset low for at least four rising edges of its
+own clock. Either reset may be asserted alone and at any time. What each one
+does alone, and which ports stay quiet during it, is given in the Interface
+document (Resets).
+
+Software brings a copy up in this order:
+
+#. Run ``clk`` and ``pclk``, and hold ``rst_n`` and ``presetn`` low.
+#. Release ``presetn``. ``apb_ready`` is low during the APB reset and for two
+   ``pclk`` cycles after it, so an early access simply waits.
+#. Release ``rst_n``, before or after ``presetn``, and read STATUS until
+   CORE_RESET is clear. A START written while CORE_RESET is set is refused
+   with ``apb_slverr``.
+#. Write TERMS, TAP0 to TAP5 and THRESH0 to THRESH15, then CTRL.START. Once
+   ``cap_tready`` is high, the branch sends its 512 beats with its own
+   ``cap_tuser``.
+#. Wait for ``irq`` (or poll STATUS.BUSY), take the coefficients from the
+   coefficient stream, read COUNT and EARLY_STOP, and clear ``irq`` with
+   CTRL.IRQ_CLEAR.
+
+A rejected capture sets STATUS.BAD_CAPTURE and leaves the solve armed, so the
+branch simply sends the next capture. The register map is in the Interface
+document (Registers, Solve sequence). In functional use ``scan_en`` and
+``test_mode`` must be tied low.
+
+Scan
+----
+
+Eight chains of SDFHx1 flops are stitched after global placement, each on one
+clock. Chains 0 to 6 share the ``clk`` flops and chain 7 takes the ``pclk``
+flops. SDFHx1 has only QN, so every flop inverts, and a chain of odd length
+delivers the inverse of what it was given. The stitch follows placement, so
+the lengths change with every layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops (R09)
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 4
+     - ``clk``
+     - 1,410
+     - same polarity
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 1,409
+     - inverted
+   * - 7
+     - ``pclk``
+     - 340
+     - same polarity
+
+The stitch step writes every chain with its flops in shift order to
+``scan_chains.txt`` in the flow's reports folder. The tester's patterns must
+come from the list of the run that is handed over, and the list goes with
+that run's netlist. Our shift simulation (``scan_shift_sim``) passed all eight
+chains of R09.
+
+In shift mode (``constraints/shift.sdc``) ``clk`` and ``pclk`` both run at
+10 ns, ``scan_en`` and ``test_mode`` are high, and every port has 5 ns in and
+out, with the drivers, loads and uncertainties of functional mode. No chain
+crosses between the clocks, so the tester may run them in phase. With
+``scan_en`` high every clock gate is open. Hold ``rst_n`` and ``presetn`` high
+while shifting. ``test_mode`` bypasses the reset synchronizers, so in a
+capture cycle the reset pins act on the flops directly.
 
 Power
 -----
 
-The block's supply pins are its M9 straps (VDD and VSS). The static IR-drop
-limit of 2% per rail applies to the block alone, fed at its pins. At the chip
-level the drops of the chip grid and of the block add, so the chip's own share
-must be allotted from the chip's budget. In R09 the block drew 71.3 mW at
-TT on the bench's workload (41.7 mW of it in the SRAMs, by their Liberty
-figures), and its own static drop was 0.72% on VDD and 0.64% on VSS.
+The supply pins are VDD and VSS, each 13 vertical M9 straps 1.6 um wide at a
+21.6 um pitch over the core height (y 2.15 to 187.93 um). The first VSS strap
+is at x = 3.36 um and the first VDD strap at x = 5.96 um. Below them the grid
+runs down through M8 to M5 and the rails (Physical design, Power grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power at TT on the bench's workload, whole block
+     - 71.3 mW
+     - R09 sign-off
+   * - of it, the eight SRAMs
+     - 41.7 mW
+     - R09 sign-off
+   * - static drop, VDD
+     - 0.72% (5.0 mV)
+     - R09 sign-off
+   * - static drop, VSS
+     - 0.64%
+     - R09 sign-off
+
+The SRAM power is their typical Liberty figures on the workload (24.2 mW for
+the eight) plus the figures that the specification gives for this analysis,
+3 mW per 256x256, 1.5 mW per 64x256 and 1 mW for the 256x64, which sign-off
+adds to each instance (17.5 mW in all). The power and the drop are therefore
+estimates. Four copies running the workload together draw about 285 mW at TT.
+
+The drop was computed with each net fed along the whole length of its M9
+straps, so it is the block's own share. The chip's drop up to the straps adds
+to it. Under a single 2% budget per rail from the chip's supply to the cells,
+the chip may drop at most 1.28% on VDD and 1.36% on VSS on the way to each
+copy at this power. Every strap must be joined to the chip's grid. If the chip
+feeds the straps at a few points only, the block's own drop rises and must be
+computed again with those points as the sources.
+
+SRAM views
+----------
+
+The eight SRAMs are the kit's fakeram macros: four fakeram7_256x256, three
+fakeram7_64x256 and one fakeram_256x64. Their views limit what the block's
+figures mean:
+
+- Their Liberty is typical only (0.7 V, 25 C) and is used unchanged at SS, TT
+  and FF. The constraints give the SRAM cells a cell-delay derate of 10% early
+  and late, twice the design's 5% OCV, to cover that. Every slack on a path
+  that starts or ends at an SRAM is an estimate, and so is the power above.
+- The kit has a LEF abstract for each but no layout. The block's GDS holds
+  each SRAM as an empty cell (``GDS_ALLOW_EMPTY`` in ``flow/config.mk``), so
+  DRC and LVS cover the block around the macros only, and the chip must bring
+  in a real layout for each.
+- The kit's simulation model of the 64x256 is an empty stub. Gate-level
+  simulation of a copy needs our models in ``rtl/models``.
+
+Known limitations
+-----------------
+
+R09 is not signed off. Its verdict is SIGNOFF OPEN, with these misses listed
+in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limitation
+     - figure
+     - run
+   * - hold at FF, both modes
+     - -1.4 ps on three endpoints: two ``u_mem_r`` write-data pins and
+       ``cap_tdata[55]`` into the capture register
+     - R09
+   * - slew at FF
+     - 16 pins up to 0.3256 ns against 0.32 ns, all loads of one buffer that
+       drives 90 loads near the capture memories
+     - R09
+   * - deck markers
+     - two M5.W.3 on a 0.29 um jog of a clock trunk net
+     - R09
+   * - size
+     - 82,804 logic cells against the requirements' 50,000, so the block has
+       four lanes instead of eight
+     - R08, R09
+   * - solve time at four lanes
+     - 54,584 ``clk`` cycles (51.5 us) for a four-term solve, 27,292 scaled to
+       eight lanes against the limit of 40,000
+     - R09 sign-off bench
+
+The ECO that mends the first three is written, but its router pass failed on
+R09 (Physical design, Flow). Until a run mends the input miss, a chip that
+holds ``cap_tdata`` for 2 ps or more after the edge at FF covers it. With two
+branches taking turns, each branch can have a four-term solve about every
+103 us, not counting the captures.

@@ -9,7 +9,6 @@ import odb
 NAME = "check_handoff_lef"
 OBSTRUCTED = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYER = "M9"
-DIRECTIONS = {"INPUT": "INPUT", "OUTPUT": "OUTPUT", "INOUT": "INOUT"}
 
 
 def stop(message):
@@ -37,7 +36,7 @@ def read_lef(path, macro_name, dbu):
         key = words[0]
         if key == "MACRO":
             if words[1] == macro_name:
-                macro = {"size": None, "pins": {}, "obs": collections.Counter()}
+                macro = {"size": None, "pins": {}, "obs": collections.defaultdict(list)}
             continue
         if macro is None:
             continue
@@ -62,7 +61,7 @@ def read_lef(path, macro_name, dbu):
             if in_port and pin is not None:
                 pin["shapes"].add((layer, rect))
             elif in_obs:
-                macro["obs"][layer] += 1
+                macro["obs"][layer].append(rect)
             else:
                 stop(f"RECT outside a pin port or OBS in {path}")
         elif key == "END":
@@ -134,7 +133,7 @@ def main():
             errors.append(f"{name}: no pin in the LEF")
             continue
         supply = bterm.getSigType() in ("POWER", "GROUND")
-        direction = DIRECTIONS.get(bterm.getIoType(), bterm.getIoType())
+        direction = bterm.getIoType()
         if pin["direction"] != direction:
             errors.append(f"{name}: direction {pin['direction']} against {direction}")
         if supply and pin["use"] != bterm.getSigType():
@@ -169,8 +168,11 @@ def main():
 
     # OBSTRUCTIONS
     for layer in OBSTRUCTED:
-        if macro["obs"][layer] == 0:
+        rects = macro["obs"].get(layer, [])
+        if not rects:
             errors.append(f"no obstruction on {layer}")
+        elif not any(r[0] <= die[0] and r[1] <= die[1] and r[2] >= die[2] and r[3] >= die[3] for r in rects):
+            errors.append(f"the obstruction on {layer} does not cover the die")
 
     # REPORT
     print(f"abstract {args.lef} against {args.odb}")
@@ -179,7 +181,7 @@ def main():
     print(f"{'use':8} {'layer':6} {'edge':8} {'shapes':>6}")
     for (use, layer, edge), count in sorted(rows.items()):
         print(f"{use:8} {layer:6} {edge:8} {count:6}")
-    print("obstructions: " + ", ".join(f"{layer} {count}" for layer, count in sorted(macro["obs"].items())))
+    print("obstructions: " + ", ".join(f"{layer} {len(rects)}" for layer, rects in sorted(macro["obs"].items())))
     print("")
     for error in errors[:40]:
         print(f"MISS {error}")

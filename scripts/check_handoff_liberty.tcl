@@ -18,20 +18,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set kit $::env(FLOW_HOME)/platforms/asap7
 
 # CELLS AT THE CORNER
-source $kit/liberty_suppressions.tcl
-suppress_message STA 1212
-foreach vt {LVT RVT SLVT} {
-  foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set file [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issue}.lib*]
-    if {[llength $file] != 1} {
-      fail "no single $group $vt $corner Liberty file of $issue in $kit/lib/NLDM"
-    }
-    read_liberty $file
-  }
-}
-foreach macro {fakeram7_64x256 fakeram7_256x256 fakeram_256x64} {
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
+source $root/scripts/corner_liberty.tcl
 
 # FLAT BLOCK
 read_db $::env(ODB)
@@ -40,10 +27,24 @@ read_spef $::env(SPEF)
 sta::set_path_divider /
 set ::env(PROJECT_DIR) $root
 set ::clock_tree_built 1
-read_sdc $root/constraints/func.sdc
-set_propagated_clock [all_clocks]
 
-# The timing model is written without derates, so the flat figures are taken without them too.
+# CONDITIONS OF THE VIEW
+# The views are arcs from the block's pins, written without input drivers and without derates, so the flat figures
+# are taken the same way. The copy of func.sdc without drivers is made here again and not taken from the views stage.
+set source [open $root/constraints/func.sdc]
+set kept {}
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    lappend kept $line
+  }
+}
+close $source
+set sdc [file rootname $::env(FIGURES)].sdc
+set sink [open $sdc w]
+puts $sink [join $kept \n]
+close $sink
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # The view must at least read as Liberty.
@@ -51,9 +52,10 @@ if {[catch {read_liberty $::env(LIBERTY)} message]} {
   fail "$::env(LIBERTY) does not read: $message"
 }
 
-# FIGURES FROM THE PINS
-# Every figure counts from the block's pins, so the input drivers of func.sdc drop out: data delay from the arrival at
-# the input port, clock latency from the arrival at the clock port.
+# FIGURES
+# A setup or hold figure is the data delay from the input port less the clock latency to the same register, plus its
+# setup or hold time, the worst over every register that the port reaches. An output figure is the late arrival at
+# the port from the launching edge, which is at zero for both clocks, taken for each launching clock.
 proc ps {seconds} {
   format %.3f [sta::time_sta_ui $seconds]
 }
@@ -102,14 +104,14 @@ foreach port [get_ports -filter "direction == output"] {
     if {![$end is_output_delay]} {
       continue
     }
-    set clock [get_name [$end target_clk]]
-    set value [from_start [$end path]]
+    set clock [get_name [get_property $end startpoint_clock]]
+    set value [[$end path] arrival]
     if {![dict exists $worst $clock] || $value > [dict get $worst $clock]} {
       dict set worst $clock $value
     }
   }
   dict for {clock value} $worst {
-    puts $figures [join [list output $name $clock [ps $value] [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port rise max]]] \t]
+    puts $figures [join [list output $name $clock [ps $value] [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]] \t]
   }
 }
 close $figures

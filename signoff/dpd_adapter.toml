@@ -108,3 +108,92 @@ scheme = "qualified"
 from = ["u_seq.core_count", "u_seq.core_early_stop"]
 to = ["u_cfg.status_count", "u_cfg.status_early_stop"]
 reason = "result held static while the core is idle, copied on the fall of the synchronized busy"
+
+# OWN CHECK FAULTS
+# The fanout fault runs its script on the netlist instead of the database, which takes one minute instead of three.
+[[fault]]
+name = "clock_trunk_weak"
+build = "ODB=build/flow/results/asap7/dpd_adapter/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/faults/weak_clock_trunk.tcl"
+command = "ODB=build/flow/results/asap7/dpd_adapter/base/6_final.odb openroad -exit -no_init -no_splash scripts/clock_report.tcl"
+# The newline leaves out a stop of the script, which prints "FAIL: clock_report, " and a reason.
+says = "FAIL: clock_report\n"
+needs = ["build/flow/results/asap7/dpd_adapter/base/6_final.odb", "build/flow/results/asap7/dpd_adapter/base/6_final.spef"]
+
+[[fault]]
+name = "adder_tree_rvt"
+build = "ODB=build/flow/results/asap7/dpd_adapter/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/faults/slow_adder_tree.tcl"
+command = "ODB=build/flow/results/asap7/dpd_adapter/base/6_final.odb openroad -exit -no_init -no_splash scripts/stage_table.tcl"
+says = "stage(s) with slack at or below zero"
+needs = ["build/flow/results/asap7/dpd_adapter/base/6_final.odb", "build/flow/results/asap7/dpd_adapter/base/6_final.spef"]
+
+[[fault]]
+name = "lane_flops_merged"
+build = "tests/cases/faults/netlist_faults.py fanout build/flow/results/asap7/dpd_adapter/base/6_final.v"
+command = "NETLIST=build/flow/results/asap7/dpd_adapter/base/6_final.v openroad -exit -no_init -no_splash scripts/fanout_table.tcl"
+says = "flop(s) over 24 sinks"
+needs = ["build/flow/results/asap7/dpd_adapter/base/6_final.v"]
+
+[[fault]]
+name = "slvt_share_high"
+build = "tests/cases/faults/netlist_faults.py slvt build/flow/results/asap7/dpd_adapter/base/6_final.v"
+command = "scripts/vt_share.py build/flow/results/asap7/dpd_adapter/base/6_final.v"
+says = "FAIL: vt_share, SLVT"
+needs = ["build/flow/results/asap7/dpd_adapter/base/6_final.v"]
+
+[[fault]]
+name = "scan_flop_skipped"
+build = "tests/cases/faults/netlist_faults.py scan build/flow/reports/asap7/dpd_adapter/base/scan_chains.txt build/flow/results/asap7/dpd_adapter/base/6_final.v"
+command = "scripts/scan_shift_sim build/flow/results/asap7/dpd_adapter/base/6_final.v build/flow/reports/asap7/dpd_adapter/base/scan_chains.txt"
+says = "1 chain(s) did not shift the pattern through"
+needs = ["build/flow/results/asap7/dpd_adapter/base/6_final.v", "build/flow/reports/asap7/dpd_adapter/base/scan_chains.txt"]
+
+[[fault]]
+name = "irq_reset_missing"
+patch = "tests/cases/faults/irq_reset.patch"
+command = "scripts/xprop_sim"
+says = "XPROP unknown irq"
+
+# HAND-OFF VIEWS
+# make handoff writes build/handoff from the routed database and the parasitics of the sign-off run. Only its text views
+# are committed. The manifest is not compared, since it names the commit that built it.
+[[rebuilt]]
+committed = "views/dpd_adapter.lef"
+built = "build/handoff/dpd_adapter.lef"
+
+[[rebuilt]]
+committed = "views/dpd_adapter_ss.lib"
+built = "build/handoff/dpd_adapter_ss.lib"
+
+[[rebuilt]]
+committed = "views/dpd_adapter_ff.lib"
+built = "build/handoff/dpd_adapter_ff.lib"
+
+[[rebuilt]]
+committed = "views/func.sdc"
+built = "build/handoff/func.sdc"
+
+[[rebuilt]]
+committed = "views/shift.sdc"
+built = "build/handoff/shift.sdc"
+
+[[rebuilt]]
+committed = "views/stage_table.txt"
+built = "build/handoff/stage_table.txt"
+
+[[rebuilt]]
+committed = "views/fanout_table.txt"
+built = "build/handoff/fanout_table.txt"
+
+[[fault]]
+name = "handoff_clock_pin_layer"
+build = "sed -i '/^  PIN clk$/,/^  END clk$/s/LAYER M5 ;/LAYER M4 ;/' build/handoff/dpd_adapter.lef && sed -n '/^  PIN clk$/,/^  END clk$/p' build/handoff/dpd_adapter.lef | grep -q 'LAYER M4 ;'"
+command = "openroad -python -exit scripts/check_handoff_lef.py --odb build/flow/results/asap7/dpd_adapter/base/6_final.odb build/handoff/dpd_adapter.lef"
+says = "of the database is not in the LEF"
+needs = ["build/flow/results/asap7/dpd_adapter/base/6_final.odb", "build/handoff/dpd_adapter.lef"]
+
+[[fault]]
+name = "handoff_liberty_corner"
+build = "cp build/handoff/dpd_adapter_ff.lib build/handoff/dpd_adapter_ss.lib"
+command = "scripts/check_handoff_liberty.py --corner SS --odb build/flow/results/asap7/dpd_adapter/base/6_final.odb --spef build/handoff/dpd_adapter_ss.spef --work build/checks/handoff_liberty build/handoff/dpd_adapter_ss.lib"
+says = "figure(s) of the SS view off flat timing"
+needs = ["build/flow/results/asap7/dpd_adapter/base/6_final.odb", "build/handoff/dpd_adapter_ss.spef"]
