@@ -258,3 +258,16 @@ check-handoff-liberty:
 	    FLOW_HOME=$(FLOW_HOME) scripts/check_handoff_liberty.py --corner FF --odb $(HANDOFF_ODB) \
 	    --spef $(HANDOFF_OUT)/dpd_adapter_ff.spef --work $(HANDOFF_CHECKS)/handoff_liberty $(HANDOFF_OUT)/dpd_adapter_ff.lib, \
 	    $(HANDOFF_CHECKS)/check_handoff_liberty_ff.txt)
+
+# HOLD ERROR BY PATH CLASS
+# The flow's last hold (global route, fast corner) against sign-off's extraction at FF, endpoint by endpoint.
+.PHONY: hold-error
+HOLD_SPEF ?= build/signoff/dpd_adapter/parasitics/FF.spef
+
+hold-error:
+	mkdir -p $(CHECKS_OUT)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_view_flow.tcl RUN_LOG_NAME_STEM=hold_view_flow \
+	    HOLD_OUT=$(abspath $(CHECKS_OUT))/hold_flow.txt
+	FLOW_HOME=$(FLOW_HOME) ODB=$(RESULTS)/6_final.odb SPEF=$(HOLD_SPEF) \
+	    HOLD_OUT=$(CHECKS_OUT)/hold_signoff.txt openroad -exit -no_init -no_splash scripts/hold_view_signoff.tcl
+	scripts/hold_error.py $(CHECKS_OUT)/hold_flow.txt $(CHECKS_OUT)/hold_signoff.txt | tee $(CHECKS_OUT)/hold_error.txt

@@ -450,7 +450,8 @@ Settings that differ from the platform, by stage:
 - Hold is repaired with 10 ps of margin (``HOLD_SLACK_MARGIN``) at both
   corners, and two path classes get more, set from the error measured on R09
   between the flow's last view (global-route parasitics, fast corner) and
-  sign-off's extraction at FF, over every endpoint within 60 ps of its limit:
+  sign-off's extraction at FF, over every endpoint within 60 ps of its limit
+  (``make hold-error``, which writes ``build/checks/hold_error.txt``):
 
   .. list-table::
      :header-rows: 1
@@ -489,31 +490,38 @@ Settings that differ from the platform, by stage:
 - The stock metrics reports are skipped, since they took several minutes a
   stage.
 
-An ECO on the routed database is written but not yet part of ``make final``.
-``make eco-trial`` runs ``flow/eco.tcl`` on a copy of the router's database
-(``5_2_route_drt.odb``) and writes ``5_4_eco.odb``, which nothing reads yet. The
-script extracts the layout with the platform's rules, as the final report
-does, and then:
+``make final`` runs an ECO stage on the routed database before the final
+report (``make eco``, ``flow/eco.tcl``). It works in two sessions:
 
-- puts one BUFx2 ahead of every endpoint whose hold slack is under 3 ps at
-  either corner, where the endpoint keeps 40 ps of setup slack;
-- gives every net with a pin over 95% of the slew limit a second driver (a
-  copy of a buffer driver, or a BUFx4) for the half of its loads farthest
-  from the driver;
-- takes the trunk's double-width rule off the nets that carry it, since a
-  0.29 um M5 jog at that width broke the deck's M5.W.3 in R09;
-- legalizes the new cells with every other cell locked, removes the wires of
-  every touched net, and routes those again (global route incremental, then
-  the detailed router).
+- ``ECO_STEP=select`` extracts the layout with the platform's rules, as the
+  final report does, and times both corners against the specified budgets
+  (the SRAM clock pins and the input ports lose the flow's extra hold margin).
+  It lists one BUFx2 ahead of every endpoint whose hold slack is under 3 ps
+  at either corner where setup keeps 40 ps, and a second driver for the far
+  half of the loads of every net with a pin over 95% of the slew limit. It
+  stops with an error rather than list over 200 edits.
+- ``ECO_STEP=apply`` starts again from the routed database. With nothing
+  listed it copies the database unchanged and says so, and the router does
+  not run. Otherwise it removes the fillers, locks every other cell, makes
+  the edits inside an incremental global route, legalizes, removes the wires
+  of the touched nets only, and runs the detailed router. It fails on any
+  router marker or open net, then puts the fillers back and connects the
+  supplies.
 
-It stops with an error rather than make over 200 edits. On R09 its
-extraction gave the sign-off's worst hold (-1.38 ps) to within 0.01 ps, and it
-chose three hold endpoints, two nets near the slew limit and two trunk nets.
-The detailed router then assigned tracks to every wire of the block, ran its
-first pass clean over 20% of the die and jumped to 978,447 markers at 38 GB,
-and the run was stopped. A second trial, with the other cells unlocked only
-after routing, gave the same count. The cause is not found, so the last hold,
-slew and deck misses of R09 stay open.
+``ECO_HOLD_PIN=PIN`` replaces the selection with one hold buffer ahead of
+``PIN``, to prove the stage on a database that needs nothing.
+
+The two sessions are needed because extraction rewrites the order of every
+net's wire in memory, and a detailed router started after it reads the
+untouched nets as broken. That was the cause of R09's failed trials, whose
+router reported 978,447 markers. On ORFS's small ``gcd`` the same edit in one
+session stopped the router with DRT-0206 on 49 untouched nets, and without the
+extraction it routed clean, with 2 nets routed again and 7 nets changed in
+all. The routed database keeps a guide for every net, and track assignment
+covers all of them even in a good ECO, so the guide count is no sign of the
+fault. At full size the router still sweeps the whole block in its first
+passes: one hold buffer on R09 took 10 minutes of pin access and 37 minutes
+for the first pass at 33 GB and left 39 markers to the later passes.
 
 ``make ci-flow`` runs synthesis through global placement for CI, then
 ``scripts/check_floorplan.py`` and ``flow/ci_checks.tcl`` in both modes.
