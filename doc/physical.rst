@@ -446,7 +446,12 @@ Settings that differ from the platform, by stage:
 - No net may drive more than 48 loads (``set_max_fanout`` in
   ``flow/flow.sdc``), which design repair obeys at both corners. In R09 one
   repair buffer drove 90 loads over about 60 um near the capture memories,
-  and its loads ended 2% over the slew limit at FF after extraction.
+  and its loads ended 2% over the slew limit at FF after extraction. The
+  bound has a cost that showed in R10: design repair after global routing
+  split a scan-enable branch of 49 loads with the smallest buffer
+  (``fanout12690``, a BUFx2 on 48 SE pins), which extraction put at 376 ps
+  against 320. Swapping that buffer to SLVT gave 324 ps, so the ECO stage
+  split its loads instead.
 - Hold is repaired with 10 ps of margin (``HOLD_SLACK_MARGIN``) at both
   corners, and two path classes get more, set from the error measured on R09
   between the flow's last view (global-route parasitics, fast corner) and
