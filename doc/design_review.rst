@@ -65,7 +65,9 @@ argument (verification.rst).
        row arithmetic and bank steering. The tap select moves into E1.
      - lane stage table on placed and routed timing at SS: E0 79% and E1 65%
        routed before the freeze (R07), 89% and 81% after the tree of the
-       frozen RTL (R08), 78% and 76% routed (R09)
+       frozen RTL (R08), 78% and 76% routed (R09), 72% and 63% routed (R10,
+       a miss: E1's three mux levels from the SRAM read port are wire-bound,
+       and shorter wires in R10 gave it 350 ps of slack against 229 in R09)
    * - DR-07
      - A gate on 170 flops needs its own buffer level and clocks them about
        70 ps late. A trunk-fed tree does not balance gated branches.
@@ -79,7 +81,8 @@ argument (verification.rst).
        skew 58 ps (R06), 91 ps routed (R07), 73 ps (R08), 30.0 ps after the
        tree and 49.9 ps routed (R09); insertion 366 to 396 ps before R09,
        316.6 ps after the tree and 324.4 ps routed in R09 (limit 350); the
-       sign-off's clock-pin slew at TT 42.7 ps (R09, limit 60)
+       sign-off's clock-pin slew at TT 42.7 ps (R09, limit 60); insertion
+       313.0 ps and skew 53.0 ps routed in R10
    * - DR-08
      - The kit models of two macro types OR each write into the stored word,
        and one type ships no model.

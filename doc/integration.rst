@@ -4,8 +4,9 @@ Integration notes
 The chip carries four ``dpd_adapter`` macros, and each copy serves two
 transmit branches. A capture brings its branch on ``cap_tuser``, and the
 coefficients of its solve carry it back on ``coef_tuser``, so the two branches
-of a copy take turns on one capture port. The figures below are from R09,
-the frozen RTL routed, and each names its run.
+of a copy take turns on one capture port. The figures below come from the
+routed frozen RTL, R10 the closing run and R09 the one before it, and each
+names its run.
 
 Hand-off views
 --------------
@@ -196,27 +197,25 @@ arrival of ``clk`` at the copy's registers:
      - FF
      - source
    * - ``clk``, mean over the registers
-     - 282.6 ps
-     - 198.0 ps
-     - R09 sign-off
+     - 271.6 ps
+     - 187.1 ps
+     - R10 sign-off
    * - ``clk``, registers, earliest and latest with the 5% late derate
-     - 288.9 to 324.4 ps
+     - 274.9 to 313.0 ps
      - not measured
-     - R09, ``clock_report.tcl``
+     - R10, ``clock_report.tcl``
    * - ``clk``, SRAM clock pins, the same
-     - 274.4 to 299.6 ps
+     - 260.1 to 298.8 ps
      - not measured
-     - R09, ``clock_report.tcl``
+     - R10, ``clock_report.tcl``
    * - ``pclk``, mean over the registers
-     - 86.4 ps
-     - 55.0 ps
-     - R09 sign-off
+     - 88.9 ps
+     - 56.7 ps
+     - R10 sign-off
 
-The specification limits insertion to 350 ps and skew to 80 ps at SS. R09
-measured 324.4 ps and 49.9 ps with our own script, and sign-off found the
-register arrivals of each clock at most 32.4 ps apart at any corner. The
-constraints assume that ``clk`` reaches the pin through a BUFx4, as every
-input does.
+The specification limits insertion to 350 ps and skew to 80 ps at SS. R10
+measured 313.0 ps and 53.0 ps with our own script. The constraints assume
+that ``clk`` reaches the pin through a BUFx4, as every input does.
 
 Port budgets
 ------------
@@ -414,8 +413,7 @@ figures mean:
 Known limitations
 -----------------
 
-R09 is not signed off. Its verdict is SIGNOFF OPEN, with these misses listed
-in ``signoff/pending``:
+R10 is the closing run (``runs/r10_closure.rst``). Its limitations:
 
 .. list-table::
    :header-rows: 1
@@ -423,28 +421,23 @@ in ``signoff/pending``:
    * - limitation
      - figure
      - run
-   * - hold at FF, both modes
-     - -1.4 ps on three endpoints: two ``u_mem_r`` write-data pins and
-       ``cap_tdata[55]`` into the capture register
-     - R09
-   * - slew at FF
-     - 16 pins up to 0.3256 ns against 0.32 ns, all loads of one buffer that
-       drives 90 loads near the capture memories
-     - R09
-   * - deck markers
-     - two M5.W.3 on a 0.29 um jog of a clock trunk net
-     - R09
-   * - size
-     - 82,804 logic cells against the requirements' 50,000, so the block has
-       four lanes instead of eight
-     - R08, R09
+   * - lane stage E1 uses less of the period than the specification's floor
+     - 63% of 943 ps against 70%, with 350 ps of slack; a balance target, not
+       a timing miss
+     - R10, ``stage_table.tcl``
+   * - the sign-off fault planted for the stage table finds the table
+       failing already
+     - listed in ``signoff/pending``
+     - R10 sign-off
+   * - each output of the Liberty views has one clock-to-output table, from
+       the late arrival
+     - a hold check at the chip on an output of the block reads the late
+       arrival
+     - R10 views
    * - solve time at four lanes
      - 54,584 ``clk`` cycles (51.5 us) for a four-term solve, 27,292 scaled to
        eight lanes against the limit of 40,000
-     - R09 sign-off bench
+     - R10 sign-off bench
 
-The ECO that mends the first three is written, but its router pass failed on
-R09 (Physical design, Flow). Until a run mends the input miss, a chip that
-holds ``cap_tdata`` for 2 ps or more after the edge at FF covers it. With two
-branches taking turns, each branch can have a four-term solve about every
-103 us, not counting the captures.
+With two branches taking turns, each branch can have a four-term solve about
+every 103 us, not counting the captures.
