@@ -114,3 +114,13 @@ Runs
      - 0 router markers; 2 deck markers (M5.W.3)
      - 29,087 with macros, 55.8%; 581,612 um of wire
      - r09_frozen_rtl_routed.rst
+   * - R10 closure rebuild with the ECO stage, whole signoff run
+     - 96ca76e (signoff at b8118d5)
+     - GDS and a whole signoff run (SIGNOFF OPEN)
+     - +27.2 (signoff, SS)
+     - 0.0
+     - +5.5 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 29,142 with macros, 56.2%; 582,380 um of wire before the ECO
+     - r10_closure.rst
