@@ -120,6 +120,9 @@ build folder the views come first. R10 ran, at the same commit:
 
     make final
     signoff run signoff/dpd_adapter.toml --only parasitics --out build/signoff_spef
+    make own-checks
     make handoff HANDOFF_PARASITICS=build/signoff_spef/parasitics HANDOFF_RUN=R10
-    make signoff
+    signoff run signoff/dpd_adapter.toml -j 8 --record --out build/signoff/dpd_adapter
+
+The last two lines are those of `make signoff`, run apart.
 `build/` holds every generated file.
