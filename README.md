@@ -124,5 +124,5 @@ build folder the views come first. R10 ran, at the same commit:
     make handoff HANDOFF_PARASITICS=build/signoff_spef/parasitics HANDOFF_RUN=R10
     signoff run signoff/dpd_adapter.toml -j 8 --record --out build/signoff/dpd_adapter
 
-The last two lines are those of `make signoff`, run apart.
+`make own-checks` and the last line are the two parts of `make signoff`, run apart.
 `build/` holds every generated file.
