@@ -367,16 +367,16 @@ runs down through M8 to M5 and the rails (Physical design, Power grid).
      - source
    * - power at TT on the bench's workload, whole block
      - 71.3 mW
-     - R09 sign-off
+     - R10 sign-off
    * - of it, the eight SRAMs
      - 41.7 mW
      - R09 sign-off
    * - static drop, VDD
-     - 0.72% (5.0 mV)
-     - R09 sign-off
+     - 0.78% (5.4 mV)
+     - R10 sign-off
    * - static drop, VSS
-     - 0.64%
-     - R09 sign-off
+     - 0.62% (4.4 mV)
+     - R10 sign-off
 
 The SRAM power is their typical Liberty figures on the workload (24.2 mW for
 the eight) plus the figures that the specification gives for this analysis,
@@ -387,7 +387,7 @@ estimates. Four copies running the workload together draw about 285 mW at TT.
 The drop was computed with each net fed along the whole length of its M9
 straps, so it is the block's own share. The chip's drop up to the straps adds
 to it. Under a single 2% budget per rail from the chip's supply to the cells,
-the chip may drop at most 1.28% on VDD and 1.36% on VSS on the way to each
+the chip may drop at most 1.22% on VDD and 1.38% on VSS on the way to each
 copy at this power. Every strap must be joined to the chip's grid. If the chip
 feeds the straps at a few points only, the block's own drop rises and must be
 computed again with those points as the sources.
