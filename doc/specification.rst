@@ -314,10 +314,12 @@ address to the updated accumulator:
      - row arithmetic from the pass descriptor and word counter, bank steering, read or write slot, enables
    * - E1
      - SRAM to ``e1_*`` (lane)
-     - clock-to-output, route to the lane, tap word merge and tap select
+     - clock-to-output, route to the lane, tap word merge and tap select, order of the tap and the threshold (a
+       16-bit compare in four levels), held in one copy for each operand of the E2 subtract
    * - E2
      - ``e2_*``
-     - threshold subtract, absolute value, operand select by pass flags decoded in E1
+     - distance from the threshold: both operands inverted when the tap is below it, one subtract, so that no
+       select follows the subtract; operand select by pass flags decoded in E1
    * - E3
      - ``e3_*``
      - first multiplier (scalar times column word), partial products reduced to sum and carry

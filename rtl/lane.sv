@@ -69,6 +69,22 @@ module lane #(
         return 3'(LANE + LANES * ((HALVES == 2) ? int'(half) : 0));
     endfunction
 
+    // a < b as a tree of bit-group compares, four levels for 16 bits. Entry i holds the compare of bits i to
+    // i + width - 1, and each level joins it with the group above.
+    function automatic logic less_than(input logic [15:0] a, input logic [15:0] b);
+        logic [15:0] lower;
+        logic [15:0] equal;
+        lower = ~a & b;
+        equal = ~(a ^ b);
+        for (int width = 1; width < 16; width = 2 * width) begin
+            for (int i = 0; i < 16; i += 2 * width) begin
+                lower[i] = lower[i + width] | (equal[i + width] & lower[i]);
+                equal[i] = equal[i + width] & equal[i];
+            end
+        end
+        return lower[0];
+    endfunction
+
     // CARRY-SAVE MULTIPLIER
     function automatic logic [87:0] compress(input logic [43:0] a, input logic [43:0] b,
                                              input logic [43:0] c);
@@ -253,6 +269,8 @@ module lane #(
     logic [1:0]  e1_second_bank;
     logic [15:0] e1_m;
     logic [15:0] e1_beta;
+    logic        e1_below_m;                           // e1_m < e1_beta, copy for the e1_m operand
+    logic        e1_below_beta;                        // the same, copy for the e1_beta operand
     logic [17:0] e1_w;
     logic [31:0] e1_r;
     logic [17:0] e1_q;
@@ -315,6 +333,12 @@ module lane #(
         assign tap_held[h] = tap_held_part;
     end
 
+    // The order of the tap and the threshold is decided here, so that E2 subtracts the smaller from the larger and
+    // needs no select after its subtract. One copy of the order steers each operand of that subtract.
+    logic below;
+
+    assign below = less_than(tap_sample, bc_beta);
+
     logic e1_tap_clock;
     clock_gate u_gate_e1_m (.clk(clk), .enable(e1_load_tap), .scan_en(scan_en), .gclk(e1_tap_clock));
 
@@ -322,12 +346,16 @@ module lane #(
         e1_m <= tap_sample;
     end
 
+    (* keep *) always_ff @(posedge e1_tap_clock) e1_below_m <= below;
+
     logic e1_beta_clock;
     clock_gate u_gate_e1_beta (.clk(clk), .enable(e1_load_tap), .scan_en(scan_en), .gclk(e1_beta_clock));
 
     always_ff @(posedge e1_beta_clock) begin
         e1_beta <= bc_beta;
     end
+
+    (* keep *) always_ff @(posedge e1_beta_clock) e1_below_beta <= below;
 
     for (genvar g = 0; g < 2; g++) begin : g_e1_w
         logic gated;
@@ -354,17 +382,14 @@ module lane #(
     end
 
     // E2 TERM AND OPERAND SELECT
-    logic [16:0] difference;
-    logic [16:0] reverse;
     logic [15:0] term;
     logic [17:0] a_next;
     logic [17:0] x_next;
     logic [23:0] scale_next;
 
     always_comb begin
-        difference = {1'b0, e1_m} - {1'b0, e1_beta};
-        reverse    = {1'b0, e1_beta} - {1'b0, e1_m};
-        term       = difference[16] ? reverse[15:0] : difference[15:0];
+        // |m - beta|: with every bit of both operands inverted, the subtract gives beta - m.
+        term = (e1_m ^ {16{e1_below_m}}) - (e1_beta ^ {16{e1_below_beta}});
 
         a_next = ({18{e1_is_corr}} & {2'b00, term})
                | ({18{e1_is_tap_double}} & {1'b0, term, 1'b0})
