@@ -99,9 +99,11 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 
 # The ECO picks its edits in one session and makes them in a second, fresh one (see flow/eco.tcl). ECO_HOLD_PIN=PIN
 # replaces the choice with a single hold buffer ahead of PIN, which proves the stage on a database that needs nothing.
+# Register names hold a dollar sign (e6_pass[1]$$_DFF_P_, written with two on make's command line), and ORFS's make
+# expands the value once more, so each one goes to it doubled.
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(STAMPS)/eco.* $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_edits.txt
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=select ECO_HOLD_PIN='$(ECO_HOLD_PIN)' run \
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=select ECO_HOLD_PIN='$(subst $$,$$$$,$(ECO_HOLD_PIN))' run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_select
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=apply run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
