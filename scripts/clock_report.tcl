@@ -1,6 +1,11 @@
 set check clock_report
 source [file join [file dirname [info script]] load_ss.tcl]
 
+# A database without a clock tree has no insertion or skew to judge.
+if {$clocks ne "propagated"} {
+  fail "[file tail $::env(ODB)] has no clock tree (clocks $clocks)"
+}
+
 set insertion_limit 350.0
 set skew_limit 80.0
 

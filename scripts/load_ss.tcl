@@ -54,10 +54,19 @@ set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/func.
 if {![file exists $sdc]} {
   fail "no constraints $sdc"
 }
+# A database from before the clock tree (1_ to 3_) has one unbuffered clock net to every sink, whose propagated arrival
+# would be nanoseconds. Its clocks stay ideal, as in the flow's own placement timing; every later one is propagated.
+# The SDC propagates the clocks itself once ::clock_tree_built is set.
+set clocks propagated
+if {[info exists ::env(ODB)] && [regexp {^[123]_} [file tail $::env(ODB)]]} {
+  set clocks ideal
+}
 set ::env(PROJECT_DIR) $root
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
 read_sdc $sdc
-set_propagated_clock [all_clocks]
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 
 # PARASITICS
 # A routed database comes with the flow's extracted SPEF beside it. Without one the wires are estimated from placement.
@@ -81,7 +90,7 @@ if {$spef ne ""} {
   # The clock tree is built on M5 and above, so its wires are estimated on M5 instead of the platform's 51 ohm/um.
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, $clocks clocks"
 } else {
   set parasitics "none (netlist)"
 }
