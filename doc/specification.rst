@@ -315,7 +315,7 @@ address to the updated accumulator:
    * - E1
      - SRAM to ``e1_*`` (lane)
      - clock-to-output, route to the lane, tap word merge and tap select, order of the tap and the threshold (a
-       16-bit compare in four levels), held in one copy for each operand of the E2 subtract
+       16-bit compare in four levels), held in one copy for each nibble of each operand of the E2 subtract
    * - E2
      - ``e2_*``
      - distance from the threshold: both operands inverted when the tap is below it, one subtract, so that no

@@ -269,8 +269,8 @@ module lane #(
     logic [1:0]  e1_second_bank;
     logic [15:0] e1_m;
     logic [15:0] e1_beta;
-    logic        e1_below_m;                           // e1_m < e1_beta, copy for the e1_m operand
-    logic        e1_below_beta;                        // the same, copy for the e1_beta operand
+    logic [3:0]  e1_below_m;                           // e1_m < e1_beta, a copy for each nibble of e1_m
+    logic [3:0]  e1_below_beta;                        // the same, a copy for each nibble of e1_beta
     logic [17:0] e1_w;
     logic [31:0] e1_r;
     logic [17:0] e1_q;
@@ -334,7 +334,8 @@ module lane #(
     end
 
     // The order of the tap and the threshold is decided here, so that E2 subtracts the smaller from the larger and
-    // needs no select after its subtract. One copy of the order steers each operand of that subtract.
+    // needs no select after its subtract. The order is held in a copy for each nibble of each operand of that
+    // subtract, since one copy for a whole operand drove 42 to 51 sinks in R11.
     logic below;
 
     assign below = less_than(tap_sample, bc_beta);
@@ -346,7 +347,9 @@ module lane #(
         e1_m <= tap_sample;
     end
 
-    (* keep *) always_ff @(posedge e1_tap_clock) e1_below_m <= below;
+    for (genvar c = 0; c < 4; c++) begin : g_e1_below_m
+        (* keep *) always_ff @(posedge e1_tap_clock) e1_below_m[c] <= below;
+    end
 
     logic e1_beta_clock;
     clock_gate u_gate_e1_beta (.clk(clk), .enable(e1_load_tap), .scan_en(scan_en), .gclk(e1_beta_clock));
@@ -355,7 +358,9 @@ module lane #(
         e1_beta <= bc_beta;
     end
 
-    (* keep *) always_ff @(posedge e1_beta_clock) e1_below_beta <= below;
+    for (genvar c = 0; c < 4; c++) begin : g_e1_below_beta
+        (* keep *) always_ff @(posedge e1_beta_clock) e1_below_beta[c] <= below;
+    end
 
     for (genvar g = 0; g < 2; g++) begin : g_e1_w
         logic gated;
@@ -383,13 +388,19 @@ module lane #(
 
     // E2 TERM AND OPERAND SELECT
     logic [15:0] term;
+    logic [15:0] invert_m;
+    logic [15:0] invert_beta;
     logic [17:0] a_next;
     logic [17:0] x_next;
     logic [23:0] scale_next;
 
     always_comb begin
         // |m - beta|: with every bit of both operands inverted, the subtract gives beta - m.
-        term = (e1_m ^ {16{e1_below_m}}) - (e1_beta ^ {16{e1_below_beta}});
+        for (int b = 0; b < 16; b++) begin
+            invert_m[b]    = e1_below_m[b / 4];
+            invert_beta[b] = e1_below_beta[b / 4];
+        end
+        term = (e1_m ^ invert_m) - (e1_beta ^ invert_beta);
 
         a_next = ({18{e1_is_corr}} & {2'b00, term})
                | ({18{e1_is_tap_double}} & {1'b0, term, 1'b0})
