@@ -524,9 +524,46 @@ session stopped the router with DRT-0206 on 49 untouched nets, and without the
 extraction it routed clean, with 2 nets routed again and 7 nets changed in
 all. The routed database keeps a guide for every net, and track assignment
 covers all of them even in a good ECO, so the guide count is no sign of the
-fault. At full size the router still sweeps the whole block in its first
-passes: one hold buffer on R09 took 10 minutes of pin access and 37 minutes
-for the first pass at 33 GB and left 39 markers to the later passes.
+fault. At full size the router still sweeps the whole block in each pass,
+however small the edit, so the stage takes a quarter of an hour or more, not
+the few minutes of the small block. Full-size runs of the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edit
+     - nets routed again, changed
+     - markers by pass
+     - time, threads, peak memory
+   * - R09, forced (stopped)
+     - one hold buffer
+     - 2, not counted
+     - 39 after the first pass
+     - 10 minutes of pin access and 37 for the first pass, 12 threads, 33 GB,
+       on the machine of that session
+   * - R10
+     - a second driver for 24 of 48 scan-enable loads
+     - 2, 17
+     - 53, 15, 15, 0
+     - 45 minutes, 12 threads, 34.7 GB, on the machine of that session
+   * - R11
+     - a second driver for 1 of the 3 loads of ``lane_word[83]``
+     - 2, 24
+     - 25, 25, 0
+     - 17 minutes (13 in the router), 12 threads, 34.6 GB
+   * - R11 copy, forced
+     - one hold buffer ahead of ``g_lane[3].u_lane/g_e1_r[0].e1_r_part[9]``
+       (D), the worst hold endpoint at FF in sign-off's timing
+     - 2, 24
+     - 25, 25, 25, 0
+     - 25 minutes (20 in the router), 8 threads, 34.9 GB
+
+In each, only the two nets of the edit lost their wires, and the router left
+every other net as it was but for the 15 to 22 of its neighbours that it
+changed. The forced run was made with ``make eco FLOW_WORK=build/flow_eco
+NUM_CORES=8 ECO_HOLD_PIN='g_lane[3].u_lane/g_e1_r[0].e1_r_part[9]$$_DFF_P_/D'``
+on a copy of R11's flow folder, and its database was not used further.
 
 ``make ci-flow`` runs synthesis through global placement for CI, then
 ``scripts/check_floorplan.py`` and ``flow/ci_checks.tcl`` in both modes.

@@ -124,3 +124,13 @@ Runs
      - 0 router markers, 0 deck markers
      - 29,142 with macros, 56.2%; 582,380 um of wire before the ECO
      - r10_closure.rst
+   * - R11 tap-threshold compare in E1, sign-off timing only
+     - 8e227c3
+     - GDS, sign-off's timing and electrical checks
+     - +29.0 (signoff, SS)
+     - 0.0
+     - +5.4 (FF)
+     - 0
+     - 0 router markers; deck not run
+     - 29,403 with macros, 56%; 583,140 um of wire before the ECO
+     - r11_e1_compare.rst
