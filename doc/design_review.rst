@@ -62,12 +62,17 @@ argument (verification.rst).
        can take work by retiming.
      - high
      - E0 is launched from the pass descriptor and word counter and does the
-       row arithmetic and bank steering. The tap select moves into E1.
+       row arithmetic and bank steering. The tap select moves into E1, and so
+       does the order of the tap and the threshold, which E2's subtract used
+       to find for itself.
      - lane stage table on placed and routed timing at SS: E0 79% and E1 65%
        routed before the freeze (R07), 89% and 81% after the tree of the
        frozen RTL (R08), 78% and 76% routed (R09), 72% and 63% routed (R10,
        a miss: E1's three mux levels from the SRAM read port are wire-bound,
-       and shorter wires in R10 gave it 350 ps of slack against 229 in R09)
+       and shorter wires in R10 gave it 350 ps of slack against 229 in R09).
+       The order of the tap and the threshold then moved from E2 into E1
+       (8e227c3): 72% and 79% routed (R11), and 72% and 82% routed with the
+       order held in a copy for each nibble (R12)
    * - DR-07
      - A gate on 170 flops needs its own buffer level and clocks them about
        70 ps late. A trunk-fed tree does not balance gated branches.

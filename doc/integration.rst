@@ -5,8 +5,8 @@ The chip carries four ``dpd_adapter`` macros, and each copy serves two
 transmit branches. A capture brings its branch on ``cap_tuser``, and the
 coefficients of its solve carry it back on ``coef_tuser``, so the two branches
 of a copy take turns on one capture port. The figures below come from the
-routed frozen RTL, R10 the closing run and R09 the one before it, and each
-names its run.
+routed frozen RTL, R12 the closing run and R10 and R09 the ones before it,
+and each names its run.
 
 Hand-off views
 --------------
@@ -84,7 +84,7 @@ views read its parasitics:
 .. code-block:: sh
 
    make signoff
-   make handoff HANDOFF_RUN=R10
+   make handoff HANDOFF_RUN=R12
    make handoff-views
 
 ``make handoff-views`` copies the text views and the manifest into
@@ -322,16 +322,12 @@ the lengths change with every layout.
 
    * - chains
      - clock
-     - flops (R09)
+     - flops (R12)
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4
+   * - 0 to 6
      - ``clk``
-     - 1,410
+     - 1,414
      - same polarity
-   * - 1, 3, 5, 6
-     - ``clk``
-     - 1,409
-     - inverted
    * - 7
      - ``pclk``
      - 340
@@ -341,7 +337,7 @@ The stitch step writes every chain with its flops in shift order to
 ``scan_chains.txt`` in the flow's reports folder. The tester's patterns must
 come from the list of the run that is handed over, and the list goes with
 that run's netlist. Our shift simulation (``scan_shift_sim``) passed all eight
-chains of R09.
+chains of R12.
 
 In shift mode (``constraints/shift.sdc``) ``clk`` and ``pclk`` both run at
 10 ns, ``scan_en`` and ``test_mode`` are high, and every port has 5 ns in and
@@ -413,7 +409,8 @@ figures mean:
 Known limitations
 -----------------
 
-R10 is the closing run (``runs/r10_closure.rst``). Its limitations:
+R12 is the closing run (``runs/r12_closure.rst``), signed off with SIGNOFF
+PASS. Its limitations:
 
 .. list-table::
    :header-rows: 1
@@ -421,23 +418,19 @@ R10 is the closing run (``runs/r10_closure.rst``). Its limitations:
    * - limitation
      - figure
      - run
-   * - lane stage E1 uses less of the period than the specification's floor
-     - 63% of 943 ps against 70%, with 350 ps of slack; a balance target, not
-       a timing miss
-     - R10, ``stage_table.tcl``
-   * - the sign-off fault planted for the stage table finds the table
-       failing already
-     - listed in ``signoff/pending``
-     - R10 sign-off
    * - each output of the Liberty views has one clock-to-output table, from
        the late arrival
      - a hold check at the chip on an output of the block reads the late
        arrival
-     - R10 views
+     - R12 views
    * - solve time at four lanes
      - 54,584 ``clk`` cycles (51.5 us) for a four-term solve, 27,292 scaled to
        eight lanes against the limit of 40,000
-     - R10 sign-off bench
+     - R12 sign-off bench
+   * - the clock, power and drop figures above are from R10's sign-off
+     - R12's sign-off gives 71.67 mW at TT and 0.76% of drop on the worse
+       rail; the clock arrivals of the tables above were not taken again
+     - R10, R12 sign-off
 
 With two branches taking turns, each branch can have a four-term solve about
 every 103 us, not counting the captures.

@@ -134,3 +134,13 @@ Runs
      - 0 router markers; deck not run
      - 29,403 with macros, 56%; 583,140 um of wire before the ECO
      - r11_e1_compare.rst
+   * - R12 closing run, order copies per nibble, whole signoff run
+     - 1a59ac2 (signoff at 080970e)
+     - GDS and a whole signoff run (SIGNOFF PASS)
+     - +32.3 (signoff, SS)
+     - 0.0
+     - +3.6 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 29,353 with macros, 56%; 581,735 um of wire before the ECO
+     - r12_closure.rst

@@ -1,17 +1,17 @@
 name,figure,value
 dpd_adapter,bench_lanes,4
 dpd_adapter,bench_solve_cycles,54584
-dpd_adapter,cell_area_um2,12599.4
+dpd_adapter,cell_area_um2,12663.2
 dpd_adapter,core_area_um2,52161.4
 dpd_adapter,die_area_um2,54195.6
 dpd_adapter,excepted_endpoints,3266
 dpd_adapter,exceptions,16
-dpd_adapter,hold_slack_ns,0.005484
+dpd_adapter,hold_slack_ns,0.003577
 dpd_adapter,max_delays_ns,0.943
 dpd_adapter,period_ns,0.943
-dpd_adapter,power_mw,71.3199
-dpd_adapter,setup_slack_ns,0.027247
+dpd_adapter,power_mw,71.6663
+dpd_adapter,setup_slack_ns,0.032343
 dpd_adapter,solve_cycles_at_8_lanes,27292
-dpd_adapter,synth_cells,87893
-dpd_adapter,timed_endpoints,45344
-dpd_adapter,wire_length_um,582398
+dpd_adapter,synth_cells,88355
+dpd_adapter,timed_endpoints,45462
+dpd_adapter,wire_length_um,581747

@@ -13,61 +13,74 @@ thresholds. The block is one flat ASAP7 macro with eight SRAMs, clocked at
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of run R10, as the flow's final report draws
+The picture is the routed design of run R12, as the flow's final report draws
 it (`final_routing.webp.png` in the reports folder, scaled to 1000 pixels wide
 with ImageMagick's `convert`): the Q banks along the north edge, the capture and working memories on the
 west edge, `u_mem_r` on the south edge, and the lane field in the middle. A
-close-up of the clock trunk is in `runs/clock_trunk.png`
+close-up of R12's clock trunk is in `runs/clock_trunk.png`
 (`scripts/trunk_picture.py`), and the placed design by unit in
 `runs/placed.png` (R04).
 
 ## Status
 
-The RTL is frozen at commit 4f14b80 with a die of 285.12 x 190.08 um (core
+The RTL was frozen at commit 4f14b80 with a die of 285.12 x 190.08 um (core
 280.80 x 185.76 um, 54% of it taken by the synthesized cells and the SRAMs at
-the start). From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test.
+the start). Since the freeze an RTL change needs a reason from a report, a
+review or a failing test. Two have been made, both in the lane and both from
+our own tables: R10's stage table had E1 at 63% of the period, so commit
+8e227c3 moves the order of the tap and the threshold from E2 into E1; R11's
+fanout table then found the new order registers driving 42 to 51 sinks, so
+commit 1a59ac2 holds the order in a copy for each nibble. The function and the
+ten-cycle latency are unchanged.
 
-Run R10 rebuilt the frozen RTL from the floorplan with the flow of commit
-96ca76e, ECO stage included, and ran the whole `signoff run` in both modes at
-SS, TT and FF on the extracted database, with `--record`, at commit b8118d5
-(`runs/r10_closure.rst`). Every timing, electrical, layout and function check
-passes: setup +27.2 ps at SS, hold +5.5 ps at FF, no slew or capacitance over
-its limit at any corner, no deck marker, LVS, equivalence, the RTL comparison,
-the bench on the RTL and on the synthesized and final netlists, coverage,
-mutants, power, static drop and the clock checks. The committed hand-off views
-equal the ones built from that database. The verdict is **SIGNOFF OPEN** (29 checks pass, `faults` open),
-because of one item in `signoff/pending`: the sign-off fault that plants slow
-cells for our lane stage table finds the table failing already. Our own scripts
-on the same database pass except that table, whose stage E1 uses 63% of the
-period against the floor of 70% (350 ps of slack; a balance target, not a
-timing miss). The design is therefore **not signed off**, and release 1.0 is
-not made, since a release may leave nothing open.
+Run R12 rebuilt 1a59ac2 from an empty build folder, ECO stage included, and
+ran the whole `signoff run` in both modes at SS, TT and FF on the extracted
+database, with `--record`, at commit 080970e, whose flow inputs are those of
+1a59ac2 (`runs/r12_closure.rst`). Every check passes, and the
+verdict is **SIGNOFF PASS** (30 checks pass; `frozen`, `antenna`, `levels` and
+`record` do not apply): setup +32.3 ps at SS, hold +3.6 ps at FF, no slew or
+capacitance over its limit at any corner, no deck marker, LVS, equivalence,
+the RTL comparison, the bench on the RTL and on both netlists, coverage,
+mutants, power, static drop, the clock checks, the planted faults, and the
+committed hand-off views, which equal the ones built from that database.
+`signoff/pending` is empty. Our own scripts pass on the same database. What
+stays open is written under Open below.
 
-The figures below come from R10 (sign-off at b8118d5, recorded in
+The figures below come from R12 (sign-off at 080970e, recorded in
 `runs/signoff.csv`) unless the table names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | R10 sign-off bench, b8118d5 |
-| coefficients against the model | bit-exact | bit-exact in 9 runs, 15 cases | R10 sign-off bench, b8118d5 |
-| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R10 sign-off, b8118d5 |
-| RTL lines and branches covered | 90% | 99.6%, 98.8% | R10 sign-off, b8118d5 |
-| size | planned size, corrected in the specification (Size) | 82,804 logic cells at 4 lanes | R10, b8118d5 |
+| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | R12 sign-off bench, 080970e |
+| coefficients against the model | bit-exact | bit-exact in every bench run | R12 sign-off bench, 080970e |
+| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R12 sign-off, 080970e |
+| RTL lines and branches covered | 90% | 99.6%, 98.8% | R12 sign-off, 080970e |
+| size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes | R12 sign-off, 080970e |
 | lane count | 4 to 8 | 4 | R01 |
-| 943 ps at SS, routed | met | +27.2 ps (func), +87.9 ps (shift) | R10, b8118d5 |
-| hold at every corner, routed | met | +5.5 ps at FF, +7.2 ps at TT, +14.1 ps at SS | R10, b8118d5 |
-| slew limit at every corner | 0.32 ns | worst 0.285 ns at SS, 0.264 at TT, 0.279 at FF | R10, b8118d5 |
-| deck markers | none | none | R10, b8118d5 |
-| SLVT share | at most 25% | 1.0% routed | R10, b8118d5 |
-| insertion delay, skew | 350 ps, 80 ps | 313.0 ps, 53.0 ps routed | R10, b8118d5 |
-| lane stage table | every stage positive and 70% of the period | every stage positive; E1 at 63% (open), the others 72% to 91% | R10, b8118d5 |
-| fanout of lane and sequencer flops | at most 24 sinks | at most 20 routed | R10, b8118d5 |
-| static IR drop | 2% per rail | VDD 0.78%, VSS 0.62% | R10, b8118d5 |
-| clock-pin slew at TT | 60 ps | 41.2 ps | R10, b8118d5 |
-| bench on the synthesized and final netlists | every run passes | 18 of 18 | R10, b8118d5 |
-| scan shift through every chain | clean | 8 chains clean | R10, b8118d5 |
-| no unknown control output after reset | none | none, RTL and R10 netlist | R10, b8118d5 |
+| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift) | R12, 080970e |
+| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS | R12, 080970e |
+| slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF | R12, 080970e |
+| deck markers | none | none | R12, 080970e |
+| SLVT share | at most 25% | 1.0% routed | R12, 1a59ac2 |
+| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | R12, 1a59ac2 |
+| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | R12, 1a59ac2 |
+| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | R12, 1a59ac2 |
+| static IR drop | 2% per rail | 0.76% worst rail | R12, 080970e |
+| clock-pin slew | 60 ps | 50.1 ps | R12, 080970e |
+| bench on the synthesized and final netlists | every run passes | 18 of 18 | R12, 080970e |
+| scan shift through every chain | clean | 8 chains clean | R12, 1a59ac2 |
+| no unknown control output after reset | none | none, RTL and R12 netlist | R12, 1a59ac2 |
+
+## Open
+
+- The ECO stage takes 17 to 25 minutes at full size for a one- or two-cell
+  edit (doc/physical.rst, ECO), since the detailed router sweeps the whole
+  block in each pass; the few minutes asked of it are met only on a small
+  block.
+- CI (`make ci`) passed at 8e7cfec in 12.5 minutes this session; its run on
+  the landed commit is written in the closing record of R12 only if it ended
+  before this commit (see `runs/r12_closure.rst`).
+- Release 1.0 is not made yet.
 
 ## Repository
 
@@ -102,26 +115,28 @@ module; and Python 3 with pytest, which `.ci/run` installs.
 `make ci` runs the model's tests, `signoff run signoff/dpd_adapter.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` on the placed
-database. It took 32 minutes in a fresh clone on this machine at bce2559.
+database. It took 12.5 minutes in a fresh clone at 8e7cfec, on the machine of that run.
 `make signoff` runs every stage, ECO included, the `signoff` command with
 `--record`, and the project's own scripts (`make own-checks`, `doc/checks.rst`)
 on the routed database; each stage is redone only when its inputs change. A
-flat run needs about 35 GB in detailed routing. On 12 threads R10 took about
-two hours and 45 minutes from the floorplan to the routed database (80
-minutes of it in detailed routing), 45 minutes for its one-cell ECO, and the
-sign-off 69 minutes, so nothing else large should share the machine with it.
+flat run needs about 35 GB in detailed routing. On 12 threads R11 took about
+55 minutes from synthesis to the routed database (30 minutes of it in detailed
+routing) and 17 minutes for its one-cell ECO; R12's sign-off with -j 8 took about 40
+minutes (R10's, on the machine of that session, 69). Nothing else large should
+share the machine with detailed routing.
 `make handoff` then writes the hand-off views from the routed database and
 sign-off's parasitics, and checks them; `make handoff-views` copies the text
 views to `views/` (doc/integration.rst, Hand-off views). `make hold-error`
 compares the flow's last hold with sign-off's per path class.
 
 Sign-off compares the committed views with `build/handoff`, so on a fresh
-build folder the views come first. R10 ran, at the same commit:
+build folder the views come first. R12 ran, building at 1a59ac2 and signing off at 080970e:
 
     make final
     signoff run signoff/dpd_adapter.toml --only parasitics --out build/signoff_spef
     make own-checks
-    make handoff HANDOFF_PARASITICS=build/signoff_spef/parasitics HANDOFF_RUN=R10
+    make handoff HANDOFF_PARASITICS=build/signoff_spef/parasitics HANDOFF_RUN=R12
+    make handoff-views   # committed in 080970e
     signoff run signoff/dpd_adapter.toml -j 8 --record --out build/signoff/dpd_adapter
 
 `make own-checks` and the last line are the two parts of `make signoff`, run apart.
