@@ -77,9 +77,9 @@ The figures below come from R12 (sign-off at 080970e, recorded in
   edit (doc/physical.rst, ECO), since the detailed router sweeps the whole
   block in each pass; the few minutes asked of it are met only on a small
   block.
-- CI (`make ci`) passed at 8e7cfec in 12.5 minutes this session; its run on
-  the landed commit is written in the closing record of R12 only if it ended
-  before this commit (see `runs/r12_closure.rst`).
+- CI (`.ci/run`, which calls `make ci`) passed at 080970e, whose content
+  differs from the landed commit only in docs and run records, in 11.7
+  minutes with an empty HOME; it has not been run on the landed commit itself.
 - Release 1.0 is not made yet.
 
 ## Repository
@@ -115,7 +115,7 @@ module; and Python 3 with pytest, which `.ci/run` installs.
 `make ci` runs the model's tests, `signoff run signoff/dpd_adapter.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` on the placed
-database. It took 12.5 minutes in a fresh clone at 8e7cfec, on the machine of that run.
+database. It took 11.7 minutes in a fresh checkout at 080970e with NUM_CORES=8.
 `make signoff` runs every stage, ECO included, the `signoff` command with
 `--record`, and the project's own scripts (`make own-checks`, `doc/checks.rst`)
 on the routed database; each stage is redone only when its inputs change. A
