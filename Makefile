@@ -157,18 +157,30 @@ ci-early: ci-flow
 test: ci-model ci-function
 
 # SIGN-OFF
-# Every stage from a clean build folder, then the signoff command and the project's own scripts. Both run to the end,
-# and the target fails when either does.
+# From the routed database, in the order that sign-off needs: sign-off's parasitics, the hand-off views built from
+# them (the whole run compares the committed views with build/handoff), the whole signoff run with --record, then
+# the project's own scripts. Parasitics and views stop the target when they fail, since what follows reads them; the
+# whole run and the own scripts both run to the end, and the target fails when either does.
 REPORTS = $(FLOW_WORK)/reports/asap7/dpd_adapter/base
 CHECKS_OUT = build/checks
 OWN_TIMING_CHECKS = clock_report stage_table fanout_table
+SIGNOFF_OUT = build/signoff/dpd_adapter
+PARASITICS_OUT = build/signoff_spef
 
-.PHONY: own-checks
+.PHONY: own-checks signoff-parasitics
 signoff: final
+	$(MAKE) --no-print-directory signoff-parasitics
+	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=$(PARASITICS_OUT)/parasitics \
+	    HANDOFF_RUN='make signoff, final stage key $(FINAL_KEY)'
 	status=0; \
-	$(SIGNOFF) -j 8 --record --out build/signoff/dpd_adapter || status=1; \
+	$(SIGNOFF) -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The parasitics-only run ends in SIGNOFF PARTIAL (exit 0) when the extraction works, and fails otherwise.
+signoff-parasitics:
+	$(SIGNOFF) --only parasitics --out $(PARASITICS_OUT)
+	test -f $(PARASITICS_OUT)/parasitics/SS.spef && test -f $(PARASITICS_OUT)/parasitics/FF.spef
 
 own-checks:
 	mkdir -p $(CHECKS_OUT)
@@ -193,7 +205,7 @@ own-checks:
 # with their checksums in the manifest.
 HANDOFF_OUT ?= build/handoff
 HANDOFF_ODB ?= $(RESULTS)/6_final.odb
-HANDOFF_PARASITICS ?= build/signoff/dpd_adapter/parasitics
+HANDOFF_PARASITICS ?= $(PARASITICS_OUT)/parasitics
 HANDOFF_CHECKS ?= $(CHECKS_OUT)
 HANDOFF_RUN ?= final stage $(FINAL_KEY)
 
@@ -230,7 +242,7 @@ handoff:
 	    $(call table,stage_table), $(HANDOFF_OUT)/stage_table.txt, \
 	    $(call table,fanout_table), $(HANDOFF_OUT)/fanout_table.txt)
 	scripts/handoff_manifest.py --run "$(HANDOFF_RUN)" --database $(HANDOFF_ODB) \
-	    --signoff-report $(HANDOFF_PARASITICS)/../report.json --committed "$(HANDOFF_VIEWS)" \
+	    --parasitics $(HANDOFF_PARASITICS) --committed "$(HANDOFF_VIEWS)" \
 	    $(HANDOFF_OUT) $(HANDOFF_VIEWS) $(HANDOFF_BUILT)
 	$(MAKE) --no-print-directory check-handoff
 

@@ -42,8 +42,8 @@ that can't find or read its inputs also fails.
 ``make own-checks`` runs all six on the routed database of ``build/flow``
 (``6_final.odb`` with ``6_final.spef``, ``6_final.v`` and the chain list),
 writes each report to ``build/checks/``, prints each verdict line and fails
-when any script fails. ``make signoff`` runs it after the ``signoff``
-command, and fails when either does.
+when any script fails. ``make signoff`` runs it after the whole ``signoff``
+run, and fails when either does.
 
 Timing scripts
 --------------

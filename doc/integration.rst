@@ -78,20 +78,21 @@ capacitances and the outline area (54,195.6 um2). The chip should note that:
   clock arrival that the port budgets count from. They time the block alone,
   and the chip times each copy by its Liberty view.
 
-To rebuild the views of a new routed database, sign it off first, since the
-views read its parasitics:
+``make signoff`` builds the views on its way: from the routed database it
+runs the ``signoff`` command's extraction alone (``signoff run --only
+parasitics``), then ``make handoff`` from those parasitics, then the whole
+sign-off run and the project's own scripts. The whole run holds each
+committed view equal to the one in ``build/handoff/`` (``[[rebuilt]]``).
+When a change to the design is meant to change the views, run
 
 .. code-block:: sh
 
    make signoff
-   make handoff HANDOFF_RUN=R12
    make handoff-views
 
 ``make handoff-views`` copies the text views and the manifest into
-``views/`` for the commit. The sign-off configuration holds each committed
-view equal to the one in ``build/handoff/`` (``[[rebuilt]]``), and fails when
-that folder is missing. The first sign-off run of a new database therefore
-fails ``rebuilt``, and the run after ``make handoff-views`` judges the views.
+``views/`` for the commit; that first ``make signoff`` fails ``rebuilt``, and
+the next one judges the new views.
 The manifest is left out of that comparison, since it names the commit. The
 SS and FF SPEF files hold the same extraction, because the kit has one set of
 RC rules.

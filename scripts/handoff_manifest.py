@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
-import json
 import os
 import subprocess
 import sys
@@ -23,28 +22,29 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
     parser.add_argument("--database", required=True)
-    parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--parasitics", required=True, help="the folder of SS.spef and FF.spef that built the views")
     parser.add_argument("--committed", default="", help="names of the files kept in views/, in one word list")
     parser.add_argument("folder")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
-    for path in [args.database, args.signoff_report] + [os.path.join(args.folder, name) for name in args.files]:
+    spefs = [os.path.join(args.parasitics, name) for name in ("SS.spef", "FF.spef")]
+    for path in [args.database] + spefs + [os.path.join(args.folder, name) for name in args.files]:
         if not os.path.isfile(path):
             sys.exit(f"handoff_manifest: no file {path}")
-    verdict = json.load(open(args.signoff_report)).get("verdict", "none")
     commit = git("rev-parse", "HEAD")
     if git("status", "--porcelain", "--untracked-files=no"):
         commit += " with local changes"
 
     lines = [
         "dpd_adapter hand-off views",
+        "written by scripts/handoff_manifest.py (make handoff); make handoff-views copies it to views/",
         "",
         f"run       {args.run}",
         f"commit    {commit}",
         f"database  {args.database}",
         f"          sha256 {sha256(args.database)}",
-        f"signoff   SIGNOFF {verdict} ({os.path.normpath(args.signoff_report)})",
+        f"spef      {os.path.normpath(args.parasitics)}, extracted by signoff run --only parasitics",
         "",
         f"{'sha256':64}  {'bytes':>10}  {'kept in':8}  file",
     ]

@@ -109,35 +109,31 @@ module; and Python 3 with pytest, which `.ci/run` installs.
     make ci          # the test command, run by .ci/run
     make place       # synthesis, floorplan and placement into build/flow
     make cts route final
-    make signoff     # every stage to GDS, the signoff command, then make own-checks
-    make handoff     # the hand-off views and their checks, after make signoff
+    make signoff     # every stage to GDS, then sign-off with the hand-off views and the own scripts
 
 `make ci` runs the model's tests, `signoff run signoff/dpd_adapter.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` on the placed
 database. It took 11.7 minutes in a fresh checkout at 080970e with NUM_CORES=8.
-`make signoff` runs every stage, ECO included, the `signoff` command with
-`--record`, and the project's own scripts (`make own-checks`, `doc/checks.rst`)
-on the routed database; each stage is redone only when its inputs change. A
-flat run needs about 35 GB in detailed routing. On 12 threads R11 took about
-55 minutes from synthesis to the routed database (30 minutes of it in detailed
-routing) and 17 minutes for its one-cell ECO; R12's sign-off with -j 8 took about 40
-minutes (R10's, on the machine of that session, 69). Nothing else large should
-share the machine with detailed routing.
-`make handoff` then writes the hand-off views from the routed database and
-sign-off's parasitics, and checks them; `make handoff-views` copies the text
-views to `views/` (doc/integration.rst, Hand-off views). `make hold-error`
-compares the flow's last hold with sign-off's per path class.
 
-Sign-off compares the committed views with `build/handoff`, so on a fresh
-build folder the views come first. R12 ran, building at 1a59ac2 and signing off at 080970e:
+`make signoff` is the one command from a fresh checkout and an empty build
+folder to the sign-off verdict. It runs every stage, ECO included, on 12
+threads (`NUM_CORES`, pinned so that runs repeat), then, on the routed
+database: sign-off's extraction alone (`signoff run --only parasitics`, into
+`build/signoff_spef`), `make handoff` from those parasitics, which writes the
+hand-off views into `build/handoff` and checks them, the whole `signoff run`
+with `-j 8 --record` (into `build/signoff/dpd_adapter`), and the project's
+own scripts (`make own-checks`, `doc/checks.rst`). It stops when the
+extraction or the views fail, and fails when the whole run or the own scripts
+do. Each stage is redone only when the content of its inputs changes. A flat
+run needs about 35 GB in detailed routing; nothing else large should share
+the machine then. On 12 threads R11 took about 55 minutes from synthesis to
+the routed database (30 of them in detailed routing) and 17 minutes for its
+one-cell ECO; R12's whole sign-off run with -j 8 took about 40 minutes.
 
-    make final
-    signoff run signoff/dpd_adapter.toml --only parasitics --out build/signoff_spef
-    make own-checks
-    make handoff HANDOFF_PARASITICS=build/signoff_spef/parasitics HANDOFF_RUN=R12
-    make handoff-views   # committed in 080970e
-    signoff run signoff/dpd_adapter.toml -j 8 --record --out build/signoff/dpd_adapter
-
-`make own-checks` and the last line are the two parts of `make signoff`, run apart.
-`build/` holds every generated file.
+The whole run compares the committed views in `views/` with `build/handoff`.
+Only when a change is meant to change the views, copy them with `make
+handoff-views` after `make signoff`, commit them, and run `make signoff`
+again (doc/integration.rst, Hand-off views). `make hold-error` compares the
+flow's last hold with sign-off's per path class. `build/` holds every
+generated file.
