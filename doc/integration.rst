@@ -4,9 +4,9 @@ Integration notes
 The chip carries four ``dpd_adapter`` macros, and each copy serves two
 transmit branches. A capture brings its branch on ``cap_tuser``, and the
 coefficients of its solve carry it back on ``coef_tuser``, so the two branches
-of a copy take turns on one capture port. The figures below come from the
-routed frozen RTL, R12 the closing run and R10 and R09 the ones before it,
-and each names its run.
+of a copy take turns on one capture port. The figures below come from
+R13, the release run of release 1.0 (``runs/r13_release.rst``), unless a row
+names another run.
 
 Hand-off views
 --------------
@@ -104,7 +104,7 @@ The block is a 285.12 x 190.08 um rectangle, fixed at RTL freeze, with its
 core 2.16 um inside the edge on every side. Every signal pin lies on the west
 or the south edge, 0.5 um deep, and the north and east edges have none.
 Positions are in um from the southwest corner of the block in R0, read from
-the R09 database.
+R13's abstract (``views/dpd_adapter.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -198,24 +198,25 @@ arrival of ``clk`` at the copy's registers:
      - FF
      - source
    * - ``clk``, mean over the registers
-     - 271.6 ps
-     - 187.1 ps
-     - R10 sign-off
+     - 275.8 ps
+     - 190.2 ps
+     - R13 sign-off
    * - ``clk``, registers, earliest and latest with the 5% late derate
-     - 274.9 to 313.0 ps
+     - 276.7 to 319.4 ps
      - not measured
-     - R10, ``clock_report.tcl``
+     - R13, ``clock_report.tcl``
    * - ``clk``, SRAM clock pins, the same
-     - 260.1 to 298.8 ps
+     - 274.9 to 302.5 ps
      - not measured
-     - R10, ``clock_report.tcl``
+     - R13, ``clock_report.tcl``
    * - ``pclk``, mean over the registers
-     - 88.9 ps
-     - 56.7 ps
-     - R10 sign-off
+     - 89.0 ps
+     - 56.8 ps
+     - R13 sign-off
 
-The specification limits insertion to 350 ps and skew to 80 ps at SS. R10
-measured 313.0 ps and 53.0 ps with our own script. The constraints assume
+The specification limits insertion to 350 ps and skew to 80 ps at SS. R13
+measured 319.4 ps and 44.5 ps with our own script, which reads SS only; the
+FF spread was not measured. The constraints assume
 that ``clk`` reaches the pin through a BUFx4, as every input does.
 
 Port budgets
@@ -273,7 +274,7 @@ ours (``constraints/func.sdc``, ``constraints/shift.sdc`` and
 Every input is driven by a BUFx4_ASAP7_75t_L and every output loads 4 fF, in
 both modes. A chip that drives a pin more weakly or loads it more must time
 the difference itself. Each port has its own buffer inside the block, and in
-R09 the registers at the ports were at most 11 ps from the mean ``clk``
+R13 the registers at the ports were at most 13.1 ps from the mean ``clk``
 arrival at SS (sign-off's port skew).
 
 Resets and bring-up
@@ -323,7 +324,7 @@ the lengths change with every layout.
 
    * - chains
      - clock
-     - flops (R12)
+     - flops (R13)
      - ``scan_out`` against ``scan_in``
    * - 0 to 6
      - ``clk``
@@ -338,7 +339,7 @@ The stitch step writes every chain with its flops in shift order to
 ``scan_chains.txt`` in the flow's reports folder. The tester's patterns must
 come from the list of the run that is handed over, and the list goes with
 that run's netlist. Our shift simulation (``scan_shift_sim``) passed all eight
-chains of R12.
+chains of R13.
 
 In shift mode (``constraints/shift.sdc``) ``clk`` and ``pclk`` both run at
 10 ns, ``scan_en`` and ``test_mode`` are high, and every port has 5 ns in and
@@ -363,28 +364,28 @@ runs down through M8 to M5 and the rails (Physical design, Power grid).
      - value
      - source
    * - power at TT on the bench's workload, whole block
-     - 71.3 mW
-     - R10 sign-off
+     - 71.67 mW
+     - R13 sign-off
    * - of it, the eight SRAMs
-     - 41.7 mW
-     - R09 sign-off
+     - 41.66 mW
+     - R13 sign-off
    * - static drop, VDD
-     - 0.78% (5.4 mV)
-     - R10 sign-off
+     - 0.76% (5.35 mV)
+     - R13 sign-off
    * - static drop, VSS
-     - 0.62% (4.4 mV)
-     - R10 sign-off
+     - 0.74% (5.19 mV)
+     - R13 sign-off
 
-The SRAM power is their typical Liberty figures on the workload (24.2 mW for
-the eight) plus the figures that the specification gives for this analysis,
-3 mW per 256x256, 1.5 mW per 64x256 and 1 mW for the 256x64, which sign-off
-adds to each instance (17.5 mW in all). The power and the drop are therefore
-estimates. Four copies running the workload together draw about 285 mW at TT.
+The SRAM power is their typical Liberty figures on the workload plus the
+figures that the specification gives for this analysis, 3 mW per 256x256,
+1.5 mW per 64x256 and 1 mW for the 256x64, which sign-off adds to each
+instance (17.5 mW in all). The power and the drop are therefore estimates.
+Four copies running the workload together draw about 287 mW at TT.
 
 The drop was computed with each net fed along the whole length of its M9
 straps, so it is the block's own share. The chip's drop up to the straps adds
 to it. Under a single 2% budget per rail from the chip's supply to the cells,
-the chip may drop at most 1.22% on VDD and 1.38% on VSS on the way to each
+the chip may drop at most 1.23% on VDD and 1.25% on VSS on the way to each
 copy at this power. Every strap must be joined to the chip's grid. If the chip
 feeds the straps at a few points only, the block's own drop rises and must be
 computed again with those points as the sources.
@@ -410,8 +411,9 @@ figures mean:
 Known limitations
 -----------------
 
-R12 is the closing run (``runs/r12_closure.rst``), signed off with SIGNOFF
-PASS. Its limitations:
+R13 is the release run of release 1.0 (``runs/r13_release.rst``), signed off
+with SIGNOFF PASS, on the same routed database as the closing run R12. Its
+limitations:
 
 .. list-table::
    :header-rows: 1
@@ -423,15 +425,26 @@ PASS. Its limitations:
        the late arrival
      - a hold check at the chip on an output of the block reads the late
        arrival
-     - R12 views
+     - R13 views
+   * - hold inside the block at FF is small
+     - +3.6 ps at FF (``u_tree/g_e8_i[0].e8_i_part[6]``), +11.2 ps at TT,
+       +22.1 ps at SS
+     - R13 sign-off
    * - solve time at four lanes
      - 54,584 ``clk`` cycles (51.5 us) for a four-term solve, 27,292 scaled to
        eight lanes against the limit of 40,000
-     - R12 sign-off bench
-   * - the clock, power and drop figures above are from R10's sign-off
-     - R12's sign-off gives 71.67 mW at TT and 0.76% of drop on the worse
-       rail; the clock arrivals of the tables above were not taken again
-     - R10, R12 sign-off
+     - R13 sign-off bench
+   * - the FF spread of the ``clk`` arrivals
+     - not measured; ``clock_report.tcl`` reads SS only
+     - R13
+
+The block's hold slack at FF is +3.6 ps in its own sign-off, with the chip's
+drivers and loads of Port budgets. A chip's flat timing can read hold inside a
+block a few picoseconds worse than the block's own sign-off, because the
+clock arriving at the pin is the chip's, not an ideal edge through a BUFx4.
+So the chip should time each copy flat, with the netlist and
+``dpd_adapter_ff.spef`` of the release build, at FF, and not rely on the
+Liberty view alone for hold inside the block.
 
 With two branches taking turns, each branch can have a four-term solve about
 every 103 us, not counting the captures.

@@ -144,3 +144,15 @@ Runs
      - 0 router markers, 0 deck markers
      - 29,353 with macros, 56%; 581,735 um of wire before the ECO
      - r12_closure.rst
+   * - R13 release run of release 1.0: make signoff from a fresh checkout,
+       then --release (the views build at 47f7f88 before it gave the same
+       database)
+     - 3972643 (v1.0)
+     - GDS, make signoff (SIGNOFF PASS) and signoff run --release
+     - +32.3 (signoff, SS)
+     - 0.0
+     - +3.6 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 29,353 with macros, 56%; the database of R12, bit for bit
+     - r13_release.rst

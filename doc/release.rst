@@ -1,0 +1,120 @@
+:orphan:
+
+Release 1.0
+===========
+
+Release 1.0 of ``dpd_adapter`` is commit
+39726439cd0a00fd4ecee4adc3bf4292db677420 (``3972643``), tagged ``v1.0``. It
+holds the RTL, the flow, the constraints, the sign-off configuration, the
+committed hand-off views and ``runs/signoff.csv`` that the release run read.
+The commits after it change only the README, this note, the figures in the
+integration notes and the run records in ``runs/``.
+
+Runs behind it
+--------------
+
+R13 (``runs/r13_release.rst``) is the release run. A fresh checkout of
+``3972643``, with ``build/`` linked to an empty folder, ran ``make signoff``
+as its only command, on the 12 threads that the Makefile pins, and then the
+release run of the signoff command on the same build:
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/dpd_adapter.toml --release --out build/signoff_release
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``make signoff``: the whole ``signoff run`` with ``--record``
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, levels, record
+   * - ``make signoff``: the project's own scripts (``make own-checks``)
+     - PASS, all six scripts and the two hand-off checks
+   * - ``signoff run --release`` on the same build
+     - SIGNOFF PASS: 31 passed; not applicable: frozen, antenna, levels
+   * - ``.ci/run`` with an empty HOME, on ``3972643``
+     - passed, in 12.9 minutes
+
+The build repeats: R13's routed database has the SHA-256 of R12's and of the
+views build at 47f7f88, the seven text views that it built equal the
+committed ones byte for byte, and ``--record`` left ``runs/signoff.csv``
+unchanged.
+
+Hand-off views
+--------------
+
+Committed in ``views/`` (doc/integration.rst, Hand-off views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``dpd_adapter.lef``
+     - ``375fc6d2a93666f4fafb89bd96b22074ed64eea8601d1ba8f0a251f44a065e47``
+   * - ``dpd_adapter_ss.lib``
+     - ``cb589649f7f9cd039d888a646275d8cfd7f33b13c567e3ec95a671e05a2daffa``
+   * - ``dpd_adapter_ff.lib``
+     - ``e6345e15177bfad6b3025afc0cac8c07d532620fa26a438ea78658a103abe0fb``
+   * - ``func.sdc``
+     - ``218877ff3b7517b4b45f0089621c727285c13102659ac3778f3a7f8cc97ac430``
+   * - ``shift.sdc``
+     - ``381e7254f949ce7071fb960b22b4c1353427fbf783c9d73f1e88816d712a9b43``
+   * - ``stage_table.txt``
+     - ``160cc27cebdf57041d4f5f38388765f49fb1a66652894e8bfce9ff1067467763``
+   * - ``fanout_table.txt``
+     - ``9cc91be253df251b2eb9dbeefad45e7bb13068d6a3e6268362d23e00cecb917f``
+   * - ``MANIFEST`` (from the views build at 47f7f88)
+     - ``8dc14a41a85e349f7a5e27ef9ce907c8ebfa85884687d43f6d4895bb63c8c59b``
+
+Kept in the build folder and rebuilt by ``make signoff`` (``build/handoff``),
+as R13 wrote them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256 in R13
+   * - routed database ``6_final.odb`` (``build/flow/results``)
+     -
+     - ``7843503c5315f28ad798878353d441bd895d4bc019626bb149ccd55f268511e9``
+   * - ``dpd_adapter.v``
+     - 16,060,087
+     - ``6a85462696a5c6b4f11bfa3209f05944a5424f4d3544dcad4708a29a0014dc44``
+   * - ``dpd_adapter.gds``
+     - 127,190,652
+     - ``815c27d393e2ef7e3c94cce878a0a7ce9e00c049d1a57eb15330f8976a5cbadd``
+   * - ``dpd_adapter_ss.spef``, ``dpd_adapter_ff.spef``
+     - 134,049,857
+     - ``c68da92443f51e3449efb2463633001541ae812c35212d9cf2fc7fda97c688a0``
+
+The database and the netlist repeat exactly. The GDS carries the time it was
+written in each library and structure record, and the SPEF in its ``*DATE``
+line, so their checksums change with every build: with those dates set to
+zero, or the ``*DATE`` line left out, R13's GDS and SPEF equal those of the
+views build at 47f7f88. The SS and FF SPEF files are one extraction, since the
+kit has one set of RC rules.
+
+Known limitations
+-----------------
+
+- Hold inside the block at FF is +3.6 ps in the block's own sign-off. A
+  chip's flat timing can read it a few picoseconds worse, so the chip should
+  time each copy flat with its netlist and FF SPEF (doc/integration.rst,
+  Known limitations).
+- Each output of the Liberty views has one clock-to-output table, from the
+  late arrival.
+- The SRAMs are the kit's fakeram macros: typical Liberty only, used at every
+  corner with a 10% derate, and empty cells in the GDS, so the chip brings in
+  a real layout for each (doc/integration.rst, SRAM views).
+- The solve takes 54,584 ``clk`` cycles for four terms at four lanes, 27,292
+  scaled to eight lanes against the limit of 40,000.
+- The ECO stage takes 17 to 25 minutes at full size for a one- or two-cell
+  edit (R13's: 21 minutes), since the detailed router sweeps the whole
+  block in each pass (doc/physical.rst, ECO).
+- The bench leaves 2 of 30 mutants alive (doc/verification.rst).
+- The FF spread of the ``clk`` arrivals was not measured; our clock script
+  reads SS only.

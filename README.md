@@ -15,11 +15,36 @@ thresholds. The block is one flat ASAP7 macro with eight SRAMs, clocked at
 
 The picture is the routed design of run R12, as the flow's final report draws
 it (`final_routing.webp.png` in the reports folder, scaled to 1000 pixels wide
-with ImageMagick's `convert`): the Q banks along the north edge, the capture and working memories on the
+with ImageMagick's `convert`); R13 rebuilt the same database bit for bit. The
+Q banks lie along the north edge, the capture and working memories on the
 west edge, `u_mem_r` on the south edge, and the lane field in the middle. A
 close-up of R12's clock trunk is in `runs/clock_trunk.png`
 (`scripts/trunk_picture.py`), and the placed design by unit in
 `runs/placed.png` (R04).
+
+## Release 1.0
+
+Release 1.0 is commit 3972643 (tag `v1.0`); doc/release.rst gives its views
+with their checksums and its known limitations. The commits after it change
+only this README, the release note, the figures of the integration notes and
+the run records in `runs/`.
+
+R13, the release run (`runs/r13_release.rst`), checked out 3972643 afresh,
+linked `build/` to an empty folder and ran `make signoff` as its only command
+on 12 threads, then `signoff run signoff/dpd_adapter.toml --release` on the
+same build:
+
+- `make signoff`: **SIGNOFF PASS** (30 checks pass; `frozen`, `antenna`, `levels`
+  and `record` do not apply), and every own script passes, in 2 hours 16
+  minutes
+- `--release`: **SIGNOFF PASS** with the release bars (31 checks pass, `record`
+  among them with all 18 figures within bounds; `frozen`, `antenna` and `levels`
+  do not apply), in 32 minutes
+- `.ci/run` with an empty HOME on 3972643: passed, in 12.9 minutes (774 s)
+
+The routed database of R13 is bit for bit that of R12 and of the views build
+at 47f7f88, the seven hand-off views it built equal the committed ones, and
+`--record` left `runs/signoff.csv` unchanged.
 
 ## Status
 
@@ -33,54 +58,49 @@ fanout table then found the new order registers driving 42 to 51 sinks, so
 commit 1a59ac2 holds the order in a copy for each nibble. The function and the
 ten-cycle latency are unchanged.
 
-Run R12 rebuilt 1a59ac2 from an empty build folder, ECO stage included, and
-ran the whole `signoff run` in both modes at SS, TT and FF on the extracted
-database, with `--record`, at commit 080970e, whose flow inputs are those of
-1a59ac2 (`runs/r12_closure.rst`). Every check passes, and the
-verdict is **SIGNOFF PASS** (30 checks pass; `frozen`, `antenna`, `levels` and
-`record` do not apply): setup +32.3 ps at SS, hold +3.6 ps at FF, no slew or
-capacitance over its limit at any corner, no deck marker, LVS, equivalence,
-the RTL comparison, the bench on the RTL and on both netlists, coverage,
-mutants, power, static drop, the clock checks, the planted faults, and the
-committed hand-off views, which equal the ones built from that database.
-`signoff/pending` is empty. Our own scripts pass on the same database. What
-stays open is written under Open below.
+Signed off, with SIGNOFF PASS in R13 on the release commit: setup at SS in
+both modes, hold at SS, TT and FF, slew and capacitance at every corner, no
+deck marker, LVS, equivalence, the RTL comparison, the bench on the RTL and on
+both netlists, coverage, mutants, power, static drop, the clock checks, the
+planted faults, and the committed hand-off views. `signoff/pending` is empty.
+Our own scripts pass on the same database. What stays open is written under
+Open below.
 
-The figures below come from R12 (sign-off at 080970e, recorded in
-`runs/signoff.csv`) unless the table names another run.
+Every figure below comes from R13 on the release commit 3972643.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | R12 sign-off bench, 080970e |
-| coefficients against the model | bit-exact | bit-exact in every bench run | R12 sign-off bench, 080970e |
-| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R12 sign-off, 080970e |
-| RTL lines and branches covered | 90% | 99.6%, 98.8% | R12 sign-off, 080970e |
-| size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes | R12 sign-off, 080970e |
-| lane count | 4 to 8 | 4 | R01 |
-| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift) | R12, 080970e |
-| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS | R12, 080970e |
-| slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF | R12, 080970e |
-| deck markers | none | none | R12, 080970e |
-| SLVT share | at most 25% | 1.0% routed | R12, 1a59ac2 |
-| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | R12, 1a59ac2 |
-| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | R12, 1a59ac2 |
-| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | R12, 1a59ac2 |
-| static IR drop | 2% per rail | 0.76% worst rail | R12, 080970e |
-| clock-pin slew | 60 ps | 50.1 ps | R12, 080970e |
-| bench on the synthesized and final netlists | every run passes | 18 of 18 | R12, 080970e |
-| scan shift through every chain | clean | 8 chains clean | R12, 1a59ac2 |
-| no unknown control output after reset | none | none, RTL and R12 netlist | R12, 1a59ac2 |
+| target | limit | measured |
+|---|---|---|
+| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) |
+| coefficients against the model | bit-exact | bit-exact in every bench run |
+| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
+| RTL lines and branches covered | 90% | 99.6%, 98.8% |
+| size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes |
+| lane count | 4 to 8 | 4 (chosen in R01) |
+| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift) |
+| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS |
+| slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF |
+| deck markers | none | none |
+| SLVT share | at most 25% | 1.0% routed |
+| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed |
+| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) |
+| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed |
+| static IR drop | 2% per rail | 0.76% worst rail |
+| clock-pin slew | 60 ps | 50.1 ps |
+| bench on the synthesized and final netlists | every run passes | 18 of 18 |
+| scan shift through every chain | clean | 8 chains clean |
+| no unknown control output after reset | none | none, RTL and R13 netlist |
 
 ## Open
 
 - The ECO stage takes 17 to 25 minutes at full size for a one- or two-cell
-  edit (doc/physical.rst, ECO), since the detailed router sweeps the whole
-  block in each pass; the few minutes asked of it are met only on a small
-  block.
-- CI (`.ci/run`, which calls `make ci`) passed at 080970e, whose content
-  differs from the landed commit only in docs and run records, in 11.7
-  minutes with an empty HOME; it has not been run on the landed commit itself.
-- Release 1.0 is not made yet.
+  edit (doc/physical.rst, ECO; R13's took 21 minutes), since the
+  detailed router sweeps the whole block in each pass; the few minutes asked
+  of it are met only on a small block.
+- Hold at FF is +3.6 ps in the block's own sign-off; a chip's flat timing can
+  read hold inside a block a few picoseconds worse, so the chip should time
+  each copy flat with its SPEF at FF (doc/integration.rst, Known limitations).
+- The FF spread of the `clk` arrivals was not measured; our clock script reads
+  SS only.
 
 ## Repository
 
@@ -114,7 +134,8 @@ module; and Python 3 with pytest, which `.ci/run` installs.
 `make ci` runs the model's tests, `signoff run signoff/dpd_adapter.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its constraint and floorplan checks, and `signoff run --early` on the placed
-database. It took 11.7 minutes in a fresh checkout at 080970e with NUM_CORES=8.
+database. It took 12.9 minutes in a fresh checkout of 3972643 with
+NUM_CORES=8 and an empty HOME (R13), beside another sign-off run.
 
 `make signoff` is the one command from a fresh checkout and an empty build
 folder to the sign-off verdict. It runs every stage, ECO included, on 12
@@ -126,10 +147,12 @@ with `-j 8 --record` (into `build/signoff/dpd_adapter`), and the project's
 own scripts (`make own-checks`, `doc/checks.rst`). It stops when the
 extraction or the views fail, and fails when the whole run or the own scripts
 do. Each stage is redone only when the content of its inputs changes. A flat
-run needs about 35 GB in detailed routing; nothing else large should share
-the machine then. On 12 threads R11 took about 55 minutes from synthesis to
-the routed database (30 of them in detailed routing) and 17 minutes for its
-one-cell ECO; R12's whole sign-off run with -j 8 took about 40 minutes.
+run needs about 36 GB in detailed routing and the ECO; nothing else large
+should share the machine then. In R13 it took 2 hours 16 minutes in all: 55
+minutes from synthesis to the routed database (29.5 of them in detailed
+routing), 21 for the ECO stage, 4 for the final report, 5 for the extraction
+and the views, 41 for the whole sign-off run with -j 8 and 10 for the own
+scripts (runs/r13_release.rst).
 
 The whole run compares the committed views in `views/` with `build/handoff`.
 Only when a change is meant to change the views, copy them with `make
