@@ -136,14 +136,15 @@ ci-flow: global_place
 	done
 
 # TESTS
-# The test command: model tests, the signoff command's function checks, and the flow through global placement with
-# its own checks and the early constraint check. The three branches run side by side.
+# The test command: model tests, the signoff command's function checks of release 1.0 and of the ECO's patched copy,
+# and the flow through global placement with its own checks and the early constraint check. The four branches run
+# side by side.
 CI_OUT = build/ci
 SIGNOFF = signoff run signoff/dpd_adapter.toml
 
-.PHONY: ci ci-model ci-function ci-early test signoff
+.PHONY: ci ci-model ci-function ci-function-eco1 ci-early test signoff
 ci:
-	$(MAKE) --no-print-directory -j3 ci-model ci-function ci-early
+	$(MAKE) --no-print-directory -j4 ci-model ci-function ci-function-eco1 ci-early
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
@@ -151,30 +152,48 @@ ci-model:
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/function
 
+ci-function-eco1: eco1-copy
+	signoff run signoff/dpd_adapter_eco1.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/function_eco1
+
 ci-early: ci-flow
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early
 
-test: ci-model ci-function
+test: ci-model ci-function ci-function-eco1
 
 # SIGN-OFF
 # From the routed database, in the order that sign-off needs: sign-off's parasitics, the hand-off views built from
-# them (the whole run compares the committed views with build/handoff), the whole signoff run with --record, then
-# the project's own scripts. Parasitics and views stop the target when they fail, since what follows reads them; the
-# whole run and the own scripts both run to the end, and the target fails when either does.
+# them (the whole run compares the committed views with build/handoff), then the same for the ECO of release 1.1, the
+# two whole signoff runs side by side with --record, and the project's own scripts on both databases. Parasitics,
+# views and the ECO stop the target when they fail, since what follows reads them. The whole runs and the own scripts
+# all run to the end, and the target fails when any of them does.
 REPORTS = $(FLOW_WORK)/reports/asap7/dpd_adapter/base
 CHECKS_OUT = build/checks
 OWN_TIMING_CHECKS = clock_report stage_table fanout_table
 SIGNOFF_OUT = build/signoff/dpd_adapter
 PARASITICS_OUT = build/signoff_spef
+ECO1_SIGNOFF = signoff run signoff/dpd_adapter_eco1.toml
+ECO1_SIGNOFF_OUT = build/signoff/dpd_adapter_eco1
+WHOLE_RUN_JOBS = 7
 
 .PHONY: own-checks signoff-parasitics
 signoff: final
 	$(MAKE) --no-print-directory signoff-parasitics
 	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=$(PARASITICS_OUT)/parasitics \
 	    HANDOFF_RUN='make signoff, final stage key $(FINAL_KEY)'
+	$(MAKE) --no-print-directory eco1
+	$(MAKE) --no-print-directory signoff-parasitics SIGNOFF='$(ECO1_SIGNOFF)' PARASITICS_OUT=$(ECO1)/signoff_spef
+	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(ECO1)/handoff HANDOFF_ODB=$(ECO1_RESULTS)/6_final.odb \
+	    HANDOFF_PARASITICS=$(ECO1)/signoff_spef/parasitics HANDOFF_CHECKS=$(ECO1)/checks \
+	    HANDOFF_RUN='make signoff, ECO stage key $(ECO1_KEY)'
 	status=0; \
-	$(SIGNOFF) -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(call side_by_side, \
+	    $(SIGNOFF) -j $(WHOLE_RUN_JOBS) --record --out $(SIGNOFF_OUT), build/signoff_dpd_adapter.log, \
+	    $(ECO1_SIGNOFF) -j $(WHOLE_RUN_JOBS) --record --out $(ECO1_SIGNOFF_OUT), build/signoff_dpd_adapter_eco1.log) \
+	    || status=1; \
+	$(call side_by_side, \
+	    $(MAKE) --no-print-directory own-checks, build/own_checks.log, \
+	    $(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO1_RESULTS) CHECK_REPORTS=$(ECO1_REPORTS) \
+	        CHECKS_OUT=$(ECO1)/checks, build/own_checks_eco1.log) || status=1; \
 	exit $$status
 
 # The parasitics-only run ends in SIGNOFF PARTIAL (exit 0) when the extraction works, and fails otherwise.
@@ -182,20 +201,26 @@ signoff-parasitics:
 	$(SIGNOFF) --only parasitics --out $(PARASITICS_OUT)
 	test -f $(PARASITICS_OUT)/parasitics/SS.spef && test -f $(PARASITICS_OUT)/parasitics/FF.spef
 
+# CHECK_RESULTS and CHECK_REPORTS point the scripts at another routed database (the ECO's). RESULTS itself is never
+# overridden, since the stage stamps are judged by it.
+CHECK_RESULTS ?= $(RESULTS)
+CHECK_REPORTS ?= $(REPORTS)
+
 own-checks:
 	mkdir -p $(CHECKS_OUT)
 	status=0; \
 	for check in $(OWN_TIMING_CHECKS); do \
-	    ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/$$check.tcl > $(CHECKS_OUT)/$$check.txt 2>&1 \
-	        || status=1; \
+	    ODB=$(CHECK_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/$$check.tcl \
+	        > $(CHECKS_OUT)/$$check.txt 2>&1 || status=1; \
 	    tail -n 1 $(CHECKS_OUT)/$$check.txt; \
 	done; \
-	scripts/vt_share.py $(RESULTS)/6_final.v > $(CHECKS_OUT)/vt_share.txt 2>&1 || status=1; \
+	scripts/vt_share.py $(CHECK_RESULTS)/6_final.v > $(CHECKS_OUT)/vt_share.txt 2>&1 || status=1; \
 	tail -n 1 $(CHECKS_OUT)/vt_share.txt; \
-	scripts/scan_shift_sim $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt > $(CHECKS_OUT)/scan_shift_sim.txt 2>&1 \
-	    || status=1; \
+	scripts/scan_shift_sim $(CHECK_RESULTS)/6_final.v $(CHECK_REPORTS)/scan_chains.txt \
+	    --work $(CHECKS_OUT)/scan_shift_sim_work > $(CHECKS_OUT)/scan_shift_sim.txt 2>&1 || status=1; \
 	tail -n 1 $(CHECKS_OUT)/scan_shift_sim.txt; \
-	scripts/xprop_sim --netlist $(RESULTS)/6_final.v > $(CHECKS_OUT)/xprop_sim.txt 2>&1 || status=1; \
+	scripts/xprop_sim --netlist $(CHECK_RESULTS)/6_final.v --work $(CHECKS_OUT)/xprop_sim_work \
+	    > $(CHECKS_OUT)/xprop_sim.txt 2>&1 || status=1; \
 	tail -n 1 $(CHECKS_OUT)/xprop_sim.txt; \
 	exit $$status
 
@@ -210,7 +235,8 @@ HANDOFF_CHECKS ?= $(CHECKS_OUT)
 HANDOFF_RUN ?= final stage $(FINAL_KEY)
 
 HANDOFF_RESULTS = $(dir $(HANDOFF_ODB))
-HANDOFF_VIEWS = dpd_adapter.lef dpd_adapter_ss.lib dpd_adapter_ff.lib func.sdc shift.sdc stage_table.txt fanout_table.txt
+HANDOFF_VIEWS = dpd_adapter.lef dpd_adapter_ss.lib dpd_adapter_ss_early.lib dpd_adapter_ff.lib \
+	dpd_adapter_ff_early.lib func.sdc shift.sdc stage_table.txt fanout_table.txt
 HANDOFF_BUILT = dpd_adapter.gds dpd_adapter.v dpd_adapter_ss.spef dpd_adapter_ff.spef
 HANDOFF_SESSION = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads 4
 
@@ -285,3 +311,57 @@ hold-error:
 	FLOW_HOME=$(FLOW_HOME) ODB=$(RESULTS)/6_final.odb SPEF=$(HOLD_SPEF) \
 	    HOLD_OUT=$(CHECKS_OUT)/hold_signoff.txt openroad -exit -no_init -no_splash scripts/hold_view_signoff.tcl
 	scripts/hold_error.py $(CHECKS_OUT)/hold_flow.txt $(CHECKS_OUT)/hold_signoff.txt | tee $(CHECKS_OUT)/hold_error.txt
+
+# ECO 1: STATUS.BRANCH
+# Release 1.1 changes the release 1.0 database by a functional ECO. The patches in eco/ are applied to a copy of the
+# RTL, the bench and design.json under build/eco1, whose own paths then point into the copy. The copy is synthesized
+# exactly as the frozen design is, in a flow folder of its own.
+ECO1 = build/eco1
+ECO1_FLOW_WORK = $(ECO1)/flow
+ECO1_RESULTS = $(ECO1_FLOW_WORK)/results/asap7/dpd_adapter/base
+ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco1-copy eco1-synth
+eco1-copy:
+	rm -rf $(ECO1)/rtl $(ECO1)/tb $(ECO1)/design.json
+	mkdir -p $(ECO1)
+	cp -r rtl tb design.json $(ECO1)/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1) < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb)/#"$(ECO1)/\1/#' $(ECO1)/design.json
+
+eco1-synth: eco1-copy
+	$(MAKE) --no-print-directory synth FLOW_WORK=$(ECO1_FLOW_WORK) RTL_FILES="$(addprefix $(ECO1)/,$(RTL_FILES))"
+
+# The ECO's stage on the routed database of the frozen design: the patch is worked out against the frozen and patched
+# synthesis (eco/eco1_cones.py) and made by eco/eco1.tcl. The flow's own final report and GDS steps follow, as for
+# the frozen design.
+ECO1_REPORTS = $(ECO1_FLOW_WORK)/reports/asap7/dpd_adapter/base
+ECO1_STAMPS = $(ECO1_FLOW_WORK)/stamps
+ECO1_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(ECO1_FLOW_WORK)) PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(addprefix $(ECO1)/,$(RTL_FILES)))" DONT_USE_CELLS='$(DONT_USE_CELLS)' $(FLOW_ARGS)
+ECO1_KEY := $(call key,$(FINAL_KEY),$(ECO1_PATCHES) eco/eco1_cones.py eco/eco1.tcl,ECO)
+ECO1_STAMP := $(if $(wildcard $(ECO1_RESULTS)/6_final.odb),,$(shell rm -f $(ECO1_STAMPS)/eco1.*))$(ECO1_STAMPS)/eco1.$(ECO1_KEY)
+
+.PHONY: eco1
+eco1: $(ECO1_STAMP)
+
+$(ECO1_STAMP): | $(FINAL_STAMP)
+	rm -f $(ECO1_STAMPS)/eco1.*
+	$(MAKE) --no-print-directory eco1-synth
+	mkdir -p $(ECO1_REPORTS) $(ECO1_STAMPS)
+	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_start.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	FLOW_HOME=$(FLOW_HOME) $(ODB_PYTHON) eco/eco1_cones.py --frozen-synth $(RESULTS)/1_synth.odb \
+	    --patched-synth $(ECO1_RESULTS)/1_synth.odb --routed $(RESULTS)/6_final.odb \
+	    --edits $(ECO1_RESULTS)/eco1_edits.txt > $(ECO1_REPORTS)/eco1_cones.txt 2>&1; \
+	status=$$?; grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(ECO1_REPORTS)/eco1_cones.txt; \
+	exit $$status
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
+	    ECO1_EDITS=$(abspath $(ECO1_RESULTS))/eco1_edits.txt \
+	    ECO1_CHAINS_IN=$(abspath $(REPORTS))/scan_chains.txt ECO1_CHAINS_OUT=$(abspath $(ECO1_REPORTS))/scan_chains.txt
+	cp $(ECO1_RESULTS)/6_start.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	$(ECO1_ORFS) do-6_final.sdc do-6_report elapsed
+	$(ECO1_ORFS) do-gds
+	touch $@

@@ -150,3 +150,46 @@ argument (verification.rst).
        good one arrives. ``cap_tready`` is low when no start is armed, except
        while dropping an overlong capture.
      - bench ``capture_errors`` and ``config``
+
+Review of release 1.1
+---------------------
+
+STATUS.BRANCH, added in release 1.1 by an ECO, was reviewed in the same way:
+the reviewer had no part in the change and was given the requirements, the
+plan, the RTL patch and the interface specification. The cases below were
+shown on the patched RTL with the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - A solve on branch 1 ends, START is accepted and the core is armed. A
+       core reset of four ``clk`` cycles falls between two ``pclk`` edges, so
+       the APB side never sees CORE_RESET, only the fall of the core's busy. The
+       core's ``branch`` register has no reset, so STATUS copies 1 into BRANCH
+       while COUNT copies 0 (reads 0x020, expected 0).
+     - high
+     - The sequencer's ``branch`` register is reset with the core, as the count
+       is. The ECO carries it as a patch of that register's input.
+     - bench ``branch`` (short core resets while armed and in mid-solve)
+   * - DR-17
+     - A solve ends and the core stays idle. A core reset of four ``clk``
+       cycles between two ``pclk`` edges is seen by the APB side neither as
+       CORE_RESET nor as a fall of busy, so COUNT, EARLY_STOP and BRANCH keep
+       the last result, although the interface specification says that a core
+       reset clears them. The same holds for COUNT and EARLY_STOP in
+       release 1.0.
+     - medium
+     - No change to the design, since BRANCH follows COUNT exactly as
+       specified. The interface specification now states that a core reset
+       clears the result fields only when it cancels a start or a solve, or
+       lasts long enough for the APB side to see CORE_RESET (three ``pclk``
+       periods).
+     - not tested at the ports, stated in interface.rst and the known
+       limitations of both releases

@@ -114,7 +114,7 @@ nothing, and a read that gets it returns zero.
      - STATUS
      - R
      - see below
-     - bit 0 BUSY, bit 1 IRQ, bit 2 BAD_CAPTURE, bit 3 EARLY_STOP, bit 4 CORE_RESET, bits 12:8 COUNT
+     - bit 0 BUSY, bit 1 IRQ, bit 2 BAD_CAPTURE, bit 3 EARLY_STOP, bit 4 CORE_RESET, bit 5 BRANCH, bits 12:8 COUNT
    * - 0x008
      - TERMS
      - RW
@@ -149,11 +149,19 @@ gets ``apb_slverr``.
      - the last solve stopped on the norm floor
    * - CORE_RESET
      - the core domain is in reset
+   * - BRANCH
+     - transmit branch of the last solve: its ``coef_tuser``, which is ``cap_tuser`` of the first beat of the solved capture
    * - COUNT
      - coefficients sent by the last solve, 0 to 16
 
-COUNT and EARLY_STOP are updated when BUSY falls at the end of a solve. They
-and BAD_CAPTURE are cleared by a core reset and by an accepted START.
+COUNT, EARLY_STOP and BRANCH are updated when BUSY falls at the end of a
+solve, a solve with no coefficient included. They and BAD_CAPTURE are cleared
+by a core reset and by an accepted START, and an APB reset returns them to 0.
+A core reset clears them when it cancels an armed start or a running solve, or
+when ``rst_n`` stays low for at least three ``pclk`` periods, so that the APB
+side sees CORE_RESET. A shorter core reset while the core is idle leaves the
+last result in place.
+BRANCH is new in release 1.1. In release 1.0 bit 5 reads 0.
 
 Refused writes
 ~~~~~~~~~~~~~~
@@ -189,7 +197,7 @@ Solve sequence
 6. ``done`` pulses one cycle after the handshake of the beat with
    ``coef_tlast``, or, for a solve with no coefficient, one cycle after the
    solve ends. ``irq`` is set in the same cycle as ``done``.
-7. BUSY falls, and COUNT and EARLY_STOP show the solve's result.
+7. BUSY falls, and COUNT, EARLY_STOP and BRANCH show the solve's result.
 
 ``irq`` stays high until a CTRL write with IRQ_CLEAR reaches the core. If that
 clear and a new ``done`` come in the same cycle, ``irq`` stays set.
@@ -210,7 +218,7 @@ Core reset alone (``rst_n``):
 
 - an armed start, a capture in progress and a running solve are cancelled, with
   no ``done``. A coefficient beat that was offered is withdrawn.
-- ``irq``, BAD_CAPTURE, EARLY_STOP and COUNT are cleared.
+- ``irq``, BAD_CAPTURE, EARLY_STOP, BRANCH and COUNT are cleared.
 - BUSY falls once the APB side sees the core's busy low, so a new START can be
   written after the core leaves reset (CORE_RESET clear).
 - a start written just before or during the core reset is either cancelled or
@@ -224,4 +232,5 @@ APB reset alone (``presetn``):
   which.
 - a running solve goes on with its copy of the configuration, and its ``done``
   and ``irq`` are kept.
-- BUSY reads set again, from the core's busy, until that solve ends.
+- BUSY reads set again, from the core's busy, until that solve ends. Then
+  COUNT, EARLY_STOP and BRANCH show that solve's result.

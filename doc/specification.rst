@@ -468,8 +468,10 @@ The crossings are:
   (writes are refused in that window) and is copied by the core when the start
   event reaches it.
 - status levels (busy, irq, bad capture, core in reset) through ``sync_bit``,
-  and the result count and early-stop flag, which are static while the
-  synchronized busy is low and are copied by the APB side when busy falls.
+  and the result count, the early-stop flag and the solve's branch, which are
+  static while the synchronized busy is low and are copied by the APB side
+  when busy falls. The branch (STATUS.BRANCH) was added in release 1.1 by an
+  ECO on the routed database of release 1.0 (see the release notes).
 
 Scan uses eight chains of SDFHx1 flops (``scan_in[7:0]`` to ``scan_out[7:0]``,
 ``scan_en``, ``test_mode``), inserted after synthesis. SDFHx1 has only QN, so
