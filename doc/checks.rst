@@ -77,6 +77,16 @@ minus the smallest. Both come from the same late analysis, so the 5% OCV
 derate is not counted into the skew a second time. The report can be run
 right after the tree (``4_cts.odb``) and again on the routed database.
 
+The script then measures the same arrivals of ``clk`` and ``pclk`` at FF for
+the chip, which balances its registers to them. It starts itself again in a
+second openroad session on the FF Liberty (``scripts/corner_liberty.tcl``),
+because with both corners loaded the fast corner is timed with slow delays.
+The FF session reads the parasitics of the SS part, or ``FF_SPEF`` if set. A
+table gives the earliest, mean and latest arrival and their spread for the
+registers and the SRAM clock pins of each clock at both corners. The verdict
+is still the SS insertion delay and skew alone. If the FF session stops or
+gives no arrivals of either clock, the script fails.
+
 Stage table
 ~~~~~~~~~~~
 
@@ -354,26 +364,56 @@ Timing models
 ``check_handoff_liberty.py`` compares the view of one corner with flat timing
 of the block at that corner. It runs its own openroad session on the kit's
 Liberty of the corner, ``6_final.odb`` and the SPEF that the view was written
-from. It reads ``constraints/func.sdc`` without its driving cells and without
-derates, as the view is written, and makes that copy itself instead of taking
-the one of the views stage.
+from. It reads ``constraints/func.sdc`` without its driving cells and makes that
+copy itself instead of taking the one of the views stage.
+
+Each corner has two views. ``dpd_adapter_CORNER.lib`` carries the late
+clock-to-output, and its early twin ``dpd_adapter_CORNER_early.lib`` the
+early one. A chip reads the twin with ``read_liberty -min`` beside the view
+with ``-max``. OpenSTA keeps only one timing group for each pair of pins and
+timing type, and it ignores ``min_delay_flag``, so both tables can't share one
+file. The script finds the twin beside the view (or takes ``--early``), and
+everything in the twin apart from the clock-to-output tables must equal the
+view.
+
+The chip derates the views' delays with its own OCV derates but never their
+check values, so the figures are taken as follows:
 
 - Setup of an input is the data delay from the port, less the clock latency
   from the clock pin to the same register, plus the register's setup time,
-  the worst over every register that the port reaches. Hold is the latency
-  less the data delay plus the hold time. Both are taken for each clock.
-- Clock-to-output of an output is the late arrival at the port from the
-  launching edge of each clock.
-- The view gives the larger of the rise and fall constraints, and the larger
-  of the rise and fall tables read at the port load.
+  the worst over every register that the port reaches. It is taken with the
+  derates of ``func.sdc``, so the longest data path is late and the capture
+  clock early.
+- Hold of an input is the late clock latency less the early data delay plus
+  the hold time, with the same derates, so the shortest data path meets the
+  latest capture clock. Both are taken for each clock.
+- Clock-to-output is the late arrival at the port from the launching edge of
+  each clock, and in the twin the early one, both without derates. The slew at
+  the port is compared in the same way.
+- A timer reads an output table at the net's load plus the output pin's
+  capacitance, which is the wire inside the block. The script reads each
+  table at the port load plus that capacitance. The view gives the larger of
+  the rise and fall constraints and tables, and the twin the smaller of its
+  tables.
+
+An early table above the late one at any load also fails.
 
 A figure passes within 2 ps or 1% of the flat figure, whichever is larger.
 An arc that only one side has fails, and so do a clock pin without
 capacitance and a cell without area. ``rst_n`` and ``presetn`` reach only
-their synchronizers under ``set_max_delay``, so flat timing has no setup
-check to compare with their arcs, and the report lists them as not compared.
-The script parses the view itself and has OpenSTA read it once, which fails
-the check if it can't.
+their synchronizers under ``set_max_delay``. ``write_timing_model`` still
+gives each a setup arc from the data delay and clock latency of those paths,
+so the views stage and the script take their setup figures from the same
+paths, and they are compared like the others.
+The script parses both views itself and has OpenSTA read them once, which
+fails the check if it can't.
+
+We checked once with a small wrapper netlist in ``sta`` that the chip's
+reading agrees. With each view read by ``-max`` and its twin by ``-min`` at
+4 fF on every output, the timer's late and early arrivals and slews at all 75
+outputs were within 0.0001 ps of flat timing at both corners. A second ``rising_edge`` group in the
+same file was dropped without a warning, and ``set_timing_derate -early``
+scaled the twin's arcs but left its hold constraints alone.
 
 Hand-off failure runs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -406,9 +446,27 @@ its sign-off run) with ``make handoff``, and on inputs that must fail:
        ``handoff_liberty.py``
      - FAIL, 70 outputs off by -21.8 ps (``apb_rdata[10]``) to +11.6 ps
 
-The sign-off configuration plants one fault for each script
-(``[[fault]]`` under HAND-OFF VIEWS in ``signoff/dpd_adapter.toml``), both
-in the built views of the copy:
+The early twins, the derated hold constraints and the reading at the pin's
+capacitance came after release 1.0. We ran the extended script with ``make
+handoff`` on the R13 database and the parasitics of its sign-off run, and on
+the release 1.0 FF view, which has none of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the SS and FF views and their twins from ``make handoff``
+     - PASS at both corners, every figure within 0.01 ps of flat timing
+   * - the release 1.0 FF view, with a copy of itself as its twin
+     - FAIL, 356 figures off: hold up to 14.8 ps below flat timing
+       (``scan_in[0]``), clock-to-output 13.9 ps late and the early one
+       17.0 ps late (``apb_rdata[10]``), slews up to 12.1 ps off
+   * - the FF view with no twin beside it
+     - FAIL (exit 2), ``no file ...dpd_adapter_ff_early.lib``
+
+The sign-off configuration plants faults in the built views of the copy
+(``[[fault]]`` under HAND-OFF VIEWS in ``signoff/dpd_adapter.toml``):
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +480,13 @@ in the built views of the copy:
    * - ``handoff_liberty_corner``
      - the FF view is copied over the SS view
      - ``figure(s) of the SS view off flat timing``
+   * - ``handoff_liberty_early``
+     - the FF view is copied over its early twin
+     - ``MISS early clock-to-output of``
+   * - ``handoff_liberty_setup``
+     - ``perl`` scales every setup constraint of the SS view and its twin by
+       0.95
+     - ``MISS setup of``
 
 We ran both with ``signoff run --only rebuilt,faults -j 1`` in a scratch copy
 of the project whose build folder held the R09 database and the views above.
@@ -432,3 +497,34 @@ below flat timing (``apb_addr[4]``). The two took 394 s. In the same copy,
 ``rebuilt`` passed on all seven views, failed when one setup value of the
 committed SS view was changed by 4%, and failed when ``build/handoff`` was
 missing.
+
+``handoff_liberty_early`` came later, and its two commands were run by hand
+in a scratch copy whose ``build/handoff`` held the views above. The check
+passed on the unchanged copy. With the FF view copied over its twin it
+failed with all 75 early clock-to-output figures off, from 4.6 ps
+(``apb_rdata[10]``) to 14.5 ps (``cap_tready``) above flat timing. It has not
+yet run inside a whole ``signoff`` run.
+
+The derated setup constraints came after that. We rebuilt the views with
+``make handoff`` on the same database and parasitics. Every setup constraint
+rose, by 20.8 ps at SS and 13.2 ps at FF in the median and by at most 33.8 ps
+(``apb_addr[2]`` at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the SS and FF views and their twins from ``make handoff``
+     - PASS at both corners, all 123 setup figures within 0.01 ps
+   * - the views from before the change, setup without derates
+     - FAIL at both corners, all 123 setup figures below flat timing, by up to
+       33.8 ps at SS (``apb_addr[2]``) and 19.7 ps at FF (``coef_tready``)
+   * - ``handoff_liberty_setup`` planted in a scratch copy
+     - FAIL, 116 setup figures off, the worst 29.2 ps below flat timing
+       (``apb_addr[2]``)
+
+The check passed on the unchanged copy before the fault was planted. The
+seven setup figures that still passed are within 40 ps of zero, where 5% is
+inside the 2 ps bound. This fault has not yet run inside a whole ``signoff``
+run either.

@@ -165,8 +165,16 @@ committed = "views/dpd_adapter_ss.lib"
 built = "build/handoff/dpd_adapter_ss.lib"
 
 [[rebuilt]]
+committed = "views/dpd_adapter_ss_early.lib"
+built = "build/handoff/dpd_adapter_ss_early.lib"
+
+[[rebuilt]]
 committed = "views/dpd_adapter_ff.lib"
 built = "build/handoff/dpd_adapter_ff.lib"
+
+[[rebuilt]]
+committed = "views/dpd_adapter_ff_early.lib"
+built = "build/handoff/dpd_adapter_ff_early.lib"
 
 [[rebuilt]]
 committed = "views/func.sdc"
@@ -197,3 +205,20 @@ build = "cp build/handoff/dpd_adapter_ff.lib build/handoff/dpd_adapter_ss.lib"
 command = "scripts/check_handoff_liberty.py --corner SS --odb build/flow/results/asap7/dpd_adapter/base/6_final.odb --spef build/handoff/dpd_adapter_ss.spef --work build/checks/handoff_liberty build/handoff/dpd_adapter_ss.lib"
 says = "figure(s) of the SS view off flat timing"
 needs = ["build/flow/results/asap7/dpd_adapter/base/6_final.odb", "build/handoff/dpd_adapter_ss.spef"]
+
+# The late view is copied over its early twin, so every early clock-to-output reads the late arrival.
+[[fault]]
+name = "handoff_liberty_early"
+build = "test -f build/handoff/dpd_adapter_ff_early.lib && ! cmp -s build/handoff/dpd_adapter_ff.lib build/handoff/dpd_adapter_ff_early.lib && cp build/handoff/dpd_adapter_ff.lib build/handoff/dpd_adapter_ff_early.lib"
+command = "scripts/check_handoff_liberty.py --corner FF --odb build/flow/results/asap7/dpd_adapter/base/6_final.odb --spef build/handoff/dpd_adapter_ff.spef --work build/checks/handoff_liberty build/handoff/dpd_adapter_ff.lib"
+says = "MISS early clock-to-output of"
+needs = ["build/flow/results/asap7/dpd_adapter/base/6_final.odb", "build/handoff/dpd_adapter_ff.spef", "build/handoff/dpd_adapter_ff_early.lib"]
+
+# Every setup constraint of the SS view and its twin is scaled by 0.95, which moves most of them by about as much as
+# the derates add.
+[[fault]]
+name = "handoff_liberty_setup"
+build = '''perl -pi -e '$setup = /setup_rising/ if /timing_type/; s/values\("(-?[0-9.]+)"\)/sprintf("values(\"%.5f\")", 0.95 * $1)/e if $setup' build/handoff/dpd_adapter_ss.lib build/handoff/dpd_adapter_ss_early.lib'''
+command = "scripts/check_handoff_liberty.py --corner SS --odb build/flow/results/asap7/dpd_adapter/base/6_final.odb --spef build/handoff/dpd_adapter_ss.spef --work build/checks/handoff_liberty build/handoff/dpd_adapter_ss.lib"
+says = "MISS setup of"
+needs = ["build/flow/results/asap7/dpd_adapter/base/6_final.odb", "build/handoff/dpd_adapter_ss.spef", "build/handoff/dpd_adapter_ss_early.lib"]
