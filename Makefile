@@ -272,10 +272,13 @@ handoff:
 	    $(HANDOFF_OUT) $(HANDOFF_VIEWS) $(HANDOFF_BUILT)
 	$(MAKE) --no-print-directory check-handoff
 
+# VIEWS_OUT=views/eco1 with HANDOFF_OUT=build/eco1/handoff takes the ECO's views.
+VIEWS_OUT ?= views
+
 handoff-views:
 	test -f $(HANDOFF_OUT)/MANIFEST
-	mkdir -p views
-	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS) MANIFEST) views/
+	mkdir -p $(VIEWS_OUT)
+	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS) MANIFEST) $(VIEWS_OUT)/
 
 check-handoff:
 	status=0; \

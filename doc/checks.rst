@@ -42,8 +42,12 @@ that can't find or read its inputs also fails.
 ``make own-checks`` runs all six on the routed database of ``build/flow``
 (``6_final.odb`` with ``6_final.spef``, ``6_final.v`` and the chain list),
 writes each report to ``build/checks/``, prints each verdict line and fails
-when any script fails. ``make signoff`` runs it after the whole ``signoff``
-run, and fails when either does.
+when any script fails. ``CHECK_RESULTS``, ``CHECK_REPORTS`` and ``CHECKS_OUT``
+point it at another routed database, and ``make signoff`` runs it on both:
+release 1.0's and the ECO's of release 1.1 (``build/eco1``, whose chain list
+has the new flop in chain 7). It runs after the two whole ``signoff`` runs,
+and the target fails when any of them does. The planted faults of the
+scripts are in release 1.0's configuration and run there.
 
 Timing scripts
 --------------

@@ -4,9 +4,13 @@ Integration notes
 The chip carries four ``dpd_adapter`` macros, and each copy serves two
 transmit branches. A capture brings its branch on ``cap_tuser``, and the
 coefficients of its solve carry it back on ``coef_tuser``, so the two branches
-of a copy take turns on one capture port. The figures below come from
-R13, the release run of release 1.0 (``runs/r13_release.rst``), unless a row
-names another run.
+of a copy take turns on one capture port. Release 1.1 adds STATUS.BRANCH by an
+ECO on release 1.0's routed database (Physical design, Functional ECO of
+release 1.1), and is the copy to integrate. Its layout differs from 1.0's by
+eight cells, and its pins, outline and clock tree are 1.0's. The figures below
+come from R13, the release run of release 1.0 (``runs/r13_release.rst``),
+unless a row names another run. The ECO trial (``runs/eco1_trial.rst``) gave
+the figures of the ECO's database.
 
 Hand-off views
 --------------
@@ -15,9 +19,12 @@ Hand-off views
 database (``6_final.odb`` and the files beside it) and the parasitics that
 the ``signoff`` command extracted at each corner, and then runs the two
 hand-off checks (Project checks, Hand-off checks). The text views are
-committed in ``views/``. Netlist, SPEF and GDS stay in the build folder, and
-the manifest gives the SHA-256 of every file with the run and the commit that
-built it.
+committed, release 1.0's in ``views/`` and release 1.1's in ``views/eco1/``
+(``make handoff HANDOFF_OUT=build/eco1/handoff`` with the ECO's database,
+which ``make signoff`` runs). Netlist, SPEF and GDS stay in the build folder,
+and the manifest gives the SHA-256 of every file with the run and the commit
+that built it. Release 1.1's LEF equals release 1.0's byte for byte, since the
+ECO moved no pin and no cell.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +38,11 @@ built it.
    * - abstract
      - ``dpd_adapter.lef``
      - ``views/``
-   * - timing in mode func, at SS and FF
+   * - timing in mode func, at SS and FF, late arrivals
      - ``dpd_adapter_ss.lib``, ``dpd_adapter_ff.lib``
+     - ``views/``
+   * - the same, early arrivals, read with ``read_liberty -min``
+     - ``dpd_adapter_ss_early.lib``, ``dpd_adapter_ff_early.lib``
      - ``views/``
    * - netlist, scan stitched
      - ``dpd_adapter.v``
@@ -64,16 +74,21 @@ load, and the insertion delay of each clock. It also gives the pin
 capacitances and the outline area (54,195.6 um2). The chip should note that:
 
 - The models are written from ``constraints/func.sdc`` without its driving
-  cells, and ``write_timing_model`` sets its derates aside, so the chip's own
-  drivers and OCV derate count once.
-- Each output has one clock-to-output table, from the late arrival, so a hold
-  check at the chip reads the late arrival.
-- ``write_timing_model`` leaves the wire between an output's last buffer and
-  its pin out of the tables and gives it as the output pin's capacitance.
-  ``flow/handoff_liberty.py`` reads each table again at its load plus that
-  wire less the 4 fF port load of the constraints, so the table gives the flat
-  arrival at 4 fF and the buffer's slope around it. The tables already count
-  the wire, so the chip must not add the output pin's capacitance to its net.
+  cells. The clock-to-output tables carry no derate, so the chip's own
+  drivers and OCV derate count once on them.
+- Each corner has two views. The main one holds the late clock-to-output and
+  slew of every output, and its early twin the earliest. The chip reads the
+  main view with ``read_liberty -max`` (or plainly) and the twin with
+  ``read_liberty -min``, so its hold checks at registers fed by the block see
+  the earliest arrival. OpenSTA keeps only the first of two timing groups on
+  one arc, so the early arrival can't stand beside the late one in one file.
+- Setup and hold of every input carry the block's derates, since a chip
+  derates delay arcs but never a check value: setup is the longest data path
+  with the late derate against the capture clock with the early one, and hold
+  the shortest data path with the early derate against the late clock.
+- The output tables are anchored to flat timing at the load where OpenSTA
+  reads them, the 4 fF port load plus the output pin's own capacitance (the
+  wire inside the block), and keep the last buffer's slope around it.
 - The constraints source the ``signoff`` command's ``sdc.tcl`` for the mean
   clock arrival that the port budgets count from. They time the block alone,
   and the chip times each copy by its Liberty view.
@@ -202,21 +217,27 @@ arrival of ``clk`` at the copy's registers:
      - 190.2 ps
      - R13 sign-off
    * - ``clk``, registers, earliest and latest with the 5% late derate
-     - 276.7 to 319.4 ps
-     - not measured
-     - R13, ``clock_report.tcl``
+     - 276.7 to 319.4 ps (42.7 ps spread)
+     - 188.9 to 219.0 ps (30.1 ps spread)
+     - R13 database, ``clock_report.tcl``
    * - ``clk``, SRAM clock pins, the same
      - 274.9 to 302.5 ps
-     - not measured
-     - R13, ``clock_report.tcl``
+     - 191.1 to 211.3 ps
+     - R13 database, ``clock_report.tcl``
+   * - ``pclk``, registers, the same
+     - 93.0 to 98.9 ps
+     - 58.4 to 63.8 ps
+     - R13 database, ``clock_report.tcl``
    * - ``pclk``, mean over the registers
      - 89.0 ps
      - 56.8 ps
      - R13 sign-off
 
 The specification limits insertion to 350 ps and skew to 80 ps at SS. R13
-measured 319.4 ps and 44.5 ps with our own script, which reads SS only; the
-FF spread was not measured. The constraints assume
+measured 319.4 ps and 44.5 ps with our own script. The script also measures
+the FF arrivals, in a session of its own with the FF Liberty; all ``clk``
+sinks at FF lie between 188.9 and 219.0 ps. The ECO of release 1.1 adds one
+``pclk`` sink and leaves the ``clk`` tree as it was. The constraints assume
 that ``clk`` reaches the pin through a BUFx4, as every input does.
 
 Port budgets
@@ -302,8 +323,8 @@ Software brings a copy up in this order:
    ``cap_tready`` is high, the branch sends its 512 beats with its own
    ``cap_tuser``.
 #. Wait for ``irq`` (or poll STATUS.BUSY), take the coefficients from the
-   coefficient stream, read COUNT and EARLY_STOP, and clear ``irq`` with
-   CTRL.IRQ_CLEAR.
+   coefficient stream, read COUNT, EARLY_STOP and BRANCH (release 1.1, the
+   branch that the solve served), and clear ``irq`` with CTRL.IRQ_CLEAR.
 
 A rejected capture sets STATUS.BAD_CAPTURE and leaves the solve armed, so the
 branch simply sends the next capture. The register map is in the Interface
@@ -332,8 +353,8 @@ the lengths change with every layout.
      - same polarity
    * - 7
      - ``pclk``
-     - 340
-     - same polarity
+     - 340 (341 in release 1.1)
+     - same polarity in 1.0, inverted in 1.1
 
 The stitch step writes every chain with its flops in shift order to
 ``scan_chains.txt`` in the flow's reports folder. The tester's patterns must
@@ -412,8 +433,9 @@ Known limitations
 -----------------
 
 R13 is the release run of release 1.0 (``runs/r13_release.rst``), signed off
-with SIGNOFF PASS, on the same routed database as the closing run R12. Its
-limitations:
+with SIGNOFF PASS, on the same routed database as the closing run R12. The
+ECO trial (``runs/eco1_trial.rst``) signed off the database of release 1.1.
+Their limitations:
 
 .. list-table::
    :header-rows: 1
@@ -421,22 +443,26 @@ limitations:
    * - limitation
      - figure
      - run
-   * - each output of the Liberty views has one clock-to-output table, from
-       the late arrival
-     - a hold check at the chip on an output of the block reads the late
-       arrival
-     - R13 views
    * - hold inside the block at FF is small
      - +3.6 ps at FF (``u_tree/g_e8_i[0].e8_i_part[6]``), +11.2 ps at TT,
-       +22.1 ps at SS
-     - R13 sign-off
+       +22.1 ps at SS in release 1.0; +3.9, +12.0 and +22.8 ps in release 1.1
+     - R13 sign-off, ECO trial
    * - solve time at four lanes
      - 54,584 ``clk`` cycles (51.5 us) for a four-term solve, 27,292 scaled to
        eight lanes against the limit of 40,000
      - R13 sign-off bench
-   * - the FF spread of the ``clk`` arrivals
-     - not measured; ``clock_report.tcl`` reads SS only
-     - R13
+   * - a core reset shorter than three ``pclk`` periods while the core is
+       idle leaves COUNT, EARLY_STOP and BRANCH in place
+     - four ``clk`` cycles between two ``pclk`` edges (Design review, DR-17)
+     - reasoned from the RTL, not tested at the ports
+   * - setup, hold, power and drop rest on the SRAMs' typical-only Liberty
+     - estimates at SS and FF (SRAM views)
+     - R13, ECO trial
+
+The views of release 1.0 as released (3972643) had one clock-to-output table
+for each output, from the late arrival, and setup and hold without the
+block's derates. The views now committed for both releases correct that, and
+the chip should take them, not those of 3972643.
 
 The block's hold slack at FF is +3.6 ps in its own sign-off, with the chip's
 drivers and loads of Port budgets. A chip's flat timing can read hold inside a

@@ -768,3 +768,73 @@ We keep ``PLACE_DENSITY`` at 0.60. The empty rows in the east, about
 6,800 um2, are spare room. They will be used on purpose, by a lower density or
 a placement region, only if a closure run needs them, for example for
 congestion or for hold buffers at the SRAM inputs.
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 adds STATUS.BRANCH to the routed database of release 1.0 by a
+functional ECO (``make eco1``). The frozen design is rebuilt as it was, so
+``make signoff`` still gives release 1.0's database bit for bit. The change
+lives in ``eco/``:
+
+- ``rtl.patch``, ``tb.patch`` and ``design.patch`` are applied to a copy of
+  ``rtl/``, ``tb/`` and ``design.json`` in ``build/eco1`` (``make
+  eco1-copy``). The copy is synthesized exactly as the frozen RTL is, in a
+  flow folder of its own (``make eco1-synth``).
+- ``eco1_cones.py`` compares the frozen and the patched synthesis endpoint by
+  endpoint (register inputs and outputs). Synthesis of the patched copy
+  restructures logic that the patch never touched (1,707 endpoints have a new
+  structure and the same function), so an endpoint counts as changed only
+  when its cone reaches a new register or its simulated values differ. Each
+  changed endpoint is then patched from nets that the routed database already
+  has. Where the new function only adds cases to the old one, the old input is
+  ORed with a cube of existing nets, and where it only drops cases, it is
+  ANDed with the inverse of one. A new register's cone is copied gate by gate,
+  taking every net whose function the routed database already has. Each
+  function is compared on binary decision diagrams, so every reuse is exact,
+  and the equivalence check of sign-off proves the result against the patched
+  netlist.
+- ``eco1.tcl`` makes the edits on the routed database: it removes the fillers,
+  locks every cell, places each new cell at the mean of the cells it connects
+  to, moves an input that hangs on a buffer tree's root to the nearest copy of
+  the net, puts the new flop into the ``pclk`` chain between the two
+  neighbours that lengthen it least (never after a synchronizer's first
+  stage) on their clock leaf and scan enable, legalizes, routes the touched
+  nets incrementally, and puts the fillers back. It stops if a start cell
+  moved, on any router marker and on an open net. The flow's own final report
+  and GDS steps follow.
+
+The patch has three changed endpoints and eight cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - patch
+     - cells
+   * - ``u_cfg.status_branch``, new
+     - a scan flop, with its next state copied from the patched netlist. The
+       clear term and the busy-fall enable are taken from the nets that
+       already feed ``status_early_stop``
+     - SDFHx1, INVx1, AO21x1, OA211x2
+   * - ``u_apb/apb_rdata[5]``
+     - old next state OR (STATUS read in its setup phase AND BRANCH), the read
+       term taken from two existing nets
+     - AND3x1, OR2x2 (the inverter of BRANCH is shared)
+   * - ``u_seq/branch``
+     - old next state AND NOT ``rst``
+     - INVx1, AND2x2
+
+A plain copy of the patched netlist's cones would have needed 42 cells, since
+synthesis restructured the whole read-data cone of ``apb_rdata[5]``. The new
+flop sits at (182.9, 24.2) um beside the other status registers and takes the
+``pclk`` leaf of its chain neighbours, so chain 7 is one flop longer (341).
+
+The stage took 17 minutes in the ECO trial (runs/eco1_trial.rst), almost all
+of it in the detailed router, which sweeps the whole block in each pass
+however small the change, at a peak of 34.9 GB. No start cell moved, none was
+removed or resized, and 40 nets have new wiring: 21 routed again on purpose
+and their neighbours. Sign-off's ``frozen`` check holds ports, pins, pin
+order, outline, placement and clock tree to release 1.0's database, with the
+new flop as the one listed exception, and the configuration's own goals hold
+the cells added to 30 and the cells moved to none.

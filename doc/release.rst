@@ -4,11 +4,13 @@ Release 1.0
 ===========
 
 Release 1.0 of ``dpd_adapter`` is commit
-39726439cd0a00fd4ecee4adc3bf4292db677420 (``3972643``), tagged ``v1.0``. It
+39726439cd0a00fd4ecee4adc3bf4292db677420 (``3972643``). It
 holds the RTL, the flow, the constraints, the sign-off configuration, the
 committed hand-off views and ``runs/signoff.csv`` that the release run read.
-The commits after it change only the README, this note, the figures in the
-integration notes and the run records in ``runs/``.
+The commits after it up to 74cbb21 change only the README, this note, the
+figures in the integration notes and the run records in ``runs/``. Later
+commits add release 1.1 and correct the hand-off views, and change nothing
+that release 1.0's routed database is built from.
 
 Runs behind it
 --------------
@@ -69,6 +71,26 @@ Committed in ``views/`` (doc/integration.rst, Hand-off views):
    * - ``MANIFEST`` (from the views build at 47f7f88)
      - ``8dc14a41a85e349f7a5e27ef9ce907c8ebfa85884687d43f6d4895bb63c8c59b``
 
+The Liberty views of 3972643 have one clock-to-output table for each output,
+from the late arrival, and setup and hold without the block's derates. They
+were rebuilt from the same routed database with the corrected view scripts of
+241e9ca (Release 1.1 below), which also write an early twin for each corner.
+The LEF, SDC and tables came out unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, rebuilt at 241e9ca
+     - SHA-256
+   * - ``dpd_adapter_ss.lib``
+     - ``d1a51b7fefe6d7afce220d8e59a94edcf63a7d31843161e087d77a7ab0863bcd``
+   * - ``dpd_adapter_ss_early.lib``
+     - ``e15883450b4fc55df0f6cffe423baaa27e9834e8e92156585d6039c184ce5603``
+   * - ``dpd_adapter_ff.lib``
+     - ``51f6fc519ed7a34eddf2be6e9886919ff7e79ac067807c4ebb9c359442f09ec8``
+   * - ``dpd_adapter_ff_early.lib``
+     - ``34a9ba18a63b578537f9d966efd58504d1490f2bd947cd4a66a17ca113c8732f``
+
 Kept in the build folder and rebuilt by ``make signoff`` (``build/handoff``),
 as R13 wrote them:
 
@@ -105,8 +127,9 @@ Known limitations
   chip's flat timing can read it a few picoseconds worse, so the chip should
   time each copy flat with its netlist and FF SPEF (doc/integration.rst,
   Known limitations).
-- Each output of the Liberty views has one clock-to-output table, from the
-  late arrival.
+- Each output of the Liberty views of 3972643 has one clock-to-output table,
+  from the late arrival, and setup and hold carry no derate. The views now
+  committed correct both.
 - The SRAMs are the kit's fakeram macros: typical Liberty only, used at every
   corner with a 10% derate, and empty cells in the GDS, so the chip brings in
   a real layout for each (doc/integration.rst, SRAM views).
@@ -116,5 +139,68 @@ Known limitations
   edit (R13's: 21 minutes), since the detailed router sweeps the whole
   block in each pass (doc/physical.rst, ECO).
 - The bench leaves 2 of 30 mutants alive (doc/verification.rst).
-- The FF spread of the ``clk`` arrivals was not measured; our clock script
-  reads SS only.
+- The FF spread of the ``clk`` arrivals was not measured at release. It was
+  measured later on the same database: 188.9 to 219.0 ps at the registers
+  (doc/integration.rst, Clocks).
+
+Release 1.1
+===========
+
+Release 1.1 adds STATUS.BRANCH to release 1.0 by a functional ECO on 1.0's
+routed database, and corrects the hand-off views of both releases. It is made
+once R14, its release run, passes: a fresh checkout of its commit, ``build/``
+linked to an empty folder, ``make signoff`` as the only command, then
+``signoff run --release`` for ``signoff/dpd_adapter.toml`` and
+``signoff/dpd_adapter_eco1.toml`` on the same build, and ``.ci/run`` with an
+empty HOME. Until then this section describes the candidate, and the figures
+come from the ECO trial (``runs/eco1_trial.rst``).
+
+What changed since release 1.0
+------------------------------
+
+- STATUS bit 5, BRANCH (doc/interface.rst). The RTL and bench changes are the
+  patches in ``eco/``, applied to a copy in ``build/eco1``. The sequencer's
+  ``branch`` register is now reset with the core (DR-16).
+- The ECO stage (``make eco1``, doc/physical.rst, Functional ECO of release
+  1.1) adds eight cells to 1.0's routed database. Its configuration,
+  ``signoff/dpd_adapter_eco1.toml``, includes the same locked limits, holds
+  ports, pins, pin order, outline, placement and clock tree to 1.0's database
+  (``[frozen]``), and adds the goals of no cell moved and at most 30 added.
+- The Liberty views of both releases have an early twin for each corner
+  (``dpd_adapter_ss_early.lib``, ``dpd_adapter_ff_early.lib``), setup and
+  hold of every input carry the block's derates, and the output tables are
+  anchored to flat timing where OpenSTA reads them. Release 1.0's views in
+  ``views/`` were rebuilt from its routed database with the corrected view
+  scripts (``flow/handoff_views.tcl``, ``flow/handoff_liberty.py``), and its
+  configuration compares them. Its LEF, SDC and tables are unchanged.
+- ``clock_report.tcl`` also measures the clock arrivals at FF.
+
+What did not change: ``rtl/``, ``tb/``, ``constraints/``, ``design.json``,
+``flow/config.mk`` and the flow's stage scripts, so ``make signoff`` rebuilds
+release 1.0's routed database with the SHA-256 above.
+
+Hand-off views
+--------------
+
+Release 1.1's views are in ``views/eco1/``, built from the ECO's database and
+the parasitics of its sign-off run. Its LEF equals release 1.0's byte for
+byte, since no pin and no start cell moved. The checksums of the release run
+go here once R14 has run.
+
+Known limitations
+-----------------
+
+- A core reset shorter than three ``pclk`` periods while the core is idle
+  leaves COUNT, EARLY_STOP and BRANCH in place, although a core reset is meant
+  to clear them (DR-17). Release 1.0 behaves the same for COUNT and
+  EARLY_STOP. The interface specification states the rule.
+- Hold at FF is +3.9 ps in the ECO's sign-off (ECO trial); the chip should
+  time each copy flat with its FF SPEF, as for release 1.0.
+- The ECO stage takes about 17 minutes for eight cells, since the detailed
+  router sweeps the whole block in each pass.
+- The ten bench runs take 50 to 58 s of Verilator time together, over the
+  40 s that the signoff command asks for.
+- No mutant of the draw falls in the new logic; planted faults stand in
+  (doc/verification.rst).
+- The SRAMs are typical-only fakeram models, so setup, hold, power and drop
+  are estimates, as for release 1.0.

@@ -1,7 +1,7 @@
 R13 Release run of release 1.0
 ==============================
 
-The release commit is 3972643 (tag ``v1.0``). R13 cloned it afresh, linked
+The release commit is 3972643. R13 cloned it afresh, linked
 ``build/`` to an empty folder under ``/var/cache``, and ran one command, with
 the thread count that the Makefile pins (``NUM_CORES`` 12, sign-off ``-j 8``):
 

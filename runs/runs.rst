@@ -147,7 +147,7 @@ Runs
    * - R13 release run of release 1.0: make signoff from a fresh checkout,
        then --release (the views build at 47f7f88 before it gave the same
        database)
-     - 3972643 (v1.0)
+     - 3972643 (release 1.0)
      - GDS, make signoff (SIGNOFF PASS) and signoff run --release
      - +32.3 (signoff, SS)
      - 0.0
@@ -156,3 +156,14 @@ Runs
      - 0 router markers, 0 deck markers
      - 29,353 with macros, 56%; the database of R12, bit for bit
      - r13_release.rst
+   * - ECO trial of release 1.1: the ECO on R13's database, whole runs of both
+       configurations
+     - 241e9ca (development build)
+     - ECO database with GDS, whole signoff runs (SIGNOFF PASS for both)
+     - +32.3 (signoff, SS)
+     - 0.0
+     - +3.9 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 8 cells added to R13's database, none moved
+     - eco1_trial.rst

@@ -15,3 +15,19 @@ dpd_adapter,solve_cycles_at_8_lanes,27292
 dpd_adapter,synth_cells,88355
 dpd_adapter,timed_endpoints,45462
 dpd_adapter,wire_length_um,581747
+dpd_adapter_eco1,bench_lanes,4
+dpd_adapter_eco1,bench_solve_cycles,54584
+dpd_adapter_eco1,cell_area_um2,12664.1
+dpd_adapter_eco1,core_area_um2,52161.4
+dpd_adapter_eco1,die_area_um2,54195.6
+dpd_adapter_eco1,excepted_endpoints,3272
+dpd_adapter_eco1,exceptions,16
+dpd_adapter_eco1,hold_slack_ns,0.003906
+dpd_adapter_eco1,max_delays_ns,0.943
+dpd_adapter_eco1,period_ns,0.943
+dpd_adapter_eco1,power_mw,71.667
+dpd_adapter_eco1,setup_slack_ns,0.032341
+dpd_adapter_eco1,solve_cycles_at_8_lanes,27292
+dpd_adapter_eco1,synth_cells,88426
+dpd_adapter_eco1,timed_endpoints,45466
+dpd_adapter_eco1,wire_length_um,582053

@@ -22,17 +22,20 @@ close-up of R12's clock trunk is in `runs/clock_trunk.png`
 (`scripts/trunk_picture.py`), and the placed design by unit in
 `runs/placed.png` (R04).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 3972643 (tag `v1.0`); doc/release.rst gives its views
-with their checksums and its known limitations. The commits after it change
-only this README, the release note, the figures of the integration notes and
-the run records in `runs/`.
+| release | commit | content | sign-off |
+|---|---|---|---|
+| 1.0 | 3972643 | the block as first signed off | R13: `make signoff` and `--release`, SIGNOFF PASS |
+| 1.1 | not yet made | STATUS.BRANCH by an ECO on 1.0's routed database, and corrected hand-off views | ECO trial on the development build: SIGNOFF PASS for both configurations; the release run (R14) has not run |
 
-R13, the release run (`runs/r13_release.rst`), checked out 3972643 afresh,
-linked `build/` to an empty folder and ran `make signoff` as its only command
-on 12 threads, then `signoff run signoff/dpd_adapter.toml --release` on the
-same build:
+Releases are named by their commit. doc/release.rst gives each release's views
+with their checksums and its known limitations.
+
+Release 1.0 is commit 3972643. R13, its release run (`runs/r13_release.rst`),
+checked out 3972643 afresh, linked `build/` to an empty folder and ran `make
+signoff` as its only command on 12 threads, then `signoff run
+signoff/dpd_adapter.toml --release` on the same build:
 
 - `make signoff`: **SIGNOFF PASS** (30 checks pass; `frozen`, `antenna`, `levels`
   and `record` do not apply), and every own script passes, in 2 hours 16
@@ -42,9 +45,37 @@ same build:
   do not apply), in 32 minutes
 - `.ci/run` with an empty HOME on 3972643: passed, in 12.9 minutes (774 s)
 
-The routed database of R13 is bit for bit that of R12 and of the views build
-at 47f7f88, the seven hand-off views it built equal the committed ones, and
-`--record` left `runs/signoff.csv` unchanged.
+Release 1.1 changes the block by a functional ECO, made by the rules for ECOs
+after a freeze. The frozen design is untouched: `rtl/`, `tb/`,
+`constraints/` and the flow's stages through its own hold ECO are release
+1.0's, and `make signoff` still rebuilds 1.0's routed database with the
+SHA-256 in doc/release.rst. What changes:
+
+- STATUS bit 5, BRANCH, gives the transmit branch of the last solve and
+  behaves as COUNT does (doc/interface.rst). The RTL and bench changes are
+  patches in `eco/`, applied to a copy in `build/eco1`. The sequencer's
+  `branch` register also gains its reset, since a short core reset otherwise
+  left the cancelled solve's branch for STATUS to copy (doc/design_review.rst,
+  DR-16).
+- `eco/eco1.tcl` adds eight cells to 1.0's routed database with every start
+  cell locked, and `signoff/dpd_adapter_eco1.toml` signs the result off with
+  the same locked limits, a `[frozen]` table and its own goals (no cell moved,
+  at most 30 added). doc/physical.rst, Functional ECO of release 1.1, gives
+  the method.
+- The hand-off views of both releases are corrected: each corner has an early
+  twin with the earliest clock-to-output, setup and hold of the inputs carry
+  the block's derates, and the output tables are anchored to flat timing
+  where the chip's timer reads them. 1.0's views were rebuilt from its
+  routed database with the corrected scripts, and 1.1's views are in
+  `views/eco1/`. The LEF of 1.1 equals 1.0's.
+- The clock script also measures the arrivals at FF.
+
+In the ECO trial (`runs/eco1_trial.rst`), on a build of both databases at
+commit 241e9ca, the ECO configuration's whole run gave **SIGNOFF PASS** apart
+from `record`, which needs its first recorded row, and `rebuilt`, before the
+views were committed; 1.0's configuration gave SIGNOFF PASS with the corrected
+views. Release 1.1 is made only when R14, `make signoff` from a fresh checkout
+of its commit followed by `--release` for both configurations, passes.
 
 ## Status
 
@@ -58,49 +89,64 @@ fanout table then found the new order registers driving 42 to 51 sinks, so
 commit 1a59ac2 holds the order in a copy for each nibble. The function and the
 ten-cycle latency are unchanged.
 
-Signed off, with SIGNOFF PASS in R13 on the release commit: setup at SS in
-both modes, hold at SS, TT and FF, slew and capacitance at every corner, no
-deck marker, LVS, equivalence, the RTL comparison, the bench on the RTL and on
-both netlists, coverage, mutants, power, static drop, the clock checks, the
-planted faults, and the committed hand-off views. `signoff/pending` is empty.
-Our own scripts pass on the same database. What stays open is written under
-Open below.
+Release 1.0 is signed off, with SIGNOFF PASS in R13 on its commit: setup at
+SS in both modes, hold at SS, TT and FF, slew and capacitance at every corner,
+no deck marker, LVS, equivalence, the RTL comparison, the bench on the RTL and
+on both netlists, coverage, mutants, power, static drop, the clock checks, the
+planted faults, and the committed hand-off views. Our own scripts pass on the
+same database. Release 1.1 is not signed off yet: its ECO database passed
+every check of its configuration in the ECO trial, on a development build,
+and its release run is still to run. `signoff/pending` is empty. What stays
+open is written under Open below.
 
-Every figure below comes from R13 on the release commit 3972643.
+Every figure below comes from R13 on release 1.0's commit 3972643, and the
+last column from the ECO trial of release 1.1 (`runs/eco1_trial.rst`).
+Setup, hold, power and drop rest on the SRAMs' typical-only Liberty (the
+kit's fakeram models, used at every corner with a 10% derate), so they are
+estimates; doc/integration.rst, SRAM views, gives the model.
 
-| target | limit | measured |
-|---|---|---|
-| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) |
-| coefficients against the model | bit-exact | bit-exact in every bench run |
-| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
-| RTL lines and branches covered | 90% | 99.6%, 98.8% |
-| size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes |
-| lane count | 4 to 8 | 4 (chosen in R01) |
-| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift) |
-| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS |
-| slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF |
-| deck markers | none | none |
-| SLVT share | at most 25% | 1.0% routed |
-| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed |
-| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) |
-| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed |
-| static IR drop | 2% per rail | 0.76% worst rail |
-| clock-pin slew | 60 ps | 50.1 ps |
-| bench on the synthesized and final netlists | every run passes | 18 of 18 |
-| scan shift through every chain | clean | 8 chains clean |
-| no unknown control output after reset | none | none, RTL and R13 netlist |
+| target | limit | release 1.0 (R13) | release 1.1 (ECO trial) |
+|---|---|---|---|
+| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 |
+| coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run |
+| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| RTL lines and branches covered | 90% | 99.6%, 98.8% | 99.6%, 98.8% |
+| size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes | 88,426 synthesized (patched copy); 8 cells added by the ECO |
+| lane count | 4 to 8 | 4 (chosen in R01) | 4 |
+| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift), estimates | +32.3 ps (func), +62.5 ps (shift), estimates |
+| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS, estimates | +3.9 ps at FF, +12.0 ps at TT, +22.8 ps at SS, estimates |
+| slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF | the same |
+| deck markers | none | none | none |
+| SLVT share | at most 25% | 1.0% routed | not run (own script, R14) |
+| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | not run (own script, R14); the clk tree is 1.0's |
+| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | the same (views/eco1) |
+| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | at most 23 (views/eco1) |
+| static IR drop | 2% per rail | 0.76% worst rail, estimate | 0.76% worst rail, estimate |
+| clock-pin slew | 60 ps | 50.1 ps | 50.1 ps |
+| bench on the synthesized and final netlists | every run passes | 18 of 18 | 20 of 20 |
+| scan shift through every chain | clean | 8 chains clean | not run (own script, R14) |
+| no unknown control output after reset | none | none, RTL and R13 netlist | not run (own script, R14) |
 
 ## Open
 
-- The ECO stage takes 17 to 25 minutes at full size for a one- or two-cell
-  edit (doc/physical.rst, ECO; R13's took 21 minutes), since the
-  detailed router sweeps the whole block in each pass; the few minutes asked
-  of it are met only on a small block.
-- Hold at FF is +3.6 ps in the block's own sign-off; a chip's flat timing can
-  read hold inside a block a few picoseconds worse, so the chip should time
-  each copy flat with its SPEF at FF (doc/integration.rst, Known limitations).
-- The FF spread of the `clk` arrivals was not measured; our clock script reads
-  SS only.
+- Release 1.1 is not yet made: R14, `make signoff` from a fresh checkout of
+  its commit with `--release` for both configurations and `.ci/run`, has not
+  run. The ECO trial is the only sign-off of the ECO's database so far, and it
+  left out the own scripts on that database.
+- A core reset shorter than three `pclk` periods while the core is idle leaves
+  COUNT, EARLY_STOP and BRANCH in place (doc/design_review.rst, DR-17). It is
+  stated in the interface specification and not tested at the ports.
+- The ECO stage takes about 17 minutes for eight cells, and release 1.0's hold
+  ECO 17 to 25 minutes for one or two, since the detailed router sweeps the
+  whole block in each pass (doc/physical.rst).
+- Hold at FF is +3.6 ps (1.0) and +3.9 ps (1.1) in the block's own sign-off;
+  the chip should time each copy flat with its SPEF at FF
+  (doc/integration.rst, Known limitations).
+- The ten bench runs of the patched copy take 50 to 58 s of Verilator time,
+  over the 40 s that the signoff command asks for; release 1.0's nine took
+  about 50 s.
+- No mutant of the draw falls in the logic that the ECO adds; planted faults
+  stand in (doc/verification.rst).
 
 ## Repository
 
@@ -113,9 +159,11 @@ Every figure below comes from R13 on the release commit 3972643.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts settings and our hooks |
 | `scripts/` | our own measurement scripts and the layout picture |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO of release 1.1, the locked limits and the open items |
+| `eco/` | the ECO of release 1.1: RTL, bench and design.json patches, the cone script and the ECO stage |
 | `doc/` | specification, interface, physical and integration notes, model, test plan, checks, design review |
 | `runs/` | the run table, run records and the layout picture |
+| `views/` | hand-off views of release 1.0, and of release 1.1 in `views/eco1/` |
 
 ## Tools
 
@@ -129,34 +177,46 @@ module; and Python 3 with pytest, which `.ci/run` installs.
     make ci          # the test command, run by .ci/run
     make place       # synthesis, floorplan and placement into build/flow
     make cts route final
-    make signoff     # every stage to GDS, then sign-off with the hand-off views and the own scripts
+    make eco1        # the ECO of release 1.1 on the routed database, into build/eco1
+    make signoff     # both releases to GDS, sign-off with the hand-off views, and the own scripts
 
 `make ci` runs the model's tests, `signoff run signoff/dpd_adapter.toml --only
-lock,design,bench,mutants,coverage`, the flow through global placement with
-its constraint and floorplan checks, and `signoff run --early` on the placed
-database. It took 12.9 minutes in a fresh checkout of 3972643 with
-NUM_CORES=8 and an empty HOME (R13), beside another sign-off run.
+lock,design,bench,mutants,coverage`, the same for
+`signoff/dpd_adapter_eco1.toml` on the patched copy in `build/eco1`, the flow
+through global placement with its constraint and floorplan checks, and
+`signoff run --early` on the placed database. Release 1.0's version took 12.9
+minutes in a fresh checkout of 3972643 with NUM_CORES=8 and an empty HOME
+(R13), beside another sign-off run; the ECO branch adds its own function
+checks beside the others.
 
 `make signoff` is the one command from a fresh checkout and an empty build
-folder to the sign-off verdict. It runs every stage, ECO included, on 12
-threads (`NUM_CORES`, pinned so that runs repeat), then, on the routed
-database: sign-off's extraction alone (`signoff run --only parasitics`, into
-`build/signoff_spef`), `make handoff` from those parasitics, which writes the
-hand-off views into `build/handoff` and checks them, the whole `signoff run`
-with `-j 8 --record` (into `build/signoff/dpd_adapter`), and the project's
-own scripts (`make own-checks`, `doc/checks.rst`). It stops when the
-extraction or the views fail, and fails when the whole run or the own scripts
-do. Each stage is redone only when the content of its inputs changes. A flat
-run needs about 36 GB in detailed routing and the ECO; nothing else large
-should share the machine then. In R13 it took 2 hours 16 minutes in all: 55
-minutes from synthesis to the routed database (29.5 of them in detailed
-routing), 21 for the ECO stage, 4 for the final report, 5 for the extraction
-and the views, 41 for the whole sign-off run with -j 8 and 10 for the own
-scripts (runs/r13_release.rst).
+folder to the sign-off verdict of both releases. It runs every stage of
+release 1.0, its hold ECO included, on 12 threads (`NUM_CORES`, pinned so that
+runs repeat), then sign-off's extraction alone (`signoff run --only
+parasitics`, into `build/signoff_spef`) and `make handoff` from those
+parasitics, which writes the views into `build/handoff` and checks them. It
+then makes release 1.1: the patched copy and its synthesis, the ECO stage
+(`make eco1`), its extraction and its views in `build/eco1`. The two whole
+`signoff run`s with `--record` follow side by side (`-j 7` each, into
+`build/signoff/dpd_adapter` and `build/signoff/dpd_adapter_eco1`), and then
+the project's own scripts on both routed databases (`make own-checks`,
+`doc/checks.rst`). It stops when an extraction, the views or the ECO fail,
+and fails when a whole run or the own scripts do. Each stage is redone only
+when the content of its inputs changes. A flat run needs about 36 GB in
+detailed routing and in both ECO stages; nothing else large should share the
+machine then. In R13 release 1.0 alone took 2 hours 16 minutes
+(runs/r13_release.rst); the ECO adds about 17 minutes, its extraction and
+views about 5, and the second whole run runs beside the first.
 
-The whole run compares the committed views in `views/` with `build/handoff`.
-Only when a change is meant to change the views, copy them with `make
-handoff-views` after `make signoff`, commit them, and run `make signoff`
-again (doc/integration.rst, Hand-off views). `make hold-error` compares the
-flow's last hold with sign-off's per path class. `build/` holds every
-generated file.
+To rebuild a release, check out its commit into an empty build folder and run
+`make signoff`: release 1.0 is 3972643, and release 1.1 the commit that its
+release note will name. Release 1.1's checkout rebuilds release 1.0's
+database bit for bit on its way, and its views of 1.0 are the corrected ones.
+
+The whole runs compare the committed views in `views/` and `views/eco1/` with
+`build/handoff` and `build/eco1/handoff`. Only when a change is meant to
+change the views, copy them with `make handoff-views` (and `make handoff-views
+HANDOFF_OUT=build/eco1/handoff VIEWS_OUT=views/eco1`) after `make signoff`,
+commit them, and run `make signoff` again (doc/integration.rst, Hand-off
+views). `make hold-error` compares the flow's last hold with sign-off's per
+path class. `build/` holds every generated file.
