@@ -148,6 +148,24 @@ inverter and AND gate, against the 5 ns budget of a shift-mode input. Power
 differ from 1.0's only in their timing figures (up to about 2 ps) and in the
 stage table, and its LEF equals 1.0's byte for byte.
 
-Not run in the trial: ``make signoff`` as one command from an empty build,
-the own scripts on the ECO's database, and ``--release`` for either
-configuration. R14 runs them.
+The own scripts then ran on the ECO's database (``make own-checks
+CHECK_RESULTS=build/eco1/flow/results/asap7/dpd_adapter/base
+CHECK_REPORTS=build/eco1/flow/reports/asap7/dpd_adapter/base
+CHECKS_OUT=build/eco1/checks``), and all six passed:
+
+.. code-block:: text
+
+   PASS: clock_report
+   PASS: stage_table
+   PASS: fanout_table, at most 23 sinks (limit 24)
+   PASS: vt_share, SLVT 1.0% (limit 25%)
+   PASS: scan_shift_sim
+   PASS: xprop_sim
+
+The clock report gives 320.1 ps of insertion and 43.7 ps of skew at SS
+(319.4 and 44.5 on release 1.0's database, whose wiring the router touched in
+40 nets), and 341 ``pclk`` registers. ``.ci/run`` with an empty HOME on
+200f711, the commit of the release run, passed in 903 s, beside that run.
+
+Not run in the trial: ``make signoff`` as one command from an empty build and
+``--release`` for either configuration. R14 runs them.

@@ -117,22 +117,21 @@ estimates; doc/integration.rst, SRAM views, gives the model.
 | hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS, estimates | +3.9 ps at FF, +12.0 ps at TT, +22.8 ps at SS, estimates |
 | slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF | the same |
 | deck markers | none | none | none |
-| SLVT share | at most 25% | 1.0% routed | not run (own script, R14) |
-| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | not run (own script, R14); the clk tree is 1.0's |
+| SLVT share | at most 25% | 1.0% routed | 1.0% |
+| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | 320.1 ps, 43.7 ps |
 | lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | the same (views/eco1) |
 | fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | at most 23 (views/eco1) |
 | static IR drop | 2% per rail | 0.76% worst rail, estimate | 0.76% worst rail, estimate |
 | clock-pin slew | 60 ps | 50.1 ps | 50.1 ps |
 | bench on the synthesized and final netlists | every run passes | 18 of 18 | 20 of 20 |
-| scan shift through every chain | clean | 8 chains clean | not run (own script, R14) |
-| no unknown control output after reset | none | none, RTL and R13 netlist | not run (own script, R14) |
+| scan shift through every chain | clean | 8 chains clean | 8 chains clean (chain 7 one flop longer) |
+| no unknown control output after reset | none | none, RTL and R13 netlist | none, ECO netlist |
 
 ## Open
 
 - Release 1.1 is not yet made: R14, `make signoff` from a fresh checkout of
   its commit with `--release` for both configurations and `.ci/run`, has not
-  run. The ECO trial is the only sign-off of the ECO's database so far, and it
-  left out the own scripts on that database.
+  run. The ECO trial is the only sign-off of the ECO's database so far.
 - A core reset shorter than three `pclk` periods while the core is idle leaves
   COUNT, EARLY_STOP and BRANCH in place (doc/design_review.rst, DR-17). It is
   stated in the interface specification and not tested at the ports.
