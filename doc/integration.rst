@@ -9,8 +9,8 @@ ECO on release 1.0's routed database (Physical design, Functional ECO of
 release 1.1), and is the copy to integrate. Its layout differs from 1.0's by
 eight cells, and its pins, outline and clock tree are 1.0's. The figures below
 come from R13, the release run of release 1.0 (``runs/r13_release.rst``),
-unless a row names another run. The ECO trial (``runs/eco1_trial.rst``) gave
-the figures of the ECO's database.
+unless a row names another run. R14, the release run of release 1.1
+(``runs/r14_release.rst``), gave the figures of the ECO's database.
 
 Hand-off views
 --------------
@@ -433,8 +433,8 @@ Known limitations
 -----------------
 
 R13 is the release run of release 1.0 (``runs/r13_release.rst``), signed off
-with SIGNOFF PASS, on the same routed database as the closing run R12. The
-ECO trial (``runs/eco1_trial.rst``) signed off the database of release 1.1.
+with SIGNOFF PASS, on the same routed database as the closing run R12. R14
+(``runs/r14_release.rst``) signed off the database of release 1.1.
 Their limitations:
 
 .. list-table::
@@ -446,7 +446,7 @@ Their limitations:
    * - hold inside the block at FF is small
      - +3.6 ps at FF (``u_tree/g_e8_i[0].e8_i_part[6]``), +11.2 ps at TT,
        +22.1 ps at SS in release 1.0; +3.9, +12.0 and +22.8 ps in release 1.1
-     - R13 sign-off, ECO trial
+     - R13 and R14 sign-off
    * - solve time at four lanes
      - 54,584 ``clk`` cycles (51.5 us) for a four-term solve, 27,292 scaled to
        eight lanes against the limit of 40,000
@@ -457,7 +457,7 @@ Their limitations:
      - reasoned from the RTL, not tested at the ports
    * - setup, hold, power and drop rest on the SRAMs' typical-only Liberty
      - estimates at SS and FF (SRAM views)
-     - R13, ECO trial
+     - R13, R14
 
 The views of release 1.0 as released (3972643) had one clock-to-output table
 for each output, from the late arrival, and setup and hold without the

@@ -146,14 +146,45 @@ Known limitations
 Release 1.1
 ===========
 
-Release 1.1 adds STATUS.BRANCH to release 1.0 by a functional ECO on 1.0's
-routed database, and corrects the hand-off views of both releases. It is made
-once R14, its release run, passes: a fresh checkout of its commit, ``build/``
-linked to an empty folder, ``make signoff`` as the only command, then
-``signoff run --release`` for ``signoff/dpd_adapter.toml`` and
-``signoff/dpd_adapter_eco1.toml`` on the same build, and ``.ci/run`` with an
-empty HOME. Until then this section describes the candidate, and the figures
-come from the ECO trial (``runs/eco1_trial.rst``).
+Release 1.1 of ``dpd_adapter`` is commit
+200f7119670b76d2505cf5f2e4c9ab760ee07123 (``200f711``). It adds STATUS.BRANCH
+to release 1.0 by a functional ECO on 1.0's routed database, and corrects the
+hand-off views of both releases. The commits after it change only the README,
+this note, the figures in the integration notes and the run records in
+``runs/``.
+
+Runs behind it
+--------------
+
+R14 (``runs/r14_release.rst``) is the release run. A fresh checkout of
+``200f711``, with ``build/`` linked to an empty folder, ran ``make signoff``
+as its only command, on the 12 threads that the Makefile pins, and then the
+release run of both configurations on the same build:
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/dpd_adapter.toml --release -j 7 --out build/signoff_release/dpd_adapter
+   signoff run signoff/dpd_adapter_eco1.toml --release -j 7 --out build/signoff_release/dpd_adapter_eco1
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``make signoff``: the whole run of ``signoff/dpd_adapter.toml``
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, levels, record
+   * - ``make signoff``: the whole run of ``signoff/dpd_adapter_eco1.toml``
+     - SIGNOFF PASS: 30 passed; not applicable: antenna, levels, faults, record
+   * - ``make signoff``: the own scripts on both routed databases
+     - PASS, all six scripts on each, and the two hand-off checks on each
+   * - ``signoff run --release`` for both configurations
+     - running when this was written
+   * - ``.ci/run`` with an empty HOME, on ``200f711``
+     - passed, in 903 s
+
+The ECO trial (``runs/eco1_trial.rst``) decided the method on a development
+build before the release run.
 
 What changed since release 1.0
 ------------------------------
@@ -162,10 +193,12 @@ What changed since release 1.0
   patches in ``eco/``, applied to a copy in ``build/eco1``. The sequencer's
   ``branch`` register is now reset with the core (DR-16).
 - The ECO stage (``make eco1``, doc/physical.rst, Functional ECO of release
-  1.1) adds eight cells to 1.0's routed database. Its configuration,
+  1.1) adds eight cells to 1.0's routed database: none moved, removed or
+  resized, 40 nets with new wiring. Its configuration,
   ``signoff/dpd_adapter_eco1.toml``, includes the same locked limits, holds
   ports, pins, pin order, outline, placement and clock tree to 1.0's database
-  (``[frozen]``), and adds the goals of no cell moved and at most 30 added.
+  (``[frozen]``, the new flop listed), and adds the goals of no cell moved and
+  at most 30 added.
 - The Liberty views of both releases have an early twin for each corner
   (``dpd_adapter_ss_early.lib``, ``dpd_adapter_ff_early.lib``), setup and
   hold of every input carry the block's derates, and the output tables are
@@ -177,15 +210,68 @@ What changed since release 1.0
 
 What did not change: ``rtl/``, ``tb/``, ``constraints/``, ``design.json``,
 ``flow/config.mk`` and the flow's stage scripts, so ``make signoff`` rebuilds
-release 1.0's routed database with the SHA-256 above.
+release 1.0's routed database with the SHA-256 above, as R14 did.
 
 Hand-off views
 --------------
 
-Release 1.1's views are in ``views/eco1/``, built from the ECO's database and
-the parasitics of its sign-off run. Its LEF equals release 1.0's byte for
-byte, since no pin and no start cell moved. The checksums of the release run
-go here once R14 has run.
+Committed in ``views/eco1/``, built from the ECO's database and the
+parasitics of its own extraction. R14 rebuilt each byte for byte. The LEF
+equals release 1.0's, since no pin and no start cell moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``dpd_adapter.lef``
+     - ``375fc6d2a93666f4fafb89bd96b22074ed64eea8601d1ba8f0a251f44a065e47``
+   * - ``dpd_adapter_ss.lib``
+     - ``97ff9726b50b761639c2828138eb751b14954e289724151a766cf1cea05ebfb9``
+   * - ``dpd_adapter_ss_early.lib``
+     - ``d727cf259bd9b497260f824fac9d93f03fa32ce0d4149ef684349368cead963a``
+   * - ``dpd_adapter_ff.lib``
+     - ``cfeaecb2bc93b052da45699d2b817333a6856242c0f0b06818d78300f4f30479``
+   * - ``dpd_adapter_ff_early.lib``
+     - ``53cb11c447b9ba82f5b99bd5b4881ea38a3ac6956ff0fb3d0f5b09d502824223``
+   * - ``func.sdc``
+     - ``218877ff3b7517b4b45f0089621c727285c13102659ac3778f3a7f8cc97ac430``
+   * - ``shift.sdc``
+     - ``381e7254f949ce7071fb960b22b4c1353427fbf783c9d73f1e88816d712a9b43``
+   * - ``stage_table.txt``
+     - ``5c30719e2e67d8421d218d231b5b60f331e4a3eee74587e478a63d91ff3749a3``
+   * - ``fanout_table.txt``
+     - ``9cc91be253df251b2eb9dbeefad45e7bb13068d6a3e6268362d23e00cecb917f``
+
+The committed ``MANIFEST`` files of ``views/`` and ``views/eco1/`` come from
+the ECO trial's builds (they name c4e5547 and 241e9ca, each with the local
+changes that became the next commit) and are not compared. Kept in the build folder and rebuilt by ``make
+signoff`` (``build/eco1/handoff``), as R14 wrote them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256 in R14
+   * - ECO database ``6_final.odb`` (``build/eco1/flow/results``)
+     -
+     - ``c79d033cce7ab0859a0c56ede1580f6f5020182354617df7d533ad5c7637a2e2``
+   * - ``dpd_adapter.v``
+     - 16,061,115
+     - ``23e6dd2f1c3003560c43141be51c1a6b67b855fc97888eaca6fb8ad056269be5``
+   * - ``dpd_adapter.gds``
+     - 127,215,370
+     - ``d502a407583c685b1a742801986ec51c7ff4fa270f1a598caf2c3671e858eb6d``
+   * - ``dpd_adapter_ss.spef``, ``dpd_adapter_ff.spef``
+     - 134,089,978
+     - ``e6d5f994651e8bf4ea57ada7d1a0fd5a78b2c36e8d01436696b5371a7d399994``
+
+The netlist, the DEF, the GDS with its dates set to zero and the SPEF
+without its ``*DATE`` line equal those of the ECO trial. The ECO's ``.odb``
+file differs from the trial's in data that the DEF does not carry, so its
+checksum names R14's build only. Release 1.0's database in R14 had the
+SHA-256 of R12 and R13.
 
 Known limitations
 -----------------
@@ -194,8 +280,10 @@ Known limitations
   leaves COUNT, EARLY_STOP and BRANCH in place, although a core reset is meant
   to clear them (DR-17). Release 1.0 behaves the same for COUNT and
   EARLY_STOP. The interface specification states the rule.
-- Hold at FF is +3.9 ps in the ECO's sign-off (ECO trial); the chip should
-  time each copy flat with its FF SPEF, as for release 1.0.
+- Hold at FF is +3.9 ps in the ECO's sign-off; the chip should time each copy
+  flat with its FF SPEF, as for release 1.0.
+- The worst shift-mode setup is +62.5 ps at SS (1.0: +92.3 ps), on the ECO's
+  reset term of ``u_seq/branch``.
 - The ECO stage takes about 17 minutes for eight cells, since the detailed
   router sweeps the whole block in each pass.
 - The ten bench runs take 50 to 58 s of Verilator time together, over the

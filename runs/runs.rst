@@ -167,3 +167,15 @@ Runs
      - 0 router markers, 0 deck markers
      - 8 cells added to R13's database, none moved
      - eco1_trial.rst
+   * - R14 release run of release 1.1: make signoff from a fresh checkout
+       (both configurations), then --release for both
+     - 200f711 (release 1.1)
+     - GDS of both releases, make signoff (SIGNOFF PASS for both) and signoff
+       run --release for both
+     - +32.3 (signoff, SS)
+     - 0.0
+     - +3.9 (FF, ECO database; 1.0's +3.6)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 8 cells added to R13's database, none moved; 1.0's database bit for bit
+     - r14_release.rst

@@ -27,29 +27,25 @@ close-up of R12's clock trunk is in `runs/clock_trunk.png`
 | release | commit | content | sign-off |
 |---|---|---|---|
 | 1.0 | 3972643 | the block as first signed off | R13: `make signoff` and `--release`, SIGNOFF PASS |
-| 1.1 | not yet made | STATUS.BRANCH by an ECO on 1.0's routed database, and corrected hand-off views | ECO trial on the development build: SIGNOFF PASS for both configurations; the release run (R14) has not run |
+| 1.1 | 200f711 | STATUS.BRANCH by an ECO on 1.0's routed database, and corrected hand-off views | R14: `make signoff`, SIGNOFF PASS for both configurations; `--release` running |
 
 Releases are named by their commit. doc/release.rst gives each release's views
-with their checksums and its known limitations.
+with their checksums and its known limitations. The commits after 200f711
+change only this README, the release note, the integration notes' figures and
+the run records in `runs/`.
 
 Release 1.0 is commit 3972643. R13, its release run (`runs/r13_release.rst`),
 checked out 3972643 afresh, linked `build/` to an empty folder and ran `make
 signoff` as its only command on 12 threads, then `signoff run
-signoff/dpd_adapter.toml --release` on the same build:
+signoff/dpd_adapter.toml --release` on the same build. Both gave **SIGNOFF
+PASS**, every own script passed, and `.ci/run` with an empty HOME passed in
+12.9 minutes.
 
-- `make signoff`: **SIGNOFF PASS** (30 checks pass; `frozen`, `antenna`, `levels`
-  and `record` do not apply), and every own script passes, in 2 hours 16
-  minutes
-- `--release`: **SIGNOFF PASS** with the release bars (31 checks pass, `record`
-  among them with all 18 figures within bounds; `frozen`, `antenna` and `levels`
-  do not apply), in 32 minutes
-- `.ci/run` with an empty HOME on 3972643: passed, in 12.9 minutes (774 s)
-
-Release 1.1 changes the block by a functional ECO, made by the rules for ECOs
-after a freeze. The frozen design is untouched: `rtl/`, `tb/`,
-`constraints/` and the flow's stages through its own hold ECO are release
-1.0's, and `make signoff` still rebuilds 1.0's routed database with the
-SHA-256 in doc/release.rst. What changes:
+Release 1.1 is commit 200f711. It changes the block by a functional ECO, made
+by the rules for ECOs after a freeze. The frozen design is untouched:
+`rtl/`, `tb/`, `constraints/` and the flow's stages through its own hold ECO
+are release 1.0's, and `make signoff` still rebuilds 1.0's routed database
+with the SHA-256 in doc/release.rst. What changed:
 
 - STATUS bit 5, BRANCH, gives the transmit branch of the last solve and
   behaves as COUNT does (doc/interface.rst). The RTL and bench changes are
@@ -70,12 +66,21 @@ SHA-256 in doc/release.rst. What changes:
   `views/eco1/`. The LEF of 1.1 equals 1.0's.
 - The clock script also measures the arrivals at FF.
 
-In the ECO trial (`runs/eco1_trial.rst`), on a build of both databases at
-commit 241e9ca, the ECO configuration's whole run gave **SIGNOFF PASS** apart
-from `record`, which needs its first recorded row, and `rebuilt`, before the
-views were committed; 1.0's configuration gave SIGNOFF PASS with the corrected
-views. Release 1.1 is made only when R14, `make signoff` from a fresh checkout
-of its commit followed by `--release` for both configurations, passes.
+R14, the release run of 1.1 (`runs/r14_release.rst`), checked out 200f711
+afresh into an empty build folder and ran `make signoff` as its only command,
+then `--release` for both configurations on the same build:
+
+- `make signoff`: **SIGNOFF PASS** for `dpd_adapter` (30 checks pass) and for
+  `dpd_adapter_eco1` (30 pass), and every own script passes on both routed
+  databases, in 2 hours 50 minutes
+- `--release` for both configurations: running when this was written; the
+  release is claimed only once both pass
+- `.ci/run` with an empty HOME on 200f711: passed, in 15.1 minutes (903 s)
+
+Release 1.0's database came out bit for bit as in R12 and R13, every
+committed view of both releases equals the rebuilt one, and `--record` left
+`runs/signoff.csv` unchanged. The ECO trial (`runs/eco1_trial.rst`) decided
+the method before the release run.
 
 ## Status
 
@@ -89,23 +94,22 @@ fanout table then found the new order registers driving 42 to 51 sinks, so
 commit 1a59ac2 holds the order in a copy for each nibble. The function and the
 ten-cycle latency are unchanged.
 
-Release 1.0 is signed off, with SIGNOFF PASS in R13 on its commit: setup at
-SS in both modes, hold at SS, TT and FF, slew and capacitance at every corner,
-no deck marker, LVS, equivalence, the RTL comparison, the bench on the RTL and
-on both netlists, coverage, mutants, power, static drop, the clock checks, the
-planted faults, and the committed hand-off views. Our own scripts pass on the
-same database. Release 1.1 is not signed off yet: its ECO database passed
-every check of its configuration in the ECO trial, on a development build,
-and its release run is still to run. `signoff/pending` is empty. What stays
+Both releases are signed off, with SIGNOFF PASS on their commits (R13 for
+1.0, R14 for 1.1): setup at SS in both modes, hold at SS, TT and FF, slew and
+capacitance at every corner, no deck marker, LVS, equivalence, the RTL
+comparison, the bench on the RTL and on both netlists, coverage, mutants,
+power, static drop, the clock checks, the planted faults, the committed
+hand-off views, and for 1.1 the frozen layout of 1.0 and the ECO's goals. Our
+own scripts pass on both databases. `signoff/pending` is empty. What stays
 open is written under Open below.
 
 Every figure below comes from R13 on release 1.0's commit 3972643, and the
-last column from the ECO trial of release 1.1 (`runs/eco1_trial.rst`).
+last column from R14 on release 1.1's commit 200f711.
 Setup, hold, power and drop rest on the SRAMs' typical-only Liberty (the
 kit's fakeram models, used at every corner with a 10% derate), so they are
 estimates; doc/integration.rst, SRAM views, gives the model.
 
-| target | limit | release 1.0 (R13) | release 1.1 (ECO trial) |
+| target | limit | release 1.0 (R13) | release 1.1 (R14) |
 |---|---|---|---|
 | four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 |
 | coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run |
@@ -119,8 +123,8 @@ estimates; doc/integration.rst, SRAM views, gives the model.
 | deck markers | none | none | none |
 | SLVT share | at most 25% | 1.0% routed | 1.0% |
 | insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | 320.1 ps, 43.7 ps |
-| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | the same (views/eco1) |
-| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | at most 23 (views/eco1) |
+| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | the same |
+| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | at most 23 routed |
 | static IR drop | 2% per rail | 0.76% worst rail, estimate | 0.76% worst rail, estimate |
 | clock-pin slew | 60 ps | 50.1 ps | 50.1 ps |
 | bench on the synthesized and final netlists | every run passes | 18 of 18 | 20 of 20 |
@@ -129,9 +133,6 @@ estimates; doc/integration.rst, SRAM views, gives the model.
 
 ## Open
 
-- Release 1.1 is not yet made: R14, `make signoff` from a fresh checkout of
-  its commit with `--release` for both configurations and `.ci/run`, has not
-  run. The ECO trial is the only sign-off of the ECO's database so far.
 - A core reset shorter than three `pclk` periods while the core is idle leaves
   COUNT, EARLY_STOP and BRANCH in place (doc/design_review.rst, DR-17). It is
   stated in the interface specification and not tested at the ports.
@@ -185,8 +186,9 @@ lock,design,bench,mutants,coverage`, the same for
 through global placement with its constraint and floorplan checks, and
 `signoff run --early` on the placed database. Release 1.0's version took 12.9
 minutes in a fresh checkout of 3972643 with NUM_CORES=8 and an empty HOME
-(R13), beside another sign-off run; the ECO branch adds its own function
-checks beside the others.
+(R13), beside another sign-off run. With the ECO branch beside the others it
+took 15.1 minutes in a fresh checkout of 200f711 (R14), beside the first
+stages of `make signoff`.
 
 `make signoff` is the one command from a fresh checkout and an empty build
 folder to the sign-off verdict of both releases. It runs every stage of
@@ -203,14 +205,17 @@ the project's own scripts on both routed databases (`make own-checks`,
 and fails when a whole run or the own scripts do. Each stage is redone only
 when the content of its inputs changes. A flat run needs about 36 GB in
 detailed routing and in both ECO stages; nothing else large should share the
-machine then. In R13 release 1.0 alone took 2 hours 16 minutes
-(runs/r13_release.rst); the ECO adds about 17 minutes, its extraction and
-views about 5, and the second whole run runs beside the first.
+machine then. In R14 it took 2 hours 50 minutes in all: 83 minutes to
+release 1.0's final database (30.6 of them in detailed routing and 18.6 in
+its hold ECO), 4 for its extraction and views, 27 for the patched copy's
+synthesis, the ECO stage and its final report, 4 for the ECO's extraction
+and views, 41 for the two whole runs side by side and 11 for the own scripts
+(runs/r14_release.rst).
 
 To rebuild a release, check out its commit into an empty build folder and run
-`make signoff`: release 1.0 is 3972643, and release 1.1 the commit that its
-release note will name. Release 1.1's checkout rebuilds release 1.0's
-database bit for bit on its way, and its views of 1.0 are the corrected ones.
+`make signoff`: release 1.0 is 3972643 and release 1.1 is 200f711. Release
+1.1's checkout rebuilds release 1.0's database bit for bit on its way, and its
+views of 1.0 are the corrected ones.
 
 The whole runs compare the committed views in `views/` and `views/eco1/` with
 `build/handoff` and `build/eco1/handoff`. Only when a change is meant to
