@@ -178,8 +178,10 @@ release run of both configurations on the same build:
      - SIGNOFF PASS: 30 passed; not applicable: antenna, levels, faults, record
    * - ``make signoff``: the own scripts on both routed databases
      - PASS, all six scripts on each, and the two hand-off checks on each
-   * - ``signoff run --release`` for both configurations
-     - running when this was written
+   * - ``signoff run --release``, ``signoff/dpd_adapter.toml``
+     - SIGNOFF PASS: 31 passed; not applicable: frozen, antenna, levels
+   * - ``signoff run --release``, ``signoff/dpd_adapter_eco1.toml``
+     - SIGNOFF PASS: 31 passed; not applicable: antenna, levels, faults
    * - ``.ci/run`` with an empty HOME, on ``200f711``
      - passed, in 903 s
 

@@ -44,8 +44,18 @@ The own scripts, on release 1.0's database and then on the ECO's:
 and the same six lines for the ECO's database. Both hand-off checks passed
 for both databases. ``.ci/run`` passed in 903 s.
 
-The two ``--release`` runs were still running when this record was first
-written.
+The release runs, side by side on the same build, in 42.2 minutes (the
+ECO's configuration ended after 27.6):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dpd_adapter: 31 passed; not applicable: frozen, antenna, levels
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dpd_adapter_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Both reports say ``release: true`` with nothing left unrun, and the checkout
+was clean after all four runs (``git status`` printed nothing).
 
 ``record`` does not apply to a run with ``--record``, which writes the rows
 instead, and ``faults`` does not apply to the ECO's configuration, whose

@@ -27,7 +27,7 @@ close-up of R12's clock trunk is in `runs/clock_trunk.png`
 | release | commit | content | sign-off |
 |---|---|---|---|
 | 1.0 | 3972643 | the block as first signed off | R13: `make signoff` and `--release`, SIGNOFF PASS |
-| 1.1 | 200f711 | STATUS.BRANCH by an ECO on 1.0's routed database, and corrected hand-off views | R14: `make signoff`, SIGNOFF PASS for both configurations; `--release` running |
+| 1.1 | 200f711 | STATUS.BRANCH by an ECO on 1.0's routed database, and corrected hand-off views | R14: `make signoff` and `--release` for both configurations, SIGNOFF PASS |
 
 Releases are named by their commit. doc/release.rst gives each release's views
 with their checksums and its known limitations. The commits after 200f711
@@ -73,8 +73,9 @@ then `--release` for both configurations on the same build:
 - `make signoff`: **SIGNOFF PASS** for `dpd_adapter` (30 checks pass) and for
   `dpd_adapter_eco1` (30 pass), and every own script passes on both routed
   databases, in 2 hours 50 minutes
-- `--release` for both configurations: running when this was written; the
-  release is claimed only once both pass
+- `--release`: **SIGNOFF PASS** with the release bars for `dpd_adapter` (31
+  checks pass) and for `dpd_adapter_eco1` (31 pass), `record` among them with
+  all 18 figures of each within bounds, side by side in 42 minutes
 - `.ci/run` with an empty HOME on 200f711: passed, in 15.1 minutes (903 s)
 
 Release 1.0's database came out bit for bit as in R12 and R13, every
