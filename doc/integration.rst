@@ -22,9 +22,9 @@ hand-off checks (Project checks, Hand-off checks). The text views are
 committed, release 1.0's in ``views/`` and release 1.1's in ``views/eco1/``
 (``make handoff HANDOFF_OUT=build/eco1/handoff`` with the ECO's database,
 which ``make signoff`` runs). Netlist, SPEF and GDS stay in the build folder,
-and the manifest gives the SHA-256 of every file with the run and the commit
-that built it. Release 1.1's LEF equals release 1.0's byte for byte, since the
-ECO moved no pin and no cell.
+and the manifest gives the SHA-256 of every file with the run, the commit
+that built it and whether its checkout was clean. Release 1.1's LEF equals
+release 1.0's byte for byte, since the ECO moved no pin and no cell.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,8 @@ runs the ``signoff`` command's extraction alone (``signoff run --only
 parasitics``), then ``make handoff`` from those parasitics, then the whole
 sign-off run and the project's own scripts. The whole run holds each
 committed view equal to the one in ``build/handoff/`` (``[[rebuilt]]``).
-When a change to the design is meant to change the views, run
+When a change to the design is meant to change the views, commit the change
+and run, in a clean checkout of that commit,
 
 .. code-block:: sh
 
@@ -106,11 +107,27 @@ When a change to the design is meant to change the views, run
    make handoff-views
 
 ``make handoff-views`` copies the text views and the manifest into
-``views/`` for the commit; that first ``make signoff`` fails ``rebuilt``, and
-the next one judges the new views.
-The manifest is left out of that comparison, since it names the commit. The
-SS and FF SPEF files hold the same extraction, because the kit has one set of
-RC rules.
+``views/`` for the next commit. That first ``make signoff`` fails
+``rebuilt``, and the next one judges the new views. The manifest is left out
+of that comparison, since it names the commit. The SS and FF SPEF files hold
+the same extraction, because the kit has one set of RC rules.
+
+The manifest names the commit that ``make handoff`` ran on, and its
+``checkout`` line says whether that checkout was clean. Clean means that
+every tracked file is as committed and that ``rtl/`` and ``eco/`` hold no
+untracked file, because the Makefile builds every ``*.sv`` and ``*.patch``
+found there. The checkout is judged when the views build starts and again
+when the manifest is written, so one that changed in between is not clean
+either. A committed manifest must come from a clean build. ``make
+handoff-views`` refuses a manifest that says ``NOT CLEAN`` or has no
+``checkout`` line, and one whose checksums do not match the views beside it.
+There is no override. Trial views are read in ``build/handoff/`` and are not
+copied.
+
+The manifests committed with release 1.1 in ``views/`` and ``views/eco1/``
+came from trial builds and name commits with local changes. They are to be
+replaced by the manifests of the release run, which builds from a clean
+checkout. The views themselves stay as they are.
 
 Outline and pins
 ----------------
@@ -306,10 +323,15 @@ resets the APB registers and the APB side of the crossings. Both are
 asynchronous and active low, and each passes two plain flops of its own clock
 before it acts, because no ASAP7 scan flop has an asynchronous clear.
 Assertion and release both take effect two rising edges later, so the clock
-must run throughout. Hold each reset low for at least four rising edges of its
-own clock. Either reset may be asserted alone and at any time. What each one
-does alone, and which ports stay quiet during it, is given in the Interface
-document (Resets).
+must run throughout. Hold ``rst_n`` low for at least one ``pclk`` period plus
+one ``clk`` period (10.943 ns), and ``presetn`` for at least four rising
+``pclk`` edges, as before. A driver on ``clk`` may instead hold ``rst_n`` low for 11 cycles,
+since what counts is that 11 rising ``clk`` edges sample it low. A core reset
+of 10 ns, for example, can fall between two ``pclk`` edges while the core is
+idle, and then the APB side never sees it and keeps the last COUNT, EARLY_STOP
+and BRANCH (Specification, Clocks, resets and modes). Either reset may be
+asserted alone and at any time. What each one does alone, and which ports stay
+quiet during it, is given in the Interface document (Resets).
 
 Software brings a copy up in this order:
 
@@ -451,10 +473,11 @@ Their limitations:
      - 54,584 ``clk`` cycles (51.5 us) for a four-term solve, 27,292 scaled to
        eight lanes against the limit of 40,000
      - R13 sign-off bench
-   * - a core reset shorter than three ``pclk`` periods while the core is
-       idle leaves COUNT, EARLY_STOP and BRANCH in place
-     - four ``clk`` cycles between two ``pclk`` edges (Design review, DR-17)
-     - reasoned from the RTL, not tested at the ports
+   * - a core reset shorter than one ``pclk`` period plus one ``clk`` period
+       while the core is idle can leave COUNT, EARLY_STOP and BRANCH in place
+     - at the worst phase, 943 ps and 10 ns of ``rst_n`` low keep the result
+       and 10.943 ns clears it (Design review, DR-17)
+     - ``make reset-width`` on the RTL of release 1.1
    * - setup, hold, power and drop rest on the SRAMs' typical-only Liberty
      - estimates at SS and FF (SRAM views)
      - R13, R14

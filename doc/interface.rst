@@ -158,9 +158,9 @@ COUNT, EARLY_STOP and BRANCH are updated when BUSY falls at the end of a
 solve, a solve with no coefficient included. They and BAD_CAPTURE are cleared
 by a core reset and by an accepted START, and an APB reset returns them to 0.
 A core reset clears them when it cancels an armed start or a running solve, or
-when ``rst_n`` stays low for at least three ``pclk`` periods, so that the APB
-side sees CORE_RESET. A shorter core reset while the core is idle leaves the
-last result in place.
+when ``rst_n`` is held low for at least the minimum width (Resets), so that the
+APB side sees CORE_RESET. A shorter core reset while the core is idle can leave
+the last result in place.
 BRANCH is new in release 1.1. In release 1.0 bit 5 reads 0.
 
 Refused writes
@@ -213,6 +213,23 @@ A reset of one domain alone leaves the other consistent. No port accepts a
 transfer while the logic behind it is in reset: ``cap_tready`` and
 ``coef_tvalid`` are low while the core is in reset, and ``apb_ready`` is low
 while the APB side is in reset and for two ``pclk`` cycles after.
+
+Each reset has a minimum width. The core reset must also be seen on ``pclk``,
+so that CORE_RESET is set and the result fields are cleared, and that sets its
+minimum (Specification, Clocks, resets and modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - must be low at
+     - minimum low time, at any phase of ``clk`` and ``pclk``
+   * - ``rst_n``
+     - 11 rising edges of ``clk``
+     - one ``pclk`` period plus one ``clk`` period (10.943 ns)
+   * - ``presetn``
+     - 4 rising edges of ``pclk``
+     - four ``pclk`` periods (40 ns)
 
 Core reset alone (``rst_n``):
 

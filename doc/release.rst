@@ -247,8 +247,14 @@ equals release 1.0's, since no pin and no start cell moved.
 
 The committed ``MANIFEST`` files of ``views/`` and ``views/eco1/`` come from
 the ECO trial's builds (they name c4e5547 and 241e9ca, each with the local
-changes that became the next commit) and are not compared. Kept in the build folder and rebuilt by ``make
-signoff`` (``build/eco1/handoff``), as R14 wrote them:
+changes that became the next commit) and are not compared. A hand-off
+manifest must name the clean commit whose build wrote the views, so both are
+to be replaced by the manifests of the release run, made from a clean
+checkout (doc/integration.rst, Hand-off views). ``make handoff-views`` now
+refuses a manifest from a checkout that was not clean.
+
+Kept in the build folder and rebuilt by ``make signoff``
+(``build/eco1/handoff``), as R14 wrote them:
 
 .. list-table::
    :header-rows: 1

@@ -473,6 +473,32 @@ The crossings are:
   when busy falls. The branch (STATUS.BRANCH) was added in release 1.1 by an
   ECO on the routed database of release 1.0 (see the release notes).
 
+The core reset has a minimum width because the APB side learns of it only on
+``pclk``. While the core is idle its busy stays low, so no fall of busy reloads
+COUNT, EARLY_STOP and BRANCH, and only CORE_RESET (``rst`` through
+``sync_bit`` on ``pclk``) clears them. The width follows from the two
+synchronizers:
+
+- ``reset_sync`` delays assertion and release by the same two ``clk`` edges,
+  so ``rst`` is high for exactly N ``clk`` periods, where N is the number of
+  rising ``clk`` edges that sample ``rst_n`` low.
+- ``rst`` is seen on ``pclk`` only if a rising ``pclk`` edge falls inside it.
+  At the worst phase it rises just after one, so N periods of ``clk`` must be
+  longer than one of ``pclk``, which makes N at least 11 (10.373 ns against
+  10 ns).
+- An asynchronous ``rst_n`` that is low for W is sampled by at least
+  W / 943 ps edges, rounded down, because it can fall just after an edge. W of
+  one ``pclk`` period plus one ``clk`` period (10.943 ns) always gives N of 11
+  or more, with 570 ps to spare at ``reset_sync`` and 373 ps at ``sync_bit``.
+
+``rst_n`` must therefore be low for at least one ``pclk`` period plus one
+``clk`` period. A reset that only 10 ``clk`` edges sample, which at the worst
+phase is any reset shorter than 10.373 ns, can fall between two ``pclk`` edges
+while the core is idle, and then CORE_RESET never rises and the last result
+stays (Design review, DR-17). ``presetn`` acts only on ``pclk`` flops and
+nothing on ``clk`` samples it, so one rising ``pclk`` edge would do. We keep
+the rule of four rising ``pclk`` edges for it, which is what has been tested.
+
 Scan uses eight chains of SDFHx1 flops (``scan_in[7:0]`` to ``scan_out[7:0]``,
 ``scan_en``, ``test_mode``), inserted after synthesis. SDFHx1 has only QN, so
 every chain inverts. No chain mixes clock domains, and none ends on the first

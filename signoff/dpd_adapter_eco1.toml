@@ -126,6 +126,38 @@ from = ["u_seq.core_count", "u_seq.core_early_stop", "u_seq.branch"]
 to = ["u_cfg.status_count", "u_cfg.status_early_stop", "u_cfg.status_branch"]
 reason = "result held static while the core is idle, copied on the fall of the synchronized busy"
 
+# STATUS.BRANCH FAULTS
+# build/eco1 is generated, so each fault remakes it in its own copy of the project with make eco1-copy and then patches
+# that copy's RTL. A patch given as patch = would be applied first and undone by the remake.
+[[fault]]
+name = "branch_start_clear"
+build = "make eco1-copy && patch -p1 --forward -d build/eco1 < tests/cases/faults/branch_start_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "branch_core_reset_clear"
+build = "make eco1-copy && patch -p1 --forward -d build/eco1 < tests/cases/faults/branch_core_reset_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "branch_apb_reset_clear"
+build = "make eco1-copy && patch -p1 --forward -d build/eco1 < tests/cases/faults/branch_apb_reset_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "branch_never_updated"
+build = "make eco1-copy && patch -p1 --forward -d build/eco1 < tests/cases/faults/branch_never_updated.patch"
+fails = "bench"
+
+[[fault]]
+name = "branch_inverted"
+build = "make eco1-copy && patch -p1 --forward -d build/eco1 < tests/cases/faults/branch_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "branch_stuck_high"
+build = "make eco1-copy && patch -p1 --forward -d build/eco1 < tests/cases/faults/branch_stuck_high.patch"
+fails = "bench"
 
 # HAND-OFF VIEWS
 # The views of the ECO's database, built by make handoff into build/eco1/handoff from the parasitics of this
