@@ -3,6 +3,12 @@ NUM_CORES ?= 12
 FLOW_WORK ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_ARGS ?=
+# The flow settings, the files whose sections enter the stage keys, and the floorplan hooks. The compact derivative
+# sets all three (see COMPACT DERIVATIVE below); their defaults are release 1.0's.
+FLOW_CONFIG ?= flow/config.mk
+KEY_CONFIGS ?= flow/config.mk
+FLOORPLAN_HOOKS ?= flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_CHECK ?= --config flow/config.mk
 
 export TMPDIR = /tmp
 MAKEOVERRIDES =
@@ -19,7 +25,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7
 SYNTH_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_R *_ASAP7_75t_SL
 
 # ORFS runs its own steps one at a time: under a parallel make it would start the synthesis recipe twice.
-ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" $(FLOW_ARGS)
 ODB_PYTHON = openroad -python -exit
@@ -27,10 +33,10 @@ ODB_PYTHON = openroad -python -exit
 # STAGE KEYS
 # A stage is redone when the content of its inputs, its section of flow/config.mk or an earlier stage's key changes.
 # File dates don't count, so a fresh checkout over an old build folder redoes nothing.
-key = $(shell (echo "$(1)"; cat $(2) /dev/null; $(foreach section,$(3),sed -n '/^# $(subst _, ,$(section))$$/,/^$$/p' flow/config.mk;)) | sha1sum | cut -c1-16)
+key = $(shell (echo "$(1)"; cat $(2) /dev/null; $(foreach section,$(3),sed -n '/^# $(subst _, ,$(section))$$/,/^$$/p' $(KEY_CONFIGS);)) | sha1sum | cut -c1-16)
 
 SYNTH_KEY := $(call key,$(RTL_FILES),$(RTL_FILES),DESIGN MACROS SYNTHESIS)
-FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(FLOW_ARGS),flow/flow.sdc constraints/func.sdc flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl,TIMING FLOORPLAN)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(FLOW_ARGS),flow/flow.sdc constraints/func.sdc $(FLOORPLAN_HOOKS),TIMING FLOORPLAN)
 GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl,PLACEMENT)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/supplies.tcl,PLACEMENT)
 CTS_KEY := $(call key,$(PLACE_KEY),flow/clock_trunk.tcl flow/clock_leaves.tcl flow/flow.sdc constraints/func.sdc,CLOCK_TREE)
@@ -94,7 +100,8 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 
 $(ROUTE_STAMP): | $(CTS_STAMP)
 	rm -f $(STAMPS)/route.*
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-route
+	mkdir -p $(dir $(ROUTER_LOCK))
+	flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-route
 	touch $@
 
 # The ECO picks its edits in one session and makes them in a second, fresh one (see flow/eco.tcl). ECO_HOLD_PIN=PIN
@@ -105,7 +112,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(STAMPS)/eco.* $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_edits.txt
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=select ECO_HOLD_PIN='$(subst $$,$$$$,$(ECO_HOLD_PIN))' run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_select
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=apply run \
+	flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=apply run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
@@ -126,10 +133,10 @@ die-size: synth
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 
 check-floorplan:
-	$(ODB_PYTHON) scripts/check_floorplan.py --config flow/config.mk --synth $(RESULTS)/1_synth.odb $(PLACED_ODB)
+	$(ODB_PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK) --synth $(RESULTS)/1_synth.odb $(PLACED_ODB)
 
 ci-flow: global_place
-	$(ODB_PYTHON) scripts/check_floorplan.py --config flow/config.mk --synth $(RESULTS)/1_synth.odb --global-placement $(RESULTS)/3_3_place_gp.odb
+	$(ODB_PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK) --synth $(RESULTS)/1_synth.odb --global-placement $(RESULTS)/3_3_place_gp.odb
 	for mode in func shift; do \
 	    CHECK_MODE=$$mode PLACED_ODB=$(abspath $(RESULTS))/3_3_place_gp.odb \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode || exit 1; \
@@ -137,14 +144,14 @@ ci-flow: global_place
 
 # TESTS
 # The test command: model tests, the signoff command's function checks of release 1.0 and of the ECO's patched copy,
-# and the flow through global placement with its own checks and the early constraint check. The four branches run
-# side by side.
+# and, for release 1.0 and the compact derivative, the flow through global placement with its own checks and the
+# early constraint check, and the idle core reset of minimum width. The six branches run side by side.
 CI_OUT = build/ci
 SIGNOFF = signoff run signoff/dpd_adapter.toml
 
-.PHONY: ci ci-model ci-function ci-function-eco1 ci-early test signoff
+.PHONY: ci ci-model ci-function ci-function-eco1 ci-early ci-early-compact ci-reset-width test signoff
 ci:
-	$(MAKE) --no-print-directory -j4 ci-model ci-function ci-function-eco1 ci-early
+	$(MAKE) --no-print-directory -j6 ci-model ci-function ci-function-eco1 ci-early ci-early-compact ci-reset-width
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
@@ -158,14 +165,40 @@ ci-function-eco1: eco1-copy
 ci-early: ci-flow
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early
 
+# The derivative shares the patched copy's function checks with the ECO configuration, so it adds only its flow
+# through global placement, its own floorplan check and its early constraint check.
+ci-early-compact: eco1-copy
+	$(MAKE) --no-print-directory compact-ci-flow
+	signoff run signoff/dpd_adapter_compact.toml --early $(COMPACT_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early_compact
+
+ci-reset-width: eco1-copy
+	$(MAKE) --no-print-directory reset-width
+
 test: ci-model ci-function ci-function-eco1
 
+# An idle core reset of the minimum width at the worst phase against pclk, after two shorter ones, on the patched
+# copy. RESET_WIDTH_ARGS=+width_ps=N puts another width in place of the minimum.
+RESET_WIDTH_OUT = build/reset_width
+RESET_WIDTH_ARGS ?=
+
+.PHONY: reset-width
+reset-width:
+	test -f $(ECO1)/rtl/dpd_adapter.sv || $(MAKE) --no-print-directory eco1-copy
+	mkdir -p $(RESET_WIDTH_OUT)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module reset_width_tb -Mdir $(RESET_WIDTH_OUT) \
+	    -o reset_width tests/reset_width_tb.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    rtl/models/*.sv $(ECO1)/rtl/*.sv > $(RESET_WIDTH_OUT)/build.log 2>&1 || (tail -n 5 $(RESET_WIDTH_OUT)/build.log; exit 1)
+	$(RESET_WIDTH_OUT)/reset_width +verilator+quiet $(RESET_WIDTH_ARGS)
+
 # SIGN-OFF
-# From the routed database, in the order that sign-off needs: sign-off's parasitics, the hand-off views built from
-# them (the whole run compares the committed views with build/handoff), then the same for the ECO of release 1.1, the
-# two whole signoff runs side by side with --record, and the project's own scripts on both databases. Parasitics,
-# views and the ECO stop the target when they fail, since what follows reads them. The whole runs and the own scripts
-# all run to the end, and the target fails when any of them does.
+# From the routed databases, in the order that sign-off needs: sign-off's parasitics and the hand-off views built
+# from them (the whole runs compare the committed views with those built), for release 1.0, the ECO of release 1.1
+# and the compact derivative; then the whole signoff runs with --record and the project's own scripts on the three
+# databases. Release 1.0 and its ECO run beside the derivative's flow, and the detailed routers take turns
+# (ROUTER_LOCK), since two of them need more memory than the machine has. Two whole runs side by side peaked at
+# 39 GB, so the third runs beside the own scripts. Parasitics, views and the ECO stop their chain when they fail,
+# since what follows reads them. The whole runs and the own scripts all run to the end, and the target fails when
+# any of them does.
 REPORTS = $(FLOW_WORK)/reports/asap7/dpd_adapter/base
 CHECKS_OUT = build/checks
 OWN_TIMING_CHECKS = clock_report stage_table fanout_table
@@ -173,10 +206,33 @@ SIGNOFF_OUT = build/signoff/dpd_adapter
 PARASITICS_OUT = build/signoff_spef
 ECO1_SIGNOFF = signoff run signoff/dpd_adapter_eco1.toml
 ECO1_SIGNOFF_OUT = build/signoff/dpd_adapter_eco1
+COMPACT_SIGNOFF = signoff run signoff/dpd_adapter_compact.toml
+COMPACT_SIGNOFF_OUT = build/signoff/dpd_adapter_compact
 WHOLE_RUN_JOBS = 7
+ROUTER_LOCK = build/router.lock
 
-.PHONY: own-checks signoff-parasitics
-signoff: final
+.PHONY: own-checks signoff-parasitics release-views compact-views
+signoff:
+	$(MAKE) --no-print-directory eco1-copy
+	$(call side_by_side, \
+	    $(MAKE) --no-print-directory release-views, build/release_views.log, \
+	    $(MAKE) --no-print-directory compact-views, build/compact_views.log)
+	status=0; \
+	$(call side_by_side, \
+	    $(SIGNOFF) -j $(WHOLE_RUN_JOBS) --record --out $(SIGNOFF_OUT), build/signoff_dpd_adapter.log, \
+	    $(ECO1_SIGNOFF) -j $(WHOLE_RUN_JOBS) --record --out $(ECO1_SIGNOFF_OUT), build/signoff_dpd_adapter_eco1.log) \
+	    || status=1; \
+	$(call side_by_side, \
+	    $(COMPACT_SIGNOFF) -j $(WHOLE_RUN_JOBS) --record --out $(COMPACT_SIGNOFF_OUT), build/signoff_dpd_adapter_compact.log, \
+	    $(MAKE) --no-print-directory own-checks && \
+	    $(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO1_RESULTS) CHECK_REPORTS=$(ECO1_REPORTS) \
+	        CHECKS_OUT=$(ECO1)/checks, build/own_checks.log) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(COMPACT_RESULTS) CHECK_REPORTS=$(COMPACT_REPORTS) \
+	    CHECKS_OUT=$(COMPACT)/checks > build/own_checks_compact.log 2>&1 || status=1; \
+	tail -n 4 build/own_checks_compact.log; \
+	exit $$status
+
+release-views: final
 	$(MAKE) --no-print-directory signoff-parasitics
 	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=$(PARASITICS_OUT)/parasitics \
 	    HANDOFF_RUN='make signoff, final stage key $(FINAL_KEY)'
@@ -185,16 +241,12 @@ signoff: final
 	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(ECO1)/handoff HANDOFF_ODB=$(ECO1_RESULTS)/6_final.odb \
 	    HANDOFF_PARASITICS=$(ECO1)/signoff_spef/parasitics HANDOFF_CHECKS=$(ECO1)/checks \
 	    HANDOFF_RUN='make signoff, ECO stage key $(ECO1_KEY)'
-	status=0; \
-	$(call side_by_side, \
-	    $(SIGNOFF) -j $(WHOLE_RUN_JOBS) --record --out $(SIGNOFF_OUT), build/signoff_dpd_adapter.log, \
-	    $(ECO1_SIGNOFF) -j $(WHOLE_RUN_JOBS) --record --out $(ECO1_SIGNOFF_OUT), build/signoff_dpd_adapter_eco1.log) \
-	    || status=1; \
-	$(call side_by_side, \
-	    $(MAKE) --no-print-directory own-checks, build/own_checks.log, \
-	    $(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO1_RESULTS) CHECK_REPORTS=$(ECO1_REPORTS) \
-	        CHECKS_OUT=$(ECO1)/checks, build/own_checks_eco1.log) || status=1; \
-	exit $$status
+
+compact-views: compact-final
+	$(MAKE) --no-print-directory signoff-parasitics SIGNOFF='$(COMPACT_SIGNOFF)' PARASITICS_OUT=$(COMPACT)/signoff_spef
+	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(COMPACT)/handoff HANDOFF_ODB=$(COMPACT_RESULTS)/6_final.odb \
+	    HANDOFF_PARASITICS=$(COMPACT)/signoff_spef/parasitics HANDOFF_CHECKS=$(COMPACT)/checks \
+	    HANDOFF_RUN='make signoff, compact final stage'
 
 # The parasitics-only run ends in SIGNOFF PARTIAL (exit 0) when the extraction works, and fails otherwise.
 signoff-parasitics:
@@ -227,7 +279,8 @@ own-checks:
 # HANDOFF
 # Views for chip integration from the routed database and the parasitics that the signoff command extracted. The text
 # views are copied to views/ by handoff-views and committed. GDS, netlist and SPEF stay in the build folder, listed
-# with their checksums in the manifest.
+# with their checksums in the manifest. The manifest names the commit and says whether the checkout was clean at both
+# ends of the build (tracked files, and untracked ones in rtl/ and eco/).
 HANDOFF_OUT ?= build/handoff
 HANDOFF_ODB ?= $(RESULTS)/6_final.odb
 HANDOFF_PARASITICS ?= $(PARASITICS_OUT)/parasitics
@@ -252,6 +305,7 @@ table = ODB=$(HANDOFF_ODB) $(HANDOFF_SESSION) scripts/$(1).tcl || [ $$? = 1 ]
 handoff:
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)/work
+	scripts/handoff_manifest.py snapshot $(HANDOFF_OUT)/work/checkout_start
 	cp $(HANDOFF_RESULTS)6_final.gds $(HANDOFF_OUT)/dpd_adapter.gds
 	cp $(HANDOFF_RESULTS)6_final.v $(HANDOFF_OUT)/dpd_adapter.v
 	cp $(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_OUT)/dpd_adapter_ss.spef
@@ -267,16 +321,18 @@ handoff:
 	$(call side_by_side, \
 	    $(call table,stage_table), $(HANDOFF_OUT)/stage_table.txt, \
 	    $(call table,fanout_table), $(HANDOFF_OUT)/fanout_table.txt)
-	scripts/handoff_manifest.py --run "$(HANDOFF_RUN)" --database $(HANDOFF_ODB) \
-	    --parasitics $(HANDOFF_PARASITICS) --committed "$(HANDOFF_VIEWS)" \
+	scripts/handoff_manifest.py write --run "$(HANDOFF_RUN)" --database $(HANDOFF_ODB) \
+	    --parasitics $(HANDOFF_PARASITICS) --start $(HANDOFF_OUT)/work/checkout_start --committed "$(HANDOFF_VIEWS)" \
 	    $(HANDOFF_OUT) $(HANDOFF_VIEWS) $(HANDOFF_BUILT)
 	$(MAKE) --no-print-directory check-handoff
 
-# VIEWS_OUT=views/eco1 with HANDOFF_OUT=build/eco1/handoff takes the ECO's views.
+# VIEWS_OUT=views/eco1 with HANDOFF_OUT=build/eco1/handoff takes the ECO's views. A committed manifest must come
+# from a clean checkout of a commit, so the copy is refused when the manifest says otherwise or its checksums don't
+# match the views.
 VIEWS_OUT ?= views
 
 handoff-views:
-	test -f $(HANDOFF_OUT)/MANIFEST
+	scripts/handoff_manifest.py check $(HANDOFF_OUT) $(HANDOFF_VIEWS)
 	mkdir -p $(VIEWS_OUT)
 	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS) MANIFEST) $(VIEWS_OUT)/
 
@@ -361,10 +417,30 @@ $(ECO1_STAMP): | $(FINAL_STAMP)
 	    --edits $(ECO1_RESULTS)/eco1_edits.txt > $(ECO1_REPORTS)/eco1_cones.txt 2>&1; \
 	status=$$?; grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(ECO1_REPORTS)/eco1_cones.txt; \
 	exit $$status
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
+	flock $(ROUTER_LOCK) $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
 	    ECO1_EDITS=$(abspath $(ECO1_RESULTS))/eco1_edits.txt \
 	    ECO1_CHAINS_IN=$(abspath $(REPORTS))/scan_chains.txt ECO1_CHAINS_OUT=$(abspath $(ECO1_REPORTS))/scan_chains.txt
 	cp $(ECO1_RESULTS)/6_start.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(ECO1_ORFS) do-6_final.sdc do-6_report elapsed
 	$(ECO1_ORFS) do-gds
 	touch $@
+
+# COMPACT DERIVATIVE
+# Release 1.2's derivative: release 1.1's function (the patched copy of build/eco1) implemented afresh in a smaller
+# outline, with its own flow settings (flow/compact/config.mk) and floorplan hooks, in a flow folder of its own.
+# 'make compact-TARGET' runs any flow or check target above for it, such as compact-place or compact-check-floorplan.
+COMPACT = build/compact
+# Fixed, like release 1.0's twelve, since the detailed router's result depends on it. Eight leave room for release
+# 1.0's stages beside it in make signoff.
+COMPACT_NUM_CORES = 8
+COMPACT_FLOW_WORK = $(COMPACT)/flow
+COMPACT_RESULTS = $(COMPACT_FLOW_WORK)/results/asap7/dpd_adapter/base
+COMPACT_REPORTS = $(COMPACT_FLOW_WORK)/reports/asap7/dpd_adapter/base
+COMPACT_VARS = FLOW_WORK=$(COMPACT_FLOW_WORK) RTL_FILES="$(addprefix $(ECO1)/,$(RTL_FILES))" \
+	FLOW_CONFIG=flow/compact/config.mk KEY_CONFIGS="flow/config.mk flow/compact/config.mk" \
+	FLOORPLAN_HOOKS="flow/macros.tcl flow/compact/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/compact/pins.tcl flow/pdn.tcl" \
+	FLOORPLAN_CHECK="--config flow/config.mk --config flow/compact/config.mk --plan compact" NUM_CORES=$(COMPACT_NUM_CORES)
+
+compact-%:
+	test -f $(ECO1)/rtl/dpd_adapter.sv || $(MAKE) --no-print-directory eco1-copy
+	$(MAKE) --no-print-directory $(COMPACT_VARS) $*

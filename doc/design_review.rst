@@ -187,9 +187,158 @@ shown on the patched RTL with the bench.
        release 1.0.
      - medium
      - No change to the design, since BRANCH follows COUNT exactly as
-       specified. The interface specification now states that a core reset
-       clears the result fields only when it cancels a start or a solve, or
-       lasts long enough for the APB side to see CORE_RESET (three ``pclk``
-       periods).
-     - not tested at the ports, stated in interface.rst and the known
-       limitations of both releases
+       specified. ``rst_n`` must be low for at least one ``pclk`` period plus
+       one ``clk`` period (10.943 ns). Then ``rst`` lasts at least 11 ``clk``
+       periods, longer than one of ``pclk``, and CORE_RESET always rises. The
+       interface specification, the specification and the integration notes
+       give this width.
+     - ``make reset-width`` (``tests/reset_width_tb.sv``) at the worst phase:
+       10.943 ns clears the result, 943 ps and 10 ns keep it
+
+Review of the compact floorplan
+-------------------------------
+
+The floorplan of the compact derivative (physical notes, Compact derivative)
+was reviewed before its first placement in the same way. The reviewer had no
+part in it and was given the requirements, the specification and that section
+only, and worked each case below with numbers. Rows DR-18 to DR-33 follow the
+order of the findings. The runs are named in the physical notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - The capture gap has about 4,000 um2 of rows after halos, of which about
+       3,080 um2 are left for capture and conversion once the lane field's
+       corner and the hold strips are taken out. Those units need about
+       3,770 um2 after synthesis, so the gap would be over full.
+     - must fix
+     - The region plan lets the conversion spill. In C1 it filled the gap,
+       the pocket under the column and part of the first pair channel, and
+       the back-substitution moved east of ``u_mem_r``, which now faces it.
+     - density table per region on the first placement (C2)
+   * - DR-19
+     - The lane field holds about 6,500 um2 of lanes, adder tree, selector and
+       sequencer after synthesis and the conversion's spill, about 63% of its
+       rows at global placement against 57% in release 1.0, so a density
+       target of 0.66 leaves the lanes little room to cluster.
+     - check at placement
+     - Global placement at 0.66 and at 0.72 was compared in C1. At 0.72 the
+       conversion stayed out of the first pair channel and the placer's
+       congestion estimate fell from 1.2% to 0.88% of the tiles, so
+       ``PLACE_DENSITY`` is 0.72.
+     - C1; global-route overflow of C2
+   * - DR-20
+     - Every lane reads the magnitude word of ``u_mem_obs`` in E1, the stage
+       after the SRAM read register. With ``u_mem_obs`` on top of the capture
+       column its read pins lie at y 121 to 137 um, up to 253 um from a lane,
+       and the bus would cross the crowded gap.
+     - must fix
+     - ``u_mem_obs`` and ``u_mem_tx`` change places. The magnitude read pins
+       then lie at y 71 to 87 um, level with the lane field, as in release
+       1.0.
+     - ``flow/compact/macros.tcl``; E1 in the stage table on the routed
+       database
+   * - DR-21
+     - The gap's buses can't leave east past the back of ``u_mem_q0``, so the
+       binding cut is the 34 um at y 84 um (about 2,180 vertical tracks on M3,
+       M5 and M7), not the 4,500 horizontal tracks along the column.
+     - must fix
+     - The section counts that cut. With DR-20 the magnitude bus no longer
+       crosses it.
+     - global-route overflow of C2
+   * - DR-22
+     - The address pins at the top of ``u_mem_tx`` and ``u_mem_q3`` lie
+       160 to 220 um from the sequencer, a single E0 cycle.
+     - check at placement
+     - Read the E0 paths of the placed and routed database. Register copies
+       at the memories are the fix if E0 misses its share.
+     - E0 in the stage table (C2)
+   * - DR-23
+     - ``done`` has about 170 ps for clock-to-output, wire and port buffer
+       after its 470 ps budget, the uncertainty and the insertion delay, and
+       its register may sit 90 um from the pin.
+     - check at placement
+     - None planned. The port budget is a sign-off check.
+     - signoff timing of the routed database (C2)
+   * - DR-24
+     - The region table put the APB crossings in the southeast corner,
+       including the core's configuration snapshot (297 ``clk`` flops read by
+       every lane) and the core reset synchronizer.
+     - must fix
+     - The table keeps only the APB side and the synchronizers there. The
+       placer puts the snapshot by its loads, and in C2 the corner under
+       ``u_mem_work`` stayed empty.
+     - density table per region (C2)
+   * - DR-25
+     - Measured from the tap, the farthest clock sinks are the pins of
+       ``u_mem_q3`` (about 206 um) and ``u_mem_tx`` (about 180 um), not those
+       the section named, and the macro pins spread over about 106 um.
+     - check at the tree
+     - The section names them. The leaf script balances every macro pin.
+     - ``scripts/clock_report.tcl`` after the tree and on the routed database
+   * - DR-26
+     - The drop estimate scaled release 1.0's figure by pins and strap length
+       only, and left out the local drop, which rises with the lane field's
+       density. Bounded, that gives about 1.0%.
+     - note
+     - The section gives the bound.
+     - signoff ``ir`` on the routed database
+   * - DR-27
+     - The 2.88 um gaps between the capture memories and between ``u_mem_q3``
+       and ``u_mem_work`` leave two rows between the halos, where port or hold
+       buffers could be legalized.
+     - note
+     - The memories of each stack stand 0.72 um apart, so no row lies between
+       their halos. Hard blockages over the two rows were tried first and
+       stopped the detailed placement of C1 (tap cells not in rows).
+     - ``flow/compact/macros.tcl``, C2
+   * - DR-28
+     - The region table counted 532 um2 twice, gave the core less macros
+       (25,581 um2) for the free rows (about 24,200 um2 after halos), and the
+       channels at 25 um instead of 22.9 um inside their halos.
+     - note
+     - The table is measured on the placed database instead.
+     - density table per region (C2)
+   * - DR-29
+     - The read pins are in the lower third, at the blocked channel mouths, so
+       the read-bus repeaters belong in the top rows of the lane field, not in
+       the channels above the mouths.
+     - note
+     - The section says so.
+     - global-route overflow of C2
+   * - DR-30
+     - The sequencer and the selector write ``u_mem_r`` from the lane field,
+       behind the macro, about 15 um round its end.
+     - note
+     - ``u_mem_r`` faces east, toward the back-substitution and its writers,
+       where C1 placed them.
+     - stage table and signoff timing (C2)
+   * - DR-31
+     - The scan and test pins move, so the derivative's LEF differs from
+       release 1.0's, and the ``pclk`` chain runs about 230 um to the
+       southeast corner.
+     - note
+     - The integration notes give the derivative's own views. Shift runs at
+       100 MHz.
+     - ``views/compact``; signoff timing in shift mode
+   * - DR-32
+     - The derivative needs its own targets, or the floorplan check holds it to
+       release 1.0's 54% and outline.
+     - must fix
+     - ``signoff/dpd_adapter_compact.toml`` with its locked limits, and
+       ``scripts/check_floorplan.py --plan compact`` (67% within 64 to 70%,
+       its outline and arrangement).
+     - ``make compact-check-floorplan``, CI's ``ci-early-compact``
+   * - DR-33
+     - 256.77 um is not on the 0.54 um grid that the section named.
+     - note
+     - The height is on the row-pair grid and the width, 1.5 times it, on the
+       site grid (0.054 um).
+     - ``flow/die_size.py``

@@ -838,3 +838,278 @@ and their neighbours. Sign-off's ``frozen`` check holds ports, pins, pin
 order, outline, placement and clock tree to release 1.0's database, with the
 new flop as the one listed exception, and the configuration's own goals hold
 the cells added to 30 and the cells moved to none.
+
+Compact derivative
+------------------
+
+Release 1.2 adds a derivative of release 1.1 in a smaller outline
+(``dpd_adapter_compact``, ``make compact-TARGET``). Its function is release
+1.1's, so it is built from the patched copy of ``build/eco1``, and every target
+but the die area is release 1.0's. Release 1.0 used 36% of its free rows for
+cells and left the east fifth at 9.2% (Placement density in R09), so the
+derivative is sized for the die-area goal of at most 44,000 um2 rather than for
+a utilization. It is a full implementation with its own floorplan, in
+``build/compact/flow`` with eight threads, and its settings are in
+``flow/compact/``. The floorplan below was reviewed before the first placement
+(design review, rows DR-18 to DR-33), and the changes that the review and the
+first global placement called for are in it.
+
+Outline
+~~~~~~~
+
+``flow/die_size.py --max-area 44000`` takes the largest 3:2 outline whose
+height is a whole number of row pairs (0.54 um) and whose die area stays within
+the goal. The width, 1.5 times the height, is then on the site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis of the patched copy
+     - 11,682 um2
+   * - SRAM macros
+     - 16,543 um2
+   * - die
+     - 256.77 x 171.18 um (43,954 um2, 81.1% of release 1.0)
+   * - core, 2.16 um inside the die
+     - 252.45 x 166.86 um (42,124 um2)
+   * - starting utilization
+     - 67.0%
+   * - free rows, macros and halos taken out
+     - 24,161 um2
+
+Release 1.0's cells grew from 11,615 to 12,663 um2 between synthesis and the
+routed database (scan, tree, repair and hold buffers). The same growth takes
+the derivative to about 12,700 um2, 53% of its free rows.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+As in release 1.0, every SRAM has all its pins on its west edge in R0 (east
+in MY) on M4, with the read data in the lower third, the write data in the
+middle and the address and controls at the top, and its supply rails on M4
+across the whole macro. The origins are on the site grid (0.054 um) in x and
+on multiples of 2.16 um in y, so the pins land on M4 tracks. The lanes read
+every memory but ``u_mem_r``, so they sit in the middle with the memories
+around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro, size (um)
+     - orientation
+     - origin (um)
+     - place
+   * - ``u_mem_q0`` to ``u_mem_q3``
+     - fakeram7_256x256, 33.25 x 84.0
+     - MY, R0, MY, R0
+     - x 69.39, 127.66, 163.08, 221.35, y 84.24
+     - north edge, two facing pairs around 25 um channels, ``u_mem_q3``
+       flush east, as in release 1.0
+   * - ``u_mem_tx``
+     - fakeram7_64x256, 33.25 x 46.8
+     - MY
+     - 2.16, 120.96
+     - west edge, flush north, pins east
+   * - ``u_mem_obs``
+     - fakeram7_64x256
+     - MY
+     - 2.16, 73.44
+     - west edge, 0.72 um below ``u_mem_tx``
+   * - ``u_mem_work``
+     - fakeram7_64x256
+     - R0
+     - 221.35, 36.72
+     - east edge, 0.72 um below ``u_mem_q3``, pins west
+   * - ``u_mem_r``
+     - fakeram_256x64, 16.72 x 42.0
+     - MY
+     - 37.53, 2.16
+     - south edge, east of the pocket under the capture column, pins east
+
+The reasons:
+
+- The Q row depends only on the north and east edges, and the four banks
+  (185.2 um with the channels and the 2.16 um back gap) still fit beside the
+  west column with 34 um to spare. ``flow/compact/macros.tcl`` runs release
+  1.0's script for it and then moves the other four macros.
+- Two stacked Q banks need 168 um plus halos, more than the 166.86 um core,
+  so the banks stay in one row.
+- The working column is read and written in every pass, like a Q bank. In
+  release 1.0 it stood on top of the west column, and the rows south of
+  ``u_mem_q3`` held 3.8% of their area in cells. It now stands there, flush
+  east and facing west, so the lane field has the capture memories on the
+  west, the Q banks on the north and the working column on the east.
+- The west column then holds only the capture memories. Every lane reads the
+  magnitude word of ``u_mem_obs`` in E1, so ``u_mem_obs`` stands at the
+  bottom, with its read pins at y 73 to 89 um, level with the lane field, as
+  in release 1.0 (DR-20).
+- The two 46.8 um memories of each stack stand 0.72 um apart, which leaves no
+  row between their halos. Release 1.0's 2.16 um step gave 2.88 um and two
+  rows in each gap, where buffers would have had no way out (DR-27). Hard
+  blockages over those rows stopped the detailed placement of C1, since the
+  tap cells in them no longer counted as placed in rows.
+- ``u_mem_r`` stands on the south edge east of the pocket under the column.
+  The first global placement (C1) filled the pocket with the conversion and put
+  the back-substitution east of ``u_mem_r``, so the macro faces east, toward
+  the back-substitution and the sequencer and selector that write it
+  (DR-30). The coefficient stream runs from there to its pins on the west
+  edge over the macro, on M5 and above.
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Each pair channel carries at most 2 x 256 read bits, the 256-bit write bus
+  and about 22 address and control nets (about 790 nets) across about 1,530
+  free vertical tracks on M3, M5 and M7, so half of them. The read pins lie in
+  the lower third, at the blocked mouths, so the read-bus repeaters belong in
+  the top rows of the lane field (DR-29).
+- The capture gap is closed on the east by the back of ``u_mem_q0``, so its
+  buses leave through the 34 um cut at y 84 um, which has about 2,180
+  vertical tracks on M3, M5 and M7 (DR-21). With ``u_mem_obs`` at the bottom,
+  the magnitude bus leaves below that cut. The residual write bus of
+  ``u_mem_tx`` and the conversion's own nets still cross it.
+- Every macro has a 1.08 um row halo, and the lower third of each pair
+  channel is a soft blockage, as in release 1.0.
+- Hold buffers need a strip of about 4.2 um along each 64x256 pin edge (five
+  BUFx2 on each of 265 inputs at half density). The working column's strip
+  faces the lane field, and the capture column's lies in the gap.
+
+Pins
+~~~~
+
+``flow/compact/pins.tcl`` takes the procedures of release 1.0's pin script and
+places the groups on the same edges and layers, with spans that follow the new
+column and ``u_mem_r``. The scan and test pins stand west of ``u_mem_r``, which
+takes their release 1.0 span, so the derivative's LEF differs from release
+1.0's (DR-31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - span (um)
+   * - ``coef_*``
+     - west, M4
+     - y 3.0 to 72.4, below ``u_mem_obs``
+   * - ``cap_*``
+     - west, M6
+     - y 75.5 to 165.7, over the capture column
+   * - ``clk``, ``rst_n``
+     - south, M5
+     - x 3.0 and 5.0
+   * - ``scan_en``, ``test_mode``, ``scan_in[i]``, ``scan_out[i]``
+     - south, M5
+     - x 10.0 to 35.5
+   * - ``done``, ``irq``
+     - south, M5
+     - x 92.5 and 102.7
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - south, M5
+     - x 149.0 to 249.0
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's (``flow/pdn.tcl``), since its pitches follow the
+SRAM rails and the deck, not the outline. Release 1.0 dropped 0.76% (VDD) and
+0.74% (VSS) at 71.7 mW over 13 M9 pins a rail (R14). The derivative draws about
+the same power over 12 M9 pins a rail, 21.6 um apart, with straps 10% shorter,
+so the mesh's share stays near 0.75%. The local share rises with the cell
+density, from 57% in release 1.0's lane field to about 64% here, and we bound
+the drop at about 1.0% (DR-26). The macros' power densities (1.07, 0.96 and
+1.42 W/mm2) lie below the block's 1.63 W/mm2, so they make no hot spot.
+
+Clock
+~~~~~
+
+``clk`` enters at (3.0, 0) um, and the trunk and tree scripts are release
+1.0's. Both are driven by the placement: the trunk runs an L from the pin to
+the centroid of the ``clk`` sinks, with one BUFx16f at the pin and one halfway,
+and the tree builder clusters the sinks from the tap. The centroid lies near
+(105, 62) um, so the trunk is about 170 um long against about 225 um in
+release 1.0. Measured from the tap, the farthest sinks are the clock pins of
+``u_mem_q3`` (about 206 um) and ``u_mem_tx`` (about 180 um), and the nearest
+macro is ``u_mem_r`` (about 100 um), so the leaf script's delay cells must
+cover about 106 um of spread (DR-25). From the pin to ``u_mem_q3`` is about
+380 um, against about 405 um in release 1.0, which measured 276 ps of mean
+insertion and 39 ps of skew at SS (R14) against 350 and 80 ps.
+
+Placement and its density
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer's minimum feasible density is 0.57 to 0.58 here (cell area over its
+free area), against 0.40 in release 1.0. In C1 we ran global placement of the first
+arrangement at 0.66 and at 0.72 (DR-19). At 0.66 the conversion spread into
+the channel of ``u_mem_q0`` and ``u_mem_q1``, and the placer's congestion
+estimate overflowed 1.2% of the routing tiles (weighted congestion 1.035). At
+0.72 the conversion stayed in the capture gap, and 0.88% overflowed (1.012).
+``PLACE_DENSITY`` is 0.72, and every other setting is release 1.0's.
+
+The first complete placement, that of the final arrangement in C2, was measured with
+``scripts/density_table.py``, in bins of a fiftieth of the core width (5.05 um),
+against the free rows (macros, halos and tap cells taken out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free rows (um2)
+     - cells, global placement (um2)
+     - fill
+     - cells, placement (um2)
+     - fill
+   * - core
+     - 24,161
+     - 12,303
+     - 50.9%
+     - 12,369
+     - 51.2%
+   * - lane field, x 37.5 to 221.4 um, y 2.2 to 84.2 um
+     - 13,879
+     - 8,817
+     - 63.5%
+     - 8,848
+     - 63.7%
+   * - capture gap, x 35.4 to 69.4 um, north of y 84.2 um
+     - 2,603
+     - 1,733
+     - 66.6%
+     - 1,775
+     - 68.2%
+   * - southwest pocket, x 2.2 to 37.5 um, y 2.2 to 73.4 um
+     - 2,420
+     - 1,260
+     - 52.1%
+     - 1,262
+     - 52.1%
+   * - southeast corner, under ``u_mem_work``
+     - 1,179
+     - 1
+     - 0.1%
+     - 1
+     - 0.1%
+   * - channel of ``u_mem_q0`` and ``u_mem_q1``
+     - 1,948
+     - 387
+     - 19.9%
+     - 389
+     - 20.0%
+   * - channel of ``u_mem_q2`` and ``u_mem_q3``
+     - 1,872
+     - 52
+     - 2.8%
+     - 55
+     - 2.9%
+
+The regions are whole bins, so their edges are those of the bins nearest the
+stated extents. The conversion fills the capture gap and the pocket under the
+column, and a little of the first pair channel. The back-substitution sits east
+of ``u_mem_r``, the APB block along the south edge between x 150 and 200 um,
+and the lanes, the adder tree and the selector in the lane field. The
+southeast corner and the second pair channel stay almost empty, about
+3,000 um2 in all, which leaves room for hold buffers at the working column and
+the banks.

@@ -4,7 +4,6 @@ import sys
 
 import odb
 
-UTILIZATION = (0.52, 0.56)
 ASPECT = 1.5
 GRID_Y = 2.16
 PAIR_CHANNEL = 25.0
@@ -14,13 +13,57 @@ POWER_LAYERS = ["M8", "M9"]
 CHAINS = 8
 WEST = ("cap_", "coef_")
 
+# MACRO ARRANGEMENTS
+# Each rule takes the macro boxes by wrapper (m), the core box (c), the site width and the row step, all in database
+# units, and holds when the arrangement is kept. The Q row and its channels are common to both plans and checked in
+# line.
+PLANS = {
+    "release": {
+        "utilization": (0.52, 0.56),
+        "die_area": None,
+        "orientations": {"u_mem_q0": "MY", "u_mem_q1": "R0", "u_mem_q2": "MY", "u_mem_q3": "R0",
+                         "u_mem_tx": "MY", "u_mem_obs": "MY", "u_mem_work": "MY", "u_mem_r": "R0"},
+        "rules": [
+            ("tx, obs and work are not a column on the west edge, working memory on top",
+             lambda m, c, site, step: all(m[name][0] == c[0] for name in ("u_mem_tx", "u_mem_obs", "u_mem_work"))
+             and m["u_mem_tx"][3] <= m["u_mem_obs"][1] <= m["u_mem_obs"][3] <= m["u_mem_work"][1]),
+            ("u_mem_r is not on the south edge",
+             lambda m, c, site, step: m["u_mem_r"][1] == c[1]),
+        ],
+    },
+    "compact": {
+        "utilization": (0.64, 0.70),
+        "die_area": 44000.0,
+        "orientations": {"u_mem_q0": "MY", "u_mem_q1": "R0", "u_mem_q2": "MY", "u_mem_q3": "R0",
+                         "u_mem_tx": "MY", "u_mem_obs": "MY", "u_mem_work": "R0", "u_mem_r": "MY"},
+        "rules": [
+            ("u_mem_q3 is not flush with the east edge",
+             lambda m, c, site, step: c[2] - m["u_mem_q3"][2] < site),
+            ("tx and obs are not a column on the west edge, tx on top",
+             lambda m, c, site, step: m["u_mem_obs"][0] == c[0] == m["u_mem_tx"][0]
+             and m["u_mem_obs"][3] <= m["u_mem_tx"][1]),
+            ("u_mem_tx is not flush with the north edge",
+             lambda m, c, site, step: c[3] - m["u_mem_tx"][3] < step),
+            ("u_mem_work is not flush with the east edge below u_mem_q3",
+             lambda m, c, site, step: c[2] - m["u_mem_work"][2] < site and m["u_mem_work"][3] <= m["u_mem_q3"][1]),
+            ("u_mem_r is not on the south edge",
+             lambda m, c, site, step: m["u_mem_r"][1] == c[1]),
+            ("u_mem_r does not start a column width and 2.16 um east of the west core edge",
+             lambda m, c, site, step: m["u_mem_r"][0] - c[0]
+             == (m["u_mem_tx"][2] - m["u_mem_tx"][0] + step) // site * site),
+        ],
+    },
+}
 
-def settings(path):
+
+def settings(paths):
+    """Make's reading of the files in order: a later plain assignment overrides, ?= sets only what is still unset."""
     found = {}
-    for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            found[match[1]] = match[2]
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*?)\s*$", line)
+            if match and not (match[2] == "?" and match[1] in found):
+                found[match[1]] = match[3]
     return found
 
 
@@ -115,6 +158,7 @@ def second_stage(flop):
 
 def check(args):
     failures = []
+    plan = PLANS[args.plan]
     config = settings(args.config)
     block = load(args.placed)
     dbu = block.getDbUnitsPerMicron()
@@ -125,17 +169,21 @@ def check(args):
     # OUTLINE AND UTILIZATION
     if abs(width / height - ASPECT) > 0.001:
         failures.append(f"outline {width:.2f} x {height:.2f} um is not 3:2")
+    if plan["die_area"] and width * height > plan["die_area"]:
+        failures.append(f"die area {width * height:,.0f} um2 is over {plan['die_area']:,.0f} um2")
     synth = load(args.synth)
     start = sum(area(inst.getMaster()) for inst in synth.getInsts()) / (synth.getDbUnitsPerMicron() / dbu) ** 2 / core_area
     print(f"outline {width:.2f} x {height:.2f} um, starting utilization {start:.1%}")
-    if not UTILIZATION[0] <= start <= UTILIZATION[1]:
-        failures.append(f"starting utilization {start:.1%} outside {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%}")
+    low, high = plan["utilization"]
+    if not low <= start <= high:
+        failures.append(f"starting utilization {start:.1%} outside {low:.0%} to {high:.0%}")
 
     # MACROS
     halo_x, halo_y = (round(float(config.get(name, "0")) * dbu) for name in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"))
     placed = {}
-    for wrapper, orientation in [("u_mem_q0", "MY"), ("u_mem_q1", "R0"), ("u_mem_q2", "MY"), ("u_mem_q3", "R0"),
-                                 ("u_mem_tx", "MY"), ("u_mem_obs", "MY"), ("u_mem_work", "MY"), ("u_mem_r", "R0")]:
+    site = block.getRows()[0].getSite().getWidth()
+    step = round(GRID_Y * dbu)
+    for wrapper, orientation in plan["orientations"].items():
         inst = macro(block, wrapper)
         if inst is None:
             failures.append(f"{wrapper}: no macro")
@@ -145,28 +193,23 @@ def check(args):
             failures.append(f"{wrapper}: {inst.getOrient()}, not {orientation}")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
             failures.append(f"{wrapper}: not fixed")
-        site = block.getRows()[0].getSite().getWidth()
-        if (placed[wrapper][0] - core[0]) % site or (placed[wrapper][1] - die[1]) % round(GRID_Y * dbu):
+        if (placed[wrapper][0] - core[0]) % site or (placed[wrapper][1] - die[1]) % step:
             failures.append(f"{wrapper}: off the placement grid")
     if len(placed) == 8:
         banks = [placed[f"u_mem_q{bank}"] for bank in range(4)]
-        if any(core[3] - bank[3] >= GRID_Y * dbu for bank in banks) or sorted(banks) != banks:
+        if any(core[3] - bank[3] >= step for bank in banks) or sorted(banks) != banks:
             failures.append("the Q banks are not in order along the north edge")
         for left, right in [(banks[0], banks[1]), (banks[2], banks[3])]:
             if abs((right[0] - left[2]) / dbu - PAIR_CHANNEL) > 0.5:
                 failures.append(f"a Q pair channel is {(right[0] - left[2]) / dbu:.2f} um, not {PAIR_CHANNEL} um")
-        column = [placed[name] for name in ("u_mem_tx", "u_mem_obs", "u_mem_work")]
-        if any(one[0] != core[0] for one in column) or not column[0][3] <= column[1][1] <= column[1][3] <= column[2][1]:
-            failures.append("tx, obs and work are not a column on the west edge, working memory on top")
-        if placed["u_mem_r"][1] != core[1]:
-            failures.append("u_mem_r is not on the south edge")
+        failures += [message for message, rule in plan["rules"] if not rule(placed, core, site, step)]
 
     # KEEP-OUTS
     keepouts = [(one[0] - halo_x, one[1] - halo_y, one[2] + halo_x, one[3] + halo_y) for one in placed.values()]
     for row in block.getRows():
         if any(overlaps(box(row.getBBox()), keepout) for keepout in keepouts):
             failures.append(f"row {row.getName()} runs into a macro halo")
-    if not args.global_placement:
+    if not (args.global_placement or args.floorplan):
         inside = [inst.getName() for inst in block.getInsts() if not inst.getMaster().isBlock()
                   and any(overlaps(box(inst.getBBox()), keepout) for keepout in keepouts)]
         if inside:
@@ -220,6 +263,9 @@ def check(args):
     unscanned = [inst.getName() for inst in block.getInsts() if re.match(r"DFF|DHL", inst.getMaster().getName())]
     if unscanned:
         failures.append(f"{len(unscanned)} flops are not scan flops, such as {unscanned[0]}")
+    if args.floorplan:
+        print("scan chains not checked: they are stitched after global placement")
+        return failures
     chained, lengths = set(), {}
     for chain in range(CHAINS):
         start = block.findBTerm(f"scan_in[{chain}]")
@@ -253,9 +299,12 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed database and the flow settings to the floorplan and scan targets.")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append", help="flow settings, later files override")
     parser.add_argument("--synth", required=True)
-    parser.add_argument("--global-placement", action="store_true", help="cells are not legalized yet")
+    parser.add_argument("--plan", choices=sorted(PLANS), default="release", help="macro arrangement and targets")
+    stage = parser.add_mutually_exclusive_group()
+    stage.add_argument("--global-placement", action="store_true", help="cells are not legalized yet")
+    stage.add_argument("--floorplan", action="store_true", help="cells are not placed and the chains not stitched yet")
     parser.add_argument("placed")
     args = parser.parse_args()
     failures = check(args)
