@@ -124,10 +124,9 @@ handoff-views`` refuses a manifest that says ``NOT CLEAN`` or has no
 There is no override. Trial views are read in ``build/handoff/`` and are not
 copied.
 
-The manifests committed with release 1.1 in ``views/`` and ``views/eco1/``
-came from trial builds and name commits with local changes. They are to be
-replaced by the manifests of the release run, which builds from a clean
-checkout. The views themselves stay as they are.
+The manifests in ``views/`` and ``views/eco1/`` are R14's, from its fresh
+checkout of release 1.1's commit, and name that commit. They were written
+before the ``checkout`` line existed and were copied by hand.
 
 Outline and pins
 ----------------

@@ -245,13 +245,14 @@ equals release 1.0's, since no pin and no start cell moved.
    * - ``fanout_table.txt``
      - ``9cc91be253df251b2eb9dbeefad45e7bb13068d6a3e6268362d23e00cecb917f``
 
-The committed ``MANIFEST`` files of ``views/`` and ``views/eco1/`` come from
-the ECO trial's builds (they name c4e5547 and 241e9ca, each with the local
-changes that became the next commit) and are not compared. A hand-off
-manifest must name the clean commit whose build wrote the views, so both are
-to be replaced by the manifests of the release run, made from a clean
-checkout (doc/integration.rst, Hand-off views). ``make handoff-views`` now
-refuses a manifest from a checkout that was not clean.
+The committed ``MANIFEST`` files of ``views/`` and ``views/eco1/`` are those
+that R14 wrote from its fresh checkout of ``200f711``. They name that commit,
+and every view checksum in them equals the committed view's. Until commit
+4af8162 the committed manifests came from the ECO trial's builds and named
+c4e5547 and 241e9ca with local changes. R14's manifests predate the
+``checkout`` line, so ``make handoff-views``, which now refuses a manifest
+without a clean ``checkout`` line, did not copy them; they were copied by
+hand (doc/integration.rst, Hand-off views).
 
 Kept in the build folder and rebuilt by ``make signoff``
 (``build/eco1/handoff``), as R14 wrote them:

@@ -3,6 +3,7 @@ import re
 import sys
 
 import odb
+from flow_settings import settings
 
 ASPECT = 1.5
 GRID_Y = 2.16
@@ -54,17 +55,6 @@ PLANS = {
         ],
     },
 }
-
-
-def settings(paths):
-    """Make's reading of the files in order: a later plain assignment overrides, ?= sets only what is still unset."""
-    found = {}
-    for path in paths:
-        for line in open(path):
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*?)\s*$", line)
-            if match and not (match[2] == "?" and match[1] in found):
-                found[match[1]] = match[3]
-    return found
 
 
 def load(path):

@@ -1,10 +1,10 @@
 import argparse
 import math
 import os
-import re
 import sys
 
 import odb
+from flow_settings import settings
 
 BINS_ACROSS = 50
 
@@ -12,16 +12,6 @@ BINS_ACROSS = 50
 def fail(message):
     print(f"ERROR {message}")
     sys.exit(1)
-
-
-def settings(paths):
-    found = {}
-    for path in paths:
-        for line in open(path):
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*?)\s*$", line)
-            if match and not (match[2] == "?" and match[1] in found):
-                found[match[1]] = match[3]
-    return found
 
 
 def box(shape):
