@@ -381,12 +381,18 @@ ECO1_RESULTS = $(ECO1_FLOW_WORK)/results/asap7/dpd_adapter/base
 ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco1-copy eco1-synth
+# The copy is made aside and replaces a part only where its content differs, since the derivative's flow and sign-off
+# may be reading the copy while the ECO stage makes it again.
 eco1-copy:
-	rm -rf $(ECO1)/rtl $(ECO1)/tb $(ECO1)/design.json
-	mkdir -p $(ECO1)
-	cp -r rtl tb design.json $(ECO1)/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1) < $$patch || exit 1; done
-	sed -i -E 's#"(rtl|tb)/#"$(ECO1)/\1/#' $(ECO1)/design.json
+	rm -rf $(ECO1)/new
+	mkdir -p $(ECO1)/new
+	cp -r rtl tb design.json $(ECO1)/new/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1)/new < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb)/#"$(ECO1)/\1/#' $(ECO1)/new/design.json
+	for part in rtl tb design.json; do \
+	    diff -r -q $(ECO1)/new/$$part $(ECO1)/$$part > /dev/null 2>&1 || { rm -rf $(ECO1)/$$part && mv $(ECO1)/new/$$part $(ECO1)/; } || exit 1; \
+	done
+	rm -rf $(ECO1)/new
 
 eco1-synth: eco1-copy
 	$(MAKE) --no-print-directory synth FLOW_WORK=$(ECO1_FLOW_WORK) RTL_FILES="$(addprefix $(ECO1)/,$(RTL_FILES))"

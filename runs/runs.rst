@@ -179,3 +179,15 @@ Runs
      - 0 router markers, 0 deck markers
      - 8 cells added to R13's database, none moved; 1.0's database bit for bit
      - r14_release.rst
+   * - C1 compact derivative, first placement: global placement at 0.66 and
+       0.72, detailed placement at 0.66
+     - d8302fa (development build, first arrangement)
+     - global placement; detailed placement stopped (DPL-0033, tap cells
+       under the hard blockages)
+     -
+     -
+     -
+     - placer's estimate: 1.18% of tiles at 0.66, 0.88% at 0.72
+     - not routed
+     - 13,363 (placer's count), 58% of its free area
+     - c1_compact_placement.rst
