@@ -9,6 +9,8 @@ FLOW_CONFIG ?= flow/config.mk
 KEY_CONFIGS ?= flow/config.mk
 FLOORPLAN_HOOKS ?= flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 FLOORPLAN_CHECK ?= --config flow/config.mk
+# A second ECO round for register clock pins over the slew limit at TT, which only the derivative runs.
+CLOCK_ECO ?=
 
 export TMPDIR = /tmp
 MAKEOVERRIDES =
@@ -41,7 +43,7 @@ GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl,PLACEMENT)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/supplies.tcl,PLACEMENT)
 CTS_KEY := $(call key,$(PLACE_KEY),flow/clock_trunk.tcl flow/clock_leaves.tcl flow/flow.sdc constraints/func.sdc,CLOCK_TREE)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/supplies.tcl,ROUTING)
-ECO_KEY := $(call key,$(ROUTE_KEY) $(ECO_HOLD_PIN),flow/eco.tcl,ECO)
+ECO_KEY := $(call key,$(ROUTE_KEY) $(ECO_HOLD_PIN),flow/eco.tcl $(CLOCK_ECO),ECO)
 FINAL_KEY := $(call key,$(ECO_KEY),flow/layer_rc.tcl,REPORTS)
 
 # A stamp counts only while its database is there.
@@ -114,6 +116,10 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_select
 	flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=apply run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(if $(CLOCK_ECO),$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' CLOCK_ECO_STEP=select run \
+	    RUN_SCRIPT=$(CURDIR)/$(CLOCK_ECO) RUN_LOG_NAME_STEM=5_4_clock_eco_select)
+	$(if $(CLOCK_ECO),flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' CLOCK_ECO_STEP=apply run \
+	    RUN_SCRIPT=$(CURDIR)/$(CLOCK_ECO) RUN_LOG_NAME_STEM=5_4_clock_eco)
 	touch $@
 
 # ORFS's do-finish starts from 5_route.odb. Density fill is off on this platform, so its first step is only a copy,
@@ -445,7 +451,8 @@ COMPACT_REPORTS = $(COMPACT_FLOW_WORK)/reports/asap7/dpd_adapter/base
 COMPACT_VARS = FLOW_WORK=$(COMPACT_FLOW_WORK) RTL_FILES="$(addprefix $(ECO1)/,$(RTL_FILES))" \
 	FLOW_CONFIG=flow/compact/config.mk KEY_CONFIGS="flow/config.mk flow/compact/config.mk" \
 	FLOORPLAN_HOOKS="flow/macros.tcl flow/compact/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/compact/pins.tcl flow/pdn.tcl" \
-	FLOORPLAN_CHECK="--config flow/config.mk --config flow/compact/config.mk --plan compact" NUM_CORES=$(COMPACT_NUM_CORES)
+	FLOORPLAN_CHECK="--config flow/config.mk --config flow/compact/config.mk --plan compact" \
+	CLOCK_ECO=flow/compact/clock_eco.tcl NUM_CORES=$(COMPACT_NUM_CORES)
 
 compact-%:
 	test -f $(ECO1)/rtl/dpd_adapter.sv || $(MAKE) --no-print-directory eco1-copy

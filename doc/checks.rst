@@ -43,11 +43,29 @@ that can't find or read its inputs also fails.
 (``6_final.odb`` with ``6_final.spef``, ``6_final.v`` and the chain list),
 writes each report to ``build/checks/``, prints each verdict line and fails
 when any script fails. ``CHECK_RESULTS``, ``CHECK_REPORTS`` and ``CHECKS_OUT``
-point it at another routed database, and ``make signoff`` runs it on both:
-release 1.0's and the ECO's of release 1.1 (``build/eco1``, whose chain list
-has the new flop in chain 7). It runs after the two whole ``signoff`` runs,
-and the target fails when any of them does. The planted faults of the
-scripts are in release 1.0's configuration and run there.
+point it at another routed database, and ``make signoff`` runs it on all
+three: release 1.0's, the ECO's of release 1.1 (``build/eco1``, whose chain
+list has the new flop in chain 7) and the compact derivative's
+(``build/compact``). It runs beside and after the whole ``signoff`` runs, and
+the target fails when any of them does. The planted faults of the scripts are
+in release 1.0's configuration and run there. An item that an own script
+misses and that stays open is a row of ``tb/pending`` with a key of the
+project's own (``compact_stage_table:E0``), since the signoff command reads a
+row keyed by a configuration's name as one of its own checks.
+
+Three more scripts serve the floorplan and the reset rule, outside the own
+scripts:
+
+- ``scripts/check_floorplan.py`` holds a placed database and the flow settings
+  to the floorplan and scan targets, release 1.0's (``--plan release``) or the
+  derivative's (``--plan compact``: 64% to 70% starting utilization, a die of
+  at most 44,000 um2 and its macro arrangement). ``make ci`` runs it on the
+  global placement of both.
+- ``scripts/density_table.py`` measures the cell area against the free rows
+  per region, in bins of a fiftieth of the core width.
+- ``tests/reset_width_tb.sv`` (``make reset-width``, in ``make ci``) gives the
+  patched RTL idle core resets at the worst phase against ``pclk`` and fails
+  unless the minimum width of ``rst_n`` clears COUNT, EARLY_STOP and BRANCH.
 
 Timing scripts
 --------------

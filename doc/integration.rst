@@ -208,6 +208,53 @@ Keep-outs:
   cells and an escape track for every pin (0.53 um apart on M4, 1.09 um on M6,
   1.2 um or more on M5), so no other macro may abut them.
 
+Compact derivative
+------------------
+
+Release 1.2 adds ``dpd_adapter_compact``, release 1.1's function in a smaller
+outline (Physical design, Compact derivative). A chip may place it in place of
+release 1.1. Its ports, modes, constraints (``views/compact/func.sdc`` and
+``shift.sdc`` equal those of release 1.1), port budgets, resets, scan and
+supply rules are those of this document. What differs is the layout and the
+views, which are in ``views/compact/``:
+
+- The outline is 256.77 x 171.18 um (43,954 um2, 81% of release 1.1's), with
+  the core 2.16 um inside the edge, and the copy must be placed in R0.
+- The pins keep their edges and layers, with the positions below, read from
+  the derivative's abstract (``views/compact/dpd_adapter.lef``). The scan and
+  test pins moved west of the R memory.
+- The supply mesh has 12 M9 straps a rail, 21.6 um apart, as in release 1.1.
+- The timing views are built from its own routed database, so every arc
+  differs from release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - position (um)
+   * - ``coef_*``
+     - west, M4
+     - y 3.04 to 72.40
+   * - ``cap_*``
+     - west, M6
+     - y 75.47 to 165.71
+   * - ``clk``, ``rst_n``
+     - south, M5
+     - x 3.04, 5.00
+   * - ``scan_en``, ``test_mode``, ``scan_in[i]``, ``scan_out[i]``
+     - south, M5
+     - x 10.04 to 35.48
+   * - ``done``, ``irq``
+     - south, M5
+     - x 92.46, 102.68
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - south, M5
+     - x 148.96 to 249.04
+
+The west edge from y = 3 to 166 um and the south edge from x = 3 to 250 um
+need the same room for the chip's first and last cells as in release 1.1.
+
 Clocks
 ------
 

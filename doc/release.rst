@@ -301,3 +301,50 @@ Known limitations
   (doc/verification.rst).
 - The SRAMs are typical-only fakeram models, so setup, hold, power and drop
   are estimates, as for release 1.0.
+
+Release 1.2
+===========
+
+Release 1.2 adds ``dpd_adapter_compact``, a derivative of release 1.1 in an
+outline of 43,954 um2 (at most 44,000, 81% of release 1.1's), with release
+1.1's function and every other target of release 1.0, and it brings the
+corrections of the review of release 1.1. Releases 1.0 and 1.1 are unchanged:
+``make signoff`` still rebuilds release 1.0's routed database and the ECO of
+release 1.1, and signs both off beside the derivative.
+
+Its release run, R15, has not been made yet. It is to check out the release
+commit afresh into an empty build folder, run ``make signoff`` as its only
+command, then ``signoff run --release`` for the three configurations, and
+``.ci/run`` with an empty HOME on the same commit. Until then the figures
+below come from the development runs C1 to C3 (``runs/``).
+
+What changed since release 1.1
+------------------------------
+
+- The derivative (Physical design, Compact derivative): its own outline,
+  macro arrangement, pins and placement density in ``flow/compact/``, a
+  second ECO round for register clock pins over the slew limit at TT
+  (``flow/compact/clock_eco.tcl``), the configuration
+  ``signoff/dpd_adapter_compact.toml`` with the locked limits of
+  ``signoff/dpd_adapter_compact.limits.toml``, and its views in
+  ``views/compact/``. Its floorplan was reviewed before its first placement
+  (Design review, DR-18 to DR-33).
+- ``make signoff`` builds and signs off all three configurations, and CI adds
+  the derivative's flow through global placement, its floorplan check held to
+  its own outline and arrangement (``scripts/check_floorplan.py --plan
+  compact``), its early constraint check, and the idle core reset of minimum
+  width (``make reset-width``).
+- The six STATUS.BRANCH faults are ``[[fault]]`` entries of both
+  configurations of release 1.1's function, so every whole run replays them.
+- A hand-off manifest gives its commit and whether the checkout was clean,
+  and ``make handoff-views`` refuses one that was not. ``views/MANIFEST`` and
+  ``views/eco1/MANIFEST`` are R14's.
+- ``rst_n`` must be low for one ``pclk`` period plus one ``clk`` period
+  (10.943 ns), which closes DR-17. The interface specification, the
+  specification and the integration notes give it.
+- The project's open items are in ``tb/pending``, which is locked, and
+  ``signoff/pending`` is gone.
+
+What did not change: ``rtl/``, ``tb/``, ``constraints/``, ``design.json``,
+``eco/`` and release 1.0's flow scripts and settings (``flow/*.tcl``,
+``flow/config.mk``). The Makefile's stage keys of release 1.0 are unchanged.

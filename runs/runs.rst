@@ -191,3 +191,15 @@ Runs
      - not routed
      - 13,363 (placer's count), 58% of its free area
      - c1_compact_placement.rst
+   * - C2 compact derivative: final arrangement to GDS, views, whole signoff
+       run
+     - baa6cfb (development build)
+     - GDS, whole run SIGNOFF FAIL (clocks: one register clock pin at 62.0 ps
+       at TT; faults: a tb/pending key)
+     - +12.3 (signoff, SS, shift; func +16.1)
+     - 0.0
+     - +5.6 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 12,704, die 43,954 um2
+     - c2_compact.rst
