@@ -1113,3 +1113,35 @@ and the lanes, the adder tree and the selector in the lane field. The
 southeast corner and the second pair channel stay almost empty, about
 3,000 um2 in all, which leaves room for hold buffers at the working column and
 the banks.
+
+Closure of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C2 (``runs/c2_compact.rst``) took the arrangement above to GDS with release
+1.0's stages. Global routing had no overflow (M2 at 39.5% against 32% in
+release 1.0), detailed routing ended with no marker after seven passes in
+35.6 minutes at a peak of 30.1 GB, and the hold ECO made five edits. The whole
+signoff run passed 28 checks: setup +16.1 ps (func) and +12.3 ps (shift) at
+SS, hold +5.6 ps at FF, the static drop 0.82% (VDD) and 0.75% (VSS), both
+goals. Our clock report gave 312.7 ps of insertion and 57.4 ps of skew at SS.
+
+It failed the clock-pin slew at TT on one register
+(``u_convert/c16_qq_carry[30]``, 62.0 ps against 60), which the tree builder
+had hung at the far end of a long branch net in the first pair channel. The
+flow times only SS and FF, and its ECO leaves clock nets alone, so the
+derivative has a second ECO round after the hold ECO
+(``flow/compact/clock_eco.tcl``, ``CLOCK_ECO`` in the Makefile). It extracts
+the ECO's database in a session of its own, times every register clock pin at
+TT and puts a BUFx4 (SLVT) beside each pin over 95% of 60 ps, then routes the
+touched nets incrementally in a second session, as the hold ECO does. Its
+extraction read 62.0 ps on that pin, as sign-off did. In C3 it chose three
+pins and routed them with no marker. The buffers delay three of the earliest
+registers by a few tens of ps, where they have hundreds of ps of setup and at
+least 38 ps of hold.
+
+The stage table misses its share floor at E0, 68% of the period against 70%
+(298.8 ps of slack from ``u_seq/e0_sub`` to the chip enable of
+``u_mem_q3``). In release 1.0 the worst E0 path ran to ``u_mem_q2`` with 72%.
+The sequencer's paths to the Q banks are shorter in the smaller die, so E0 uses
+less of the period. No path is padded to raise its share, and the item stays
+open in ``tb/pending``.

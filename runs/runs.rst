@@ -203,3 +203,14 @@ Runs
      - 0 router markers, 0 deck markers
      - 12,704, die 43,954 um2
      - c2_compact.rst
+   * - C3 compact derivative: hold ECO and clock ECO round, final report,
+       GDS and views
+     - 38d29c3 (development build)
+     - GDS and views; whole signoff run started after the views
+     -
+     -
+     -
+     - 0
+     - 0 router markers after both ECO rounds
+     - 3 clock buffers added to C2's database
+     - c3_compact.rst

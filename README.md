@@ -22,12 +22,21 @@ close-up of R12's clock trunk is in `runs/clock_trunk.png`
 (`scripts/trunk_picture.py`), and the placed design by unit in
 `runs/placed.png` (R04).
 
+![compact derivative, routed](runs/compact_routed.png)
+
+The compact derivative of release 1.2 (run C3, drawn and scaled the same way)
+in its 256.77 x 171.18 um die: the Q banks along the north edge as before, the
+capture memories in a west column, the working memory on the east edge under
+the last bank, `u_mem_r` at the west end of the south edge, and the lanes in
+the middle. Its placement by unit is in `runs/compact_placed.png` (C2).
+
 ## Releases
 
 | release | commit | content | sign-off |
 |---|---|---|---|
 | 1.0 | 3972643 | the block as first signed off | R13: `make signoff` and `--release`, SIGNOFF PASS |
 | 1.1 | 200f711 | STATUS.BRANCH by an ECO on 1.0's routed database, and corrected hand-off views | R14: `make signoff` and `--release` for both configurations, SIGNOFF PASS |
+| 1.2 | not yet chosen | the compact derivative (43,954 um2) and the corrections of the 1.1 review | R15 not yet run; development runs C1 to C3 |
 
 Releases are named by their commit. doc/release.rst gives each release's views
 with their checksums and its known limitations. The commits after 200f711
@@ -101,70 +110,93 @@ capacitance at every corner, no deck marker, LVS, equivalence, the RTL
 comparison, the bench on the RTL and on both netlists, coverage, mutants,
 power, static drop, the clock checks, the planted faults, the committed
 hand-off views, and for 1.1 the frozen layout of 1.0 and the ECO's goals. Our
-own scripts pass on both databases. `signoff/pending` is empty. What stays
-open is written under Open below.
+own scripts pass on both databases. What stays open is written under Open
+below, and the open items that a check measures are the rows of `tb/pending`.
 
-Every figure below comes from R13 on release 1.0's commit 3972643, and the
-last column from R14 on release 1.1's commit 200f711.
+Release 1.2 is in development. Its compact derivative (`dpd_adapter_compact`,
+`signoff/dpd_adapter_compact.toml`) is release 1.1's function in a
+256.77 x 171.18 um die, 43,954 um2 against the goal of at most 44,000, with
+its own floorplan, reviewed before its first placement (doc/design_review.rst,
+DR-18 to DR-33), and a second ECO round for clock pins over the slew limit at
+TT (doc/physical.rst, Compact derivative). It is **not signed off**: its first
+whole run (C2) gave SIGNOFF FAIL on one register clock pin (62.0 ps at TT
+against 60) and on a `tb/pending` key, both mended for C3, whose whole run has
+not finished at this commit. Its release run, R15, has not been made. The
+corrections of the 1.1 review have landed: the BRANCH faults are `[[fault]]`
+entries, manifests name a clean commit, and the minimum `rst_n` width is
+given and tested.
+
+Every figure below comes from R13 on release 1.0's commit 3972643, the
+release 1.1 column from R14 on release 1.1's commit 200f711.
 Setup, hold, power and drop rest on the SRAMs' typical-only Liberty (the
 kit's fakeram models, used at every corner with a 10% derate), so they are
 estimates; doc/integration.rst, SRAM views, gives the model.
 
-| target | limit | release 1.0 (R13) | release 1.1 (R14) |
-|---|---|---|---|
-| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 |
-| coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run |
-| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| RTL lines and branches covered | 90% | 99.6%, 98.8% | 99.6%, 98.8% |
-| size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes | 88,426 synthesized (patched copy); 8 cells added by the ECO |
-| lane count | 4 to 8 | 4 (chosen in R01) | 4 |
-| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift), estimates | +32.3 ps (func), +62.5 ps (shift), estimates |
-| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS, estimates | +3.9 ps at FF, +12.0 ps at TT, +22.8 ps at SS, estimates |
-| slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF | the same |
-| deck markers | none | none | none |
-| SLVT share | at most 25% | 1.0% routed | 1.0% |
-| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | 320.1 ps, 43.7 ps |
-| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | the same |
-| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | at most 23 routed |
-| static IR drop | 2% per rail | 0.76% worst rail, estimate | 0.76% worst rail, estimate |
-| clock-pin slew | 60 ps | 50.1 ps | 50.1 ps |
-| bench on the synthesized and final netlists | every run passes | 18 of 18 | 20 of 20 |
-| scan shift through every chain | clean | 8 chains clean | 8 chains clean (chain 7 one flop longer) |
-| no unknown control output after reset | none | none, RTL and R13 netlist | none, ECO netlist |
+The last column comes from C2 on the development build at commit baa6cfb
+(`runs/c2_compact.rst`), whose whole run failed; C3 added three clock
+buffers to that database.
+
+| target | limit | release 1.0 (R13) | release 1.1 (R14) | compact derivative (C2) |
+|---|---|---|---|---|
+| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 | 27,292 |
+| coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run |
+| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| RTL lines and branches covered | 90% | 99.6%, 98.8% | 99.6%, 98.8% | 99.6%, 98.8% |
+| size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes | 88,426 synthesized (patched copy); 8 cells added by the ECO | 88,426 synthesized (patched copy) |
+| die area | at most 44,000 um2 (derivative) | 54,196 um2 | 54,196 um2 | 43,954 um2 |
+| lane count | 4 to 8 | 4 (chosen in R01) | 4 | 4 |
+| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift), estimates | +32.3 ps (func), +62.5 ps (shift), estimates | +16.1 ps (func), +12.3 ps (shift), estimates |
+| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS, estimates | +3.9 ps at FF, +12.0 ps at TT, +22.8 ps at SS, estimates | +5.6 ps at FF, +12.6 ps at TT, +19.6 ps at SS, estimates |
+| slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF | the same | worst 0.293 ns at SS, 0.282 at TT, 0.294 at FF |
+| deck markers | none | none | none | none |
+| SLVT share | at most 25% | 1.0% routed | 1.0% | 1.0% |
+| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | 320.1 ps, 43.7 ps | 312.7 ps, 57.4 ps routed |
+| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | the same | **E0 at 68%, under its floor** (listed in tb/pending); the rest 76% to 92% |
+| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | at most 23 routed | at most 23 routed |
+| static IR drop | 2% per rail | 0.76% worst rail, estimate | 0.76% worst rail, estimate | 0.82% worst rail, estimate |
+| clock-pin slew | 60 ps | 50.1 ps | 50.1 ps | **62.0 ps** on one pin in C2; three pins buffered in C3, not yet signed off |
+| bench on the synthesized and final netlists | every run passes | 18 of 18 | 20 of 20 | 20 of 20 |
+| scan shift through every chain | clean | 8 chains clean | 8 chains clean (chain 7 one flop longer) | 8 chains clean |
+| no unknown control output after reset | none | none, RTL and R13 netlist | none, ECO netlist | none |
 
 ## Open
 
-- A core reset shorter than three `pclk` periods while the core is idle leaves
-  COUNT, EARLY_STOP and BRANCH in place (doc/design_review.rst, DR-17). It is
-  stated in the interface specification and not tested at the ports.
-- The ECO stage takes about 17 minutes for eight cells, and release 1.0's hold
-  ECO 17 to 25 minutes for one or two, since the detailed router sweeps the
-  whole block in each pass (doc/physical.rst).
-- Hold at FF is +3.6 ps (1.0) and +3.9 ps (1.1) in the block's own sign-off;
-  the chip should time each copy flat with its SPEF at FF
-  (doc/integration.rst, Known limitations).
+- Release 1.2 is not signed off. The derivative's whole run after the clock
+  ECO round (C3) had not finished at this commit, and R15, the release run of
+  all three configurations from a fresh checkout, has not been made.
+- The derivative's lane stage table has E0 at 68% of the period against the
+  floor of 70%, because the sequencer's wires to the Q banks are shorter in
+  the smaller die (release 1.0: 72%). No path is padded; the row is in
+  `tb/pending`.
+- The ECO stages take 17 to 25 minutes each, and the derivative runs two, since
+  the detailed router sweeps the whole block in each pass (doc/physical.rst).
+- Hold at FF is +3.6 ps (1.0), +3.9 ps (1.1) and +5.6 ps (derivative, C2) in
+  the block's own sign-off; the chip should time each copy flat with its SPEF
+  at FF (doc/integration.rst, Known limitations).
 - The ten bench runs of the patched copy take 50 to 58 s of Verilator time,
   over the 40 s that the signoff command asks for; release 1.0's nine took
   about 50 s.
-- No mutant of the draw falls in the logic that the ECO adds; planted faults
-  stand in (doc/verification.rst).
+- No mutant of the draw falls in the logic that the ECO adds; the six planted
+  BRANCH faults stand in (doc/verification.rst).
+- Whether `signoff run --release` accepts a `tb/pending` row of the project's
+  own has not been tried; R15 will show it.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, and the SRAM simulation models in `rtl/models/` |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the open items (`tb/pending`), both locked |
 | `model/` | the bit-exact Python reference model and the case generator |
 | `tests/cases/` | the generated test cases |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | OpenROAD-flow-scripts settings and our hooks |
+| `flow/` | OpenROAD-flow-scripts settings and our hooks, and the derivative's in `flow/compact/` |
 | `scripts/` | our own measurement scripts and the layout picture |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO of release 1.1, the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 1.0, of the ECO of release 1.1 and of the compact derivative, and the locked limits |
 | `eco/` | the ECO of release 1.1: RTL, bench and design.json patches, the cone script and the ECO stage |
 | `doc/` | specification, interface, physical and integration notes, model, test plan, checks, design review |
 | `runs/` | the run table, run records and the layout picture |
-| `views/` | hand-off views of release 1.0, and of release 1.1 in `views/eco1/` |
+| `views/` | hand-off views of release 1.0, of release 1.1 in `views/eco1/` and of the derivative in `views/compact/` (C3) |
 
 ## Tools
 
@@ -179,20 +211,30 @@ module; and Python 3 with pytest, which `.ci/run` installs.
     make place       # synthesis, floorplan and placement into build/flow
     make cts route final
     make eco1        # the ECO of release 1.1 on the routed database, into build/eco1
-    make signoff     # both releases to GDS, sign-off with the hand-off views, and the own scripts
+    make compact-final   # the compact derivative to GDS, into build/compact (any flow target: compact-TARGET)
+    make signoff     # all three configurations to GDS, sign-off with the hand-off views, and the own scripts
 
-`make ci` runs the model's tests, `signoff run signoff/dpd_adapter.toml --only
+`make ci` runs the model's tests, the idle core reset of minimum width (`make
+reset-width`), `signoff run signoff/dpd_adapter.toml --only
 lock,design,bench,mutants,coverage`, the same for
 `signoff/dpd_adapter_eco1.toml` on the patched copy in `build/eco1`, the flow
 through global placement with its constraint and floorplan checks, and
-`signoff run --early` on the placed database. Release 1.0's version took 12.9
+`signoff run --early` on the placed database, for release 1.0 and for the
+derivative. With the derivative's branch it took 13.8 minutes in a fresh
+checkout of d8302fa with an empty HOME, beside the derivative's detailed
+routing. Release 1.0's version took 12.9
 minutes in a fresh checkout of 3972643 with NUM_CORES=8 and an empty HOME
 (R13), beside another sign-off run. With the ECO branch beside the others it
 took 15.1 minutes in a fresh checkout of 200f711 (R14), beside the first
 stages of `make signoff`.
 
 `make signoff` is the one command from a fresh checkout and an empty build
-folder to the sign-off verdict of both releases. It runs every stage of
+folder to the sign-off verdict of all three configurations. Since release 1.2
+it builds the compact derivative beside release 1.0 and its ECO, lets the
+detailed routers take turns (two need more memory than the machine has), runs
+the whole runs of 1.0 and 1.1 side by side and the derivative's beside the own
+scripts, and runs the own scripts on all three databases. It has not yet been
+run in that form; R14's figures below are for the two releases before it. It runs every stage of
 release 1.0, its hold ECO included, on 12 threads (`NUM_CORES`, pinned so that
 runs repeat), then sign-off's extraction alone (`signoff run --only
 parasitics`, into `build/signoff_spef`) and `make handoff` from those
