@@ -206,11 +206,12 @@ Runs
    * - C3 compact derivative: hold ECO and clock ECO round, final report,
        GDS and views
      - 38d29c3 (development build)
-     - GDS and views; whole signoff run started after the views
-     -
-     -
-     -
+     - GDS, views, whole run SIGNOFF FAIL (slack: one scan hold path at FF,
+       -1.4 ps)
+     - +8.6 (signoff, SS, func)
+     - 0.0
+     - -1.4 (FF)
      - 0
-     - 0 router markers after both ECO rounds
+     - 0 router markers after both ECO rounds, 0 deck markers
      - 3 clock buffers added to C2's database
      - c3_compact.rst

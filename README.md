@@ -120,8 +120,10 @@ its own floorplan, reviewed before its first placement (doc/design_review.rst,
 DR-18 to DR-33), and a second ECO round for clock pins over the slew limit at
 TT (doc/physical.rst, Compact derivative). It is **not signed off**: its first
 whole run (C2) gave SIGNOFF FAIL on one register clock pin (62.0 ps at TT
-against 60) and on a `tb/pending` key, both mended for C3, whose whole run has
-not finished at this commit. Its release run, R15, has not been made. The
+against 60) and on a `tb/pending` key. Both were mended for C3, whose whole
+run passed the clock and fault checks and failed hold at FF on one scan path
+by 1.4 ps, since the clock round ran after the hold ECO
+(`runs/c3_compact.rst`). Its release run, R15, has not been made. The
 corrections of the 1.1 review have landed: the BRANCH faults are `[[fault]]`
 entries, manifests name a clean commit, and the minimum `rst_n` width is
 given and tested.
@@ -162,8 +164,11 @@ buffers to that database.
 ## Open
 
 - Release 1.2 is not signed off. The derivative's whole run after the clock
-  ECO round (C3) had not finished at this commit, and R15, the release run of
-  all three configurations from a fresh checkout, has not been made.
+  ECO round (C3) misses hold at FF by 1.4 ps on one scan path
+  (`u_convert/c16_qq_sum[23]` to `u_convert/c16_ii_carry[23]`/SI), because
+  the clock round runs after the hold ECO. The clock round is to move ahead of
+  the hold ECO. R15, the release run of all three configurations from a fresh
+  checkout, has not been made.
 - The derivative's lane stage table has E0 at 68% of the period against the
   floor of 70%, because the sequencer's wires to the Q banks are shorter in
   the smaller die (release 1.0: 72%). No path is padded; the row is in
