@@ -9,8 +9,10 @@ FLOW_CONFIG ?= flow/config.mk
 KEY_CONFIGS ?= flow/config.mk
 FLOORPLAN_HOOKS ?= flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 FLOORPLAN_CHECK ?= --config flow/config.mk
-# A second ECO round for register clock pins over the slew limit at TT, which only the derivative runs.
+# A clock ECO round for register clock pins over the slew limit at TT, which only the derivative runs, ahead of the
+# hold ECO; the derivative's hold ECO (HOLD_ECO) then starts from the clock round's database.
 CLOCK_ECO ?=
+HOLD_ECO ?= flow/eco.tcl
 
 export TMPDIR = /tmp
 MAKEOVERRIDES =
@@ -43,7 +45,7 @@ GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl,PLACEMENT)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/supplies.tcl,PLACEMENT)
 CTS_KEY := $(call key,$(PLACE_KEY),flow/clock_trunk.tcl flow/clock_leaves.tcl flow/flow.sdc constraints/func.sdc,CLOCK_TREE)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/supplies.tcl,ROUTING)
-ECO_KEY := $(call key,$(ROUTE_KEY) $(ECO_HOLD_PIN),flow/eco.tcl $(CLOCK_ECO),ECO)
+ECO_KEY := $(call key,$(ROUTE_KEY) $(ECO_HOLD_PIN),flow/eco.tcl $(CLOCK_ECO) $(filter-out flow/eco.tcl,$(HOLD_ECO)),ECO)
 FINAL_KEY := $(call key,$(ECO_KEY),flow/layer_rc.tcl,REPORTS)
 
 # A stamp counts only while its database is there.
@@ -111,15 +113,15 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 # Register names hold a dollar sign (e6_pass[1]$$_DFF_P_, written with two on make's command line), and ORFS's make
 # expands the value once more, so each one goes to it doubled.
 $(ECO_STAMP): | $(ROUTE_STAMP)
-	rm -f $(STAMPS)/eco.* $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_edits.txt
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=select ECO_HOLD_PIN='$(subst $$,$$$$,$(ECO_HOLD_PIN))' run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_select
-	flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=apply run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(STAMPS)/eco.* $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_edits.txt $(RESULTS)/5_4_clock_eco.odb
 	$(if $(CLOCK_ECO),$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' CLOCK_ECO_STEP=select run \
 	    RUN_SCRIPT=$(CURDIR)/$(CLOCK_ECO) RUN_LOG_NAME_STEM=5_4_clock_eco_select)
 	$(if $(CLOCK_ECO),flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' CLOCK_ECO_STEP=apply run \
 	    RUN_SCRIPT=$(CURDIR)/$(CLOCK_ECO) RUN_LOG_NAME_STEM=5_4_clock_eco)
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=select ECO_HOLD_PIN='$(subst $$,$$$$,$(ECO_HOLD_PIN))' run \
+	    RUN_SCRIPT=$(CURDIR)/$(HOLD_ECO) RUN_LOG_NAME_STEM=5_4_eco_select
+	flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=apply run \
+	    RUN_SCRIPT=$(CURDIR)/$(HOLD_ECO) RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 # ORFS's do-finish starts from 5_route.odb. Density fill is off on this platform, so its first step is only a copy,
@@ -452,7 +454,7 @@ COMPACT_VARS = FLOW_WORK=$(COMPACT_FLOW_WORK) RTL_FILES="$(addprefix $(ECO1)/,$(
 	FLOW_CONFIG=flow/compact/config.mk KEY_CONFIGS="flow/config.mk flow/compact/config.mk" \
 	FLOORPLAN_HOOKS="flow/macros.tcl flow/compact/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/compact/pins.tcl flow/pdn.tcl" \
 	FLOORPLAN_CHECK="--config flow/config.mk --config flow/compact/config.mk --plan compact" \
-	CLOCK_ECO=flow/compact/clock_eco.tcl NUM_CORES=$(COMPACT_NUM_CORES)
+	CLOCK_ECO=flow/compact/clock_eco.tcl HOLD_ECO=flow/compact/hold_eco.tcl NUM_CORES=$(COMPACT_NUM_CORES)
 
 compact-%:
 	test -f $(ECO1)/rtl/dpd_adapter.sv || $(MAKE) --no-print-directory eco1-copy

@@ -1,9 +1,12 @@
 # CLOCK PINS OVER THE SLEW LIMIT
 # Sign-off holds every register clock pin to 60 ps of slew at TT, which the flow never times, since it loads only
 # the slow and the fast corner. In C2 one register hung on a long branch net of the tree and saw 62 ps. This round
-# runs after the hold ECO, finds such pins at TT on the ECO's database and puts a buffer ahead of each, beside the
-# pin. Selection runs in a session of its own (CLOCK_ECO_STEP=select, plain openroad), since extraction rewrites the
-# wires that the router of the second session (CLOCK_ECO_STEP=apply, under ORFS) must read untouched.
+# finds such pins at TT on the routed database (5_route.odb) and puts a buffer ahead of each, beside the pin, and
+# writes 5_4_clock_eco.odb. It runs ahead of the hold ECO (flow/compact/hold_eco.tcl), which starts from that
+# database: in C3 it ran after the hold ECO, and the later clock arrival it gave one scan flop left a hold miss of
+# 1.4 ps at FF that no round repaired. Selection runs in a session of its own (CLOCK_ECO_STEP=select, plain
+# openroad), since extraction rewrites the wires that the router of the second session (CLOCK_ECO_STEP=apply, under
+# ORFS) must read untouched.
 set step $::env(CLOCK_ECO_STEP)
 set edit_list $::env(RESULTS_DIR)/5_4_clock_eco_edits.txt
 set slew_limit 60.0
@@ -27,7 +30,7 @@ if {$step eq "select"} {
   }
   set corner TT
   source $::env(PROJECT_DIR)/scripts/corner_liberty.tcl
-  read_db $::env(RESULTS_DIR)/5_4_eco.odb
+  read_db $::env(RESULTS_DIR)/5_route.odb
   read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
@@ -64,11 +67,12 @@ set channel [open $edit_list r]
 set pins [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""]
 close $channel
 if {[llength $pins] == 0} {
-  puts "clock ECO: nothing to mend, 5_4_eco.odb unchanged (no router run)"
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_clock_eco.odb
+  puts "clock ECO: nothing to mend, 5_route.odb passed through unchanged as 5_4_clock_eco.odb (no router run)"
   exit
 }
 
-load_design 5_4_eco.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set wires_before [wire_signatures $block]
 remove_fillers
@@ -147,5 +151,4 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_hold_eco.odb
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/5_4_clock_eco.odb
