@@ -1129,15 +1129,24 @@ It failed the clock-pin slew at TT on one register
 (``u_convert/c16_qq_carry[30]``, 62.0 ps against 60), which the tree builder
 had hung at the far end of a long branch net in the first pair channel. The
 flow times only SS and FF, and its ECO leaves clock nets alone, so the
-derivative has a second ECO round after the hold ECO
-(``flow/compact/clock_eco.tcl``, ``CLOCK_ECO`` in the Makefile). It extracts
-the ECO's database in a session of its own, times every register clock pin at
-TT and puts a BUFx4 (SLVT) beside each pin over 95% of 60 ps, then routes the
-touched nets incrementally in a second session, as the hold ECO does. Its
-extraction read 62.0 ps on that pin, as sign-off did. In C3 it chose three
-pins and routed them with no marker. The buffers delay three of the earliest
-registers by a few tens of ps, where they have hundreds of ps of setup and at
-least 38 ps of hold.
+derivative has a clock ECO round (``flow/compact/clock_eco.tcl``,
+``CLOCK_ECO`` in the Makefile). It extracts the routed database in a session of
+its own, times every register clock pin at TT and puts a BUFx4 (SLVT) beside
+each pin over 95% of 60 ps, then routes the touched nets incrementally in a
+second session, as the hold ECO does. Its extraction read 62.0 ps on that pin,
+as sign-off did, and it chose three pins, which it routed with no marker.
+
+In C3 (``runs/c3_compact.rst``) the round ran after the hold ECO. The clock
+check passed (45.0 ps), but the later arrivals left one scan path at FF
+1.4 ps short of hold, and nothing repaired hold after the round. Since C4
+(``runs/c4_compact.rst``) the round runs first, on the routed database, and the
+hold ECO starts from its result (``flow/compact/hold_eco.tcl``, ``HOLD_ECO`` in
+the Makefile: ``flow/eco.tcl`` itself, reading the clock round's database).
+The hold ECO then buffered that path, and C4's whole run gave SIGNOFF PASS:
+setup +8.6 ps (func) and +8.9 ps (shift) at SS, hold +4.3 ps at FF, clock-pin
+slew 45.0 ps at TT, static drop 0.82% (VDD). Our clock report gave 324.9 ps of
+insertion and 59.0 ps of skew at SS. Release 1.0 keeps its single ECO round
+and its stage keys.
 
 The stage table misses its share floor at E0, 68% of the period against 70%
 (298.8 ps of slack from ``u_seq/e0_sub`` to the chip enable of

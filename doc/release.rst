@@ -210,6 +210,14 @@ What changed since release 1.0
   configuration compares them. Its LEF, SDC and tables are unchanged.
 - ``clock_report.tcl`` also measures the clock arrivals at FF.
 
+Known limitations of the derivative:
+
+- The lane stage table has E0 at 68% of the period against its floor of 70%,
+  since the sequencer's wires to the Q banks are shorter in the smaller die.
+  No path is padded; the row is in ``tb/pending``.
+- Setup, hold, power and drop rest on the SRAMs' typical-only views, as for
+  release 1.0, so they are estimates.
+
 What did not change: ``rtl/``, ``tb/``, ``constraints/``, ``design.json``,
 ``flow/config.mk`` and the flow's stage scripts, so ``make signoff`` rebuilds
 release 1.0's routed database with the SHA-256 above, as R14 did.
@@ -315,16 +323,21 @@ release 1.1, and signs both off beside the derivative.
 Its release run, R15, has not been made yet. It is to check out the release
 commit afresh into an empty build folder, run ``make signoff`` as its only
 command, then ``signoff run --release`` for the three configurations, and
-``.ci/run`` with an empty HOME on the same commit. Until then the figures
-below come from the development runs C1 to C3 (``runs/``).
+``.ci/run`` with an empty HOME on the same commit. Until then the derivative's
+figures come from the development runs C1 to C4 (``runs/``). C4 gave SIGNOFF
+PASS for ``dpd_adapter_compact`` on the development build
+(``runs/c4_compact.rst``): setup +8.6 ps at SS, hold +4.3 ps at FF, clock-pin
+slew 45.0 ps at TT, 324.9 ps of insertion and 59.0 ps of skew at SS, static
+drop 0.82%.
 
 What changed since release 1.1
 ------------------------------
 
 - The derivative (Physical design, Compact derivative): its own outline,
   macro arrangement, pins and placement density in ``flow/compact/``, a
-  second ECO round for register clock pins over the slew limit at TT
-  (``flow/compact/clock_eco.tcl``), the configuration
+  clock ECO round for register clock pins over the slew limit at TT
+  (``flow/compact/clock_eco.tcl``) ahead of the hold ECO, which then starts
+  from its database (``flow/compact/hold_eco.tcl``), the configuration
   ``signoff/dpd_adapter_compact.toml`` with the locked limits of
   ``signoff/dpd_adapter_compact.limits.toml``, and its views in
   ``views/compact/``. Its floorplan was reviewed before its first placement
@@ -344,6 +357,14 @@ What changed since release 1.1
   specification and the integration notes give it.
 - The project's open items are in ``tb/pending``, which is locked, and
   ``signoff/pending`` is gone.
+
+Known limitations of the derivative:
+
+- The lane stage table has E0 at 68% of the period against its floor of 70%,
+  since the sequencer's wires to the Q banks are shorter in the smaller die.
+  No path is padded; the row is in ``tb/pending``.
+- Setup, hold, power and drop rest on the SRAMs' typical-only views, as for
+  release 1.0, so they are estimates.
 
 What did not change: ``rtl/``, ``tb/``, ``constraints/``, ``design.json``,
 ``eco/`` and release 1.0's flow scripts and settings (``flow/*.tcl``,

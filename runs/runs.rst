@@ -215,3 +215,15 @@ Runs
      - 0 router markers after both ECO rounds, 0 deck markers
      - 3 clock buffers added to C2's database
      - c3_compact.rst
+   * - C4 compact derivative: clock ECO round ahead of the hold ECO, final
+       report, GDS and views
+     - 30c555f (development build; views f5039ad)
+     - GDS, views, whole run SIGNOFF PASS; own scripts pass but the stage
+       table (E0 at 68%, in tb/pending)
+     - +8.6 (signoff, SS, func; shift +8.9)
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0 router markers after both ECO rounds, 0 deck markers
+     - 3 clock buffers and 6 hold-ECO cells on C2's routed database
+     - c4_compact.rst

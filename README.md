@@ -36,7 +36,7 @@ the middle. Its placement by unit is in `runs/compact_placed.png` (C2).
 |---|---|---|---|
 | 1.0 | 3972643 | the block as first signed off | R13: `make signoff` and `--release`, SIGNOFF PASS |
 | 1.1 | 200f711 | STATUS.BRANCH by an ECO on 1.0's routed database, and corrected hand-off views | R14: `make signoff` and `--release` for both configurations, SIGNOFF PASS |
-| 1.2 | not yet chosen | the compact derivative (43,954 um2) and the corrections of the 1.1 review | R15 not yet run; development runs C1 to C3 |
+| 1.2 | not yet chosen | the compact derivative (43,954 um2) and the corrections of the 1.1 review | C4 (development build): SIGNOFF PASS for the derivative; R15 not yet recorded |
 
 Releases are named by their commit. doc/release.rst gives each release's views
 with their checksums and its known limitations. The commits after 200f711
@@ -118,12 +118,15 @@ Release 1.2 is in development. Its compact derivative (`dpd_adapter_compact`,
 256.77 x 171.18 um die, 43,954 um2 against the goal of at most 44,000, with
 its own floorplan, reviewed before its first placement (doc/design_review.rst,
 DR-18 to DR-33), and a second ECO round for clock pins over the slew limit at
-TT (doc/physical.rst, Compact derivative). It is **not signed off**: its first
+TT ahead of the hold ECO (doc/physical.rst, Compact derivative). Its first
 whole run (C2) gave SIGNOFF FAIL on one register clock pin (62.0 ps at TT
-against 60) and on a `tb/pending` key. Both were mended for C3, whose whole
-run passed the clock and fault checks and failed hold at FF on one scan path
-by 1.4 ps, since the clock round ran after the hold ECO
-(`runs/c3_compact.rst`). Its release run, R15, has not been made. The
+against 60) and on a `tb/pending` key. C3 buffered the clock pins after the
+hold ECO and missed hold at FF by 1.4 ps on one scan path
+(`runs/c3_compact.rst`). C4 runs the clock round first and the hold ECO after
+it, and its whole run on the development build gave **SIGNOFF PASS**
+(`runs/c4_compact.rst`); the own scripts pass but for the stage table's E0,
+listed in `tb/pending`. Release 1.2 is not yet released: its release run,
+R15, from a fresh checkout of the release commit, has not been recorded. The
 corrections of the 1.1 review have landed: the BRANCH faults are `[[fault]]`
 entries, manifests name a clean commit, and the minimum `rst_n` width is
 given and tested.
@@ -134,11 +137,12 @@ Setup, hold, power and drop rest on the SRAMs' typical-only Liberty (the
 kit's fakeram models, used at every corner with a 10% derate), so they are
 estimates; doc/integration.rst, SRAM views, gives the model.
 
-The last column comes from C2 on the development build at commit baa6cfb
-(`runs/c2_compact.rst`), whose whole run failed; C3 added three clock
-buffers to that database.
+The last column comes from C4 on the development build at commit 30c555f,
+views committed in f5039ad (`runs/c4_compact.rst`), whose whole run gave
+SIGNOFF PASS; the rows of the bench, mutants, coverage, size and the goals are
+the same run's.
 
-| target | limit | release 1.0 (R13) | release 1.1 (R14) | compact derivative (C2) |
+| target | limit | release 1.0 (R13) | release 1.1 (R14) | compact derivative (C4) |
 |---|---|---|---|---|
 | four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 | 27,292 |
 | coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run |
@@ -147,35 +151,33 @@ buffers to that database.
 | size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes | 88,426 synthesized (patched copy); 8 cells added by the ECO | 88,426 synthesized (patched copy) |
 | die area | at most 44,000 um2 (derivative) | 54,196 um2 | 54,196 um2 | 43,954 um2 |
 | lane count | 4 to 8 | 4 (chosen in R01) | 4 | 4 |
-| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift), estimates | +32.3 ps (func), +62.5 ps (shift), estimates | +16.1 ps (func), +12.3 ps (shift), estimates |
-| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS, estimates | +3.9 ps at FF, +12.0 ps at TT, +22.8 ps at SS, estimates | +5.6 ps at FF, +12.6 ps at TT, +19.6 ps at SS, estimates |
+| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift), estimates | +32.3 ps (func), +62.5 ps (shift), estimates | +8.6 ps (func), +8.9 ps (shift), estimates |
+| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS, estimates | +3.9 ps at FF, +12.0 ps at TT, +22.8 ps at SS, estimates | +4.3 ps at FF, +7.7 ps at TT, +16.6 ps at SS, estimates |
 | slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF | the same | worst 0.293 ns at SS, 0.282 at TT, 0.294 at FF |
 | deck markers | none | none | none | none |
 | SLVT share | at most 25% | 1.0% routed | 1.0% | 1.0% |
-| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | 320.1 ps, 43.7 ps | 312.7 ps, 57.4 ps routed |
+| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | 320.1 ps, 43.7 ps | 324.9 ps, 59.0 ps routed |
 | lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | the same | **E0 at 68%, under its floor** (listed in tb/pending); the rest 76% to 92% |
 | fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | at most 23 routed | at most 23 routed |
 | static IR drop | 2% per rail | 0.76% worst rail, estimate | 0.76% worst rail, estimate | 0.82% worst rail, estimate |
-| clock-pin slew | 60 ps | 50.1 ps | 50.1 ps | **62.0 ps** on one pin in C2; three pins buffered in C3, not yet signed off |
+| clock-pin slew | 60 ps | 50.1 ps | 50.1 ps | 45.0 ps (62.0 ps in C2, before the clock round) |
 | bench on the synthesized and final netlists | every run passes | 18 of 18 | 20 of 20 | 20 of 20 |
 | scan shift through every chain | clean | 8 chains clean | 8 chains clean (chain 7 one flop longer) | 8 chains clean |
 | no unknown control output after reset | none | none, RTL and R13 netlist | none, ECO netlist | none |
 
 ## Open
 
-- Release 1.2 is not signed off. The derivative's whole run after the clock
-  ECO round (C3) misses hold at FF by 1.4 ps on one scan path
-  (`u_convert/c16_qq_sum[23]` to `u_convert/c16_ii_carry[23]`/SI), because
-  the clock round runs after the hold ECO. The clock round is to move ahead of
-  the hold ECO. R15, the release run of all three configurations from a fresh
-  checkout, has not been made.
+- Release 1.2 is not released. The derivative passes on the development
+  build (C4), but R15, the release run of all three configurations from a
+  fresh checkout of the release commit (`make signoff`, then `--release`
+  for each), has not been recorded.
 - The derivative's lane stage table has E0 at 68% of the period against the
   floor of 70%, because the sequencer's wires to the Q banks are shorter in
   the smaller die (release 1.0: 72%). No path is padded; the row is in
   `tb/pending`.
 - The ECO stages take 17 to 25 minutes each, and the derivative runs two, since
   the detailed router sweeps the whole block in each pass (doc/physical.rst).
-- Hold at FF is +3.6 ps (1.0), +3.9 ps (1.1) and +5.6 ps (derivative, C2) in
+- Hold at FF is +3.6 ps (1.0), +3.9 ps (1.1) and +4.3 ps (derivative, C4) in
   the block's own sign-off; the chip should time each copy flat with its SPEF
   at FF (doc/integration.rst, Known limitations).
 - The ten bench runs of the patched copy take 50 to 58 s of Verilator time,
@@ -184,7 +186,7 @@ buffers to that database.
 - No mutant of the draw falls in the logic that the ECO adds; the six planted
   BRANCH faults stand in (doc/verification.rst).
 - Whether `signoff run --release` accepts a `tb/pending` row of the project's
-  own has not been tried; R15 will show it.
+  own has not been seen in a run; R15 will show it.
 
 ## Repository
 
@@ -201,7 +203,7 @@ buffers to that database.
 | `eco/` | the ECO of release 1.1: RTL, bench and design.json patches, the cone script and the ECO stage |
 | `doc/` | specification, interface, physical and integration notes, model, test plan, checks, design review |
 | `runs/` | the run table, run records and the layout picture |
-| `views/` | hand-off views of release 1.0, of release 1.1 in `views/eco1/` and of the derivative in `views/compact/` (C3) |
+| `views/` | hand-off views of release 1.0, of release 1.1 in `views/eco1/` and of the derivative in `views/compact/` (C4) |
 
 ## Tools
 
