@@ -36,7 +36,7 @@ the middle. Its placement by unit is in `runs/compact_placed.png` (C2).
 |---|---|---|---|
 | 1.0 | 3972643 | the block as first signed off | R13: `make signoff` and `--release`, SIGNOFF PASS |
 | 1.1 | 200f711 | STATUS.BRANCH by an ECO on 1.0's routed database, and corrected hand-off views | R14: `make signoff` and `--release` for both configurations, SIGNOFF PASS |
-| 1.2 | not yet chosen | the compact derivative (43,954 um2) and the corrections of the 1.1 review | C4 (development build): SIGNOFF PASS for the derivative; R15 not yet recorded |
+| 1.2 | b6ea939 | the compact derivative (43,954 um2) and the corrections of the 1.1 review | R15: `--release` SIGNOFF PASS for all three configurations; `make signoff` fails only on the derivative's stage table (E0 at 68%, in tb/pending) |
 
 Releases are named by their commit. doc/release.rst gives each release's views
 with their checksums and its known limitations. The commits after 200f711
@@ -124,9 +124,11 @@ against 60) and on a `tb/pending` key. C3 buffered the clock pins after the
 hold ECO and missed hold at FF by 1.4 ps on one scan path
 (`runs/c3_compact.rst`). C4 runs the clock round first and the hold ECO after
 it, and its whole run on the development build gave **SIGNOFF PASS**
-(`runs/c4_compact.rst`); the own scripts pass but for the stage table's E0,
-listed in `tb/pending`. Release 1.2 is not yet released: its release run,
-R15, from a fresh checkout of the release commit, has not been recorded. The
+(`runs/c4_compact.rst`). Release 1.2 is b6ea939. Its release run R15, from a
+fresh checkout into an empty build folder, gave SIGNOFF PASS with `--release`
+for all three configurations (`runs/r15_release.rst`); `make signoff` there
+exits with failure only because our stage table finds the derivative's E0 at
+68% against its 70% floor, the row of `tb/pending`. The
 corrections of the 1.1 review have landed: the BRANCH faults are `[[fault]]`
 entries, manifests name a clean commit, and the minimum `rst_n` width is
 given and tested.
@@ -167,10 +169,8 @@ the same run's.
 
 ## Open
 
-- Release 1.2 is not released. The derivative passes on the development
-  build (C4), but R15, the release run of all three configurations from a
-  fresh checkout of the release commit (`make signoff`, then `--release`
-  for each), has not been recorded.
+- `make signoff` fails on the derivative's stage table (below), so release
+  1.2 is signed off by the signoff command but not by every own script.
 - The derivative's lane stage table has E0 at 68% of the period against the
   floor of 70%, because the sequencer's wires to the Q banks are shorter in
   the smaller die (release 1.0: 72%). No path is padded; the row is in
@@ -185,8 +185,6 @@ the same run's.
   about 50 s.
 - No mutant of the draw falls in the logic that the ECO adds; the six planted
   BRANCH faults stand in (doc/verification.rst).
-- Whether `signoff run --release` accepts a `tb/pending` row of the project's
-  own has not been seen in a run; R15 will show it.
 
 ## Repository
 
