@@ -201,12 +201,17 @@ reset-width:
 # SIGN-OFF
 # From the routed databases, in the order that sign-off needs: sign-off's parasitics and the hand-off views built
 # from them (the whole runs compare the committed views with those built), for release 1.0, the ECO of release 1.1
-# and the compact derivative; then the whole signoff runs with --record and the project's own scripts on the three
+# and the compact derivative; then the three whole signoff runs and the project's own scripts on the three
 # databases. Release 1.0 and its ECO run beside the derivative's flow, and the detailed routers take turns
 # (ROUTER_LOCK), since two of them need more memory than the machine has. Two whole runs side by side peaked at
-# 39 GB, so the third runs beside the own scripts. Parasitics, views and the ECO stop their chain when they fail,
+# 39 GB, so release 1.0's and the derivative's run side by side (as R15's release runs did, 65 minutes for all
+# three), and then the ECO's beside the own scripts. Parasitics, views and the ECO stop their chain when they fail,
 # since what follows reads them. The whole runs and the own scripts all run to the end, and the target fails when
 # any of them does.
+# The whole runs write their figures to runs/signoff.csv (--record). A release run, from a fresh clean checkout of
+# the release commit, sets RELEASE=1: the whole runs are then the release runs (--release), which may not record
+# and whose record check compares the figures with the committed runs/signoff.csv. R15 ran both kinds one after the
+# other on one build (6.2 hours); the release kind alone runs the same checks once.
 REPORTS = $(FLOW_WORK)/reports/asap7/dpd_adapter/base
 CHECKS_OUT = build/checks
 OWN_TIMING_CHECKS = clock_report stage_table fanout_table
@@ -217,9 +222,10 @@ ECO1_SIGNOFF_OUT = build/signoff/dpd_adapter_eco1
 COMPACT_SIGNOFF = signoff run signoff/dpd_adapter_compact.toml
 COMPACT_SIGNOFF_OUT = build/signoff/dpd_adapter_compact
 WHOLE_RUN_JOBS = 7
+WHOLE_RUN_MODE = $(if $(RELEASE),--release,--record)
 ROUTER_LOCK = build/router.lock
 
-.PHONY: own-checks signoff-parasitics release-views compact-views
+.PHONY: own-checks own-checks-all signoff-parasitics release-views compact-views
 signoff:
 	$(MAKE) --no-print-directory eco1-copy
 	$(call side_by_side, \
@@ -227,17 +233,23 @@ signoff:
 	    $(MAKE) --no-print-directory compact-views, build/compact_views.log)
 	status=0; \
 	$(call side_by_side, \
-	    $(SIGNOFF) -j $(WHOLE_RUN_JOBS) --record --out $(SIGNOFF_OUT), build/signoff_dpd_adapter.log, \
-	    $(ECO1_SIGNOFF) -j $(WHOLE_RUN_JOBS) --record --out $(ECO1_SIGNOFF_OUT), build/signoff_dpd_adapter_eco1.log) \
-	    || status=1; \
+	    $(SIGNOFF) -j $(WHOLE_RUN_JOBS) $(WHOLE_RUN_MODE) --out $(SIGNOFF_OUT), build/signoff_dpd_adapter.log, \
+	    $(COMPACT_SIGNOFF) -j $(WHOLE_RUN_JOBS) $(WHOLE_RUN_MODE) --out $(COMPACT_SIGNOFF_OUT), \
+	        build/signoff_dpd_adapter_compact.log) || status=1; \
 	$(call side_by_side, \
-	    $(COMPACT_SIGNOFF) -j $(WHOLE_RUN_JOBS) --record --out $(COMPACT_SIGNOFF_OUT), build/signoff_dpd_adapter_compact.log, \
-	    $(MAKE) --no-print-directory own-checks && \
-	    $(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO1_RESULTS) CHECK_REPORTS=$(ECO1_REPORTS) \
-	        CHECKS_OUT=$(ECO1)/checks, build/own_checks.log) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(COMPACT_RESULTS) CHECK_REPORTS=$(COMPACT_REPORTS) \
-	    CHECKS_OUT=$(COMPACT)/checks > build/own_checks_compact.log 2>&1 || status=1; \
-	tail -n 4 build/own_checks_compact.log; \
+	    $(ECO1_SIGNOFF) -j $(WHOLE_RUN_JOBS) $(WHOLE_RUN_MODE) --out $(ECO1_SIGNOFF_OUT), build/signoff_dpd_adapter_eco1.log, \
+	    $(MAKE) -s --no-print-directory own-checks-all, build/own_checks.log) || status=1; \
+	cat build/own_checks.log; \
+	exit $$status
+
+# The own scripts on the three routed databases, one after the other; all run, and the target fails when any fails.
+own-checks-all:
+	status=0; \
+	echo "own scripts, release 1.0:"; $(MAKE) --no-print-directory own-checks || status=1; \
+	echo "own scripts, ECO of release 1.1:"; $(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO1_RESULTS) \
+	    CHECK_REPORTS=$(ECO1_REPORTS) CHECKS_OUT=$(ECO1)/checks || status=1; \
+	echo "own scripts, compact derivative:"; $(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(COMPACT_RESULTS) \
+	    CHECK_REPORTS=$(COMPACT_REPORTS) CHECKS_OUT=$(COMPACT)/checks || status=1; \
 	exit $$status
 
 release-views: final

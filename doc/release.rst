@@ -320,15 +320,27 @@ corrections of the review of release 1.1. Releases 1.0 and 1.1 are unchanged:
 ``make signoff`` still rebuilds release 1.0's routed database and the ECO of
 release 1.1, and signs both off beside the derivative.
 
-Its release run, R15, has not been made yet. It is to check out the release
-commit afresh into an empty build folder, run ``make signoff`` as its only
-command, then ``signoff run --release`` for the three configurations, and
-``.ci/run`` with an empty HOME on the same commit. Until then the derivative's
-figures come from the development runs C1 to C4 (``runs/``). C4 gave SIGNOFF
-PASS for ``dpd_adapter_compact`` on the development build
-(``runs/c4_compact.rst``): setup +8.6 ps at SS, hold +4.3 ps at FF, clock-pin
-slew 45.0 ps at TT, 324.9 ps of insertion and 59.0 ps of skew at SS, static
-drop 0.82%.
+Its release run, R15 (``runs/r15_release.rst``), checked out ``b6ea939``
+afresh into an empty build folder, ran ``make signoff`` as its only command,
+then ``signoff run --release`` for the three configurations on the same
+build, and ``.ci/run`` with an empty HOME on the same commit:
+
+- ``make signoff`` (303.7 minutes): SIGNOFF PASS for all three whole runs,
+  release 1.0's routed database with SHA-256 7843503c… as before, the
+  derivative's database byte for byte C4's; every own script passed on all
+  three databases except the derivative's stage table (E0 at 68%), so the
+  command exited 2.
+- ``--release`` (65 minutes for the three): SIGNOFF PASS for
+  ``dpd_adapter``, ``dpd_adapter_compact`` and ``dpd_adapter_eco1``, record
+  18 of 18 each.
+- ``.ci/run``: passed in 1,099 s.
+
+The derivative's figures are C4's, which R15 repeated (``runs/c4_compact.rst``):
+setup +8.6 ps at SS, hold +4.3 ps at FF, clock-pin slew 45.0 ps at TT,
+324.9 ps of insertion and 59.0 ps of skew at SS, static drop 0.82%.
+
+R15 took 6.2 hours in all, over the six hours in which a release run has to
+land. Release 1.2.1 (below) changes only the procedure.
 
 What changed since release 1.1
 ------------------------------
@@ -350,8 +362,9 @@ What changed since release 1.1
 - The six STATUS.BRANCH faults are ``[[fault]]`` entries of both
   configurations of release 1.1's function, so every whole run replays them.
 - A hand-off manifest gives its commit and whether the checkout was clean,
-  and ``make handoff-views`` refuses one that was not. ``views/MANIFEST`` and
-  ``views/eco1/MANIFEST`` are R14's.
+  and ``make handoff-views`` refuses one that was not. The manifests of
+  ``views/``, ``views/eco1/`` and ``views/compact/`` are R15's and name
+  ``b6ea939`` from its clean checkout.
 - ``rst_n`` must be low for one ``pclk`` period plus one ``clk`` period
   (10.943 ns), which closes DR-17. The interface specification, the
   specification and the integration notes give it.
@@ -369,3 +382,28 @@ Known limitations of the derivative:
 What did not change: ``rtl/``, ``tb/``, ``constraints/``, ``design.json``,
 ``eco/`` and release 1.0's flow scripts and settings (``flow/*.tcl``,
 ``flow/config.mk``). The Makefile's stage keys of release 1.0 are unchanged.
+
+Release 1.2.1
+=============
+
+Release 1.2.1 has release 1.2's databases, views and figures, and changes
+only how ``make signoff`` runs its whole runs, so that a release run lands
+within six hours:
+
+- ``make signoff RELEASE=1`` runs the three whole runs with ``--release`` in
+  place of ``--record``. The signoff command refuses ``--record`` in a release
+  run, and the release run's record check compares its figures with the
+  committed ``runs/signoff.csv``, so one whole run a configuration does what
+  R15 did with two. Without ``RELEASE`` the whole runs record, as before.
+- The whole runs of release 1.0 and of the derivative run side by side, as
+  R15's release runs did (65 minutes for all three), and then the ECO's
+  beside the own scripts on all three databases (``make own-checks-all``),
+  in place of 1.0's and the ECO's side by side, then the derivative's.
+
+Nothing that a database, a view or a check is built from changed: the
+stage keys and the thread counts are release 1.2's.
+
+Its release run, R16, is to check out the release commit afresh into an
+empty build folder and run ``make signoff RELEASE=1`` as its only command,
+with ``.ci/run`` and an empty HOME on the same commit beside its first
+stages.

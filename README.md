@@ -218,6 +218,7 @@ module; and Python 3 with pytest, which `.ci/run` installs.
     make eco1        # the ECO of release 1.1 on the routed database, into build/eco1
     make compact-final   # the compact derivative to GDS, into build/compact (any flow target: compact-TARGET)
     make signoff     # all three configurations to GDS, sign-off with the hand-off views, and the own scripts
+    make signoff RELEASE=1   # the same from a fresh clean checkout, with the release runs as its whole runs
 
 `make ci` runs the model's tests, the idle core reset of minimum width (`make
 reset-width`), `signoff run signoff/dpd_adapter.toml --only
@@ -234,31 +235,26 @@ took 15.1 minutes in a fresh checkout of 200f711 (R14), beside the first
 stages of `make signoff`.
 
 `make signoff` is the one command from a fresh checkout and an empty build
-folder to the sign-off verdict of all three configurations. Since release 1.2
-it builds the compact derivative beside release 1.0 and its ECO, lets the
-detailed routers take turns (two need more memory than the machine has), runs
-the whole runs of 1.0 and 1.1 side by side and the derivative's beside the own
-scripts, and runs the own scripts on all three databases. It has not yet been
-run in that form; R14's figures below are for the two releases before it. It runs every stage of
-release 1.0, its hold ECO included, on 12 threads (`NUM_CORES`, pinned so that
-runs repeat), then sign-off's extraction alone (`signoff run --only
-parasitics`, into `build/signoff_spef`) and `make handoff` from those
-parasitics, which writes the views into `build/handoff` and checks them. It
-then makes release 1.1: the patched copy and its synthesis, the ECO stage
-(`make eco1`), its extraction and its views in `build/eco1`. The two whole
-`signoff run`s with `--record` follow side by side (`-j 7` each, into
-`build/signoff/dpd_adapter` and `build/signoff/dpd_adapter_eco1`), and then
-the project's own scripts on both routed databases (`make own-checks`,
-`doc/checks.rst`). It stops when an extraction, the views or the ECO fail,
-and fails when a whole run or the own scripts do. Each stage is redone only
-when the content of its inputs changes. A flat run needs about 36 GB in
-detailed routing and in both ECO stages; nothing else large should share the
-machine then. In R14 it took 2 hours 50 minutes in all: 83 minutes to
-release 1.0's final database (30.6 of them in detailed routing and 18.6 in
-its hold ECO), 4 for its extraction and views, 27 for the patched copy's
-synthesis, the ECO stage and its final report, 4 for the ECO's extraction
-and views, 41 for the two whole runs side by side and 11 for the own scripts
-(runs/r14_release.rst).
+folder to the sign-off verdict of all three configurations. It builds the
+compact derivative (on 8 threads) beside release 1.0 and its ECO (on 12),
+and lets the detailed routers take turns, since two need more memory than
+the machine has (about 36 GB each, in detailed routing and in every ECO
+stage). For each configuration it runs sign-off's extraction alone (`signoff
+run --only parasitics`) and `make handoff` from those parasitics, which
+writes the views and checks them; release 1.1 is the patched copy, its
+synthesis and the ECO stage (`make eco1`) in `build/eco1`, the derivative
+is in `build/compact`. It stops when an extraction, the views or an ECO
+fail. Then the whole `signoff run`s of release 1.0 and of the derivative run
+side by side (`-j 7` each), and the ECO's beside the project's own scripts
+on all three routed databases (`make own-checks-all`, `doc/checks.rst`). It
+fails when a whole run or an own script does. The whole runs write
+`runs/signoff.csv` (`--record`); with `RELEASE=1`, for a release run from a
+clean checkout, they are the release runs (`--release`), which compare
+their figures with the committed record. Each stage is redone only when the
+content of its inputs changes. In R15 (release 1.2, whole runs with
+`--record`, then the release runs by hand) `make signoff` took 303.7
+minutes: the build and views to minute 209, the whole runs and own scripts
+after (runs/r15_release.rst).
 
 To rebuild a release, check out its commit into an empty build folder and run
 `make signoff`: release 1.0 is 3972643 and release 1.1 is 200f711. Release
