@@ -362,9 +362,9 @@ What changed since release 1.1
 - The six STATUS.BRANCH faults are ``[[fault]]`` entries of both
   configurations of release 1.1's function, so every whole run replays them.
 - A hand-off manifest gives its commit and whether the checkout was clean,
-  and ``make handoff-views`` refuses one that was not. The manifests of
-  ``views/``, ``views/eco1/`` and ``views/compact/`` are R15's and name
-  ``b6ea939`` from its clean checkout.
+  and ``make handoff-views`` refuses one that was not. R15's manifests of
+  ``views/``, ``views/eco1/`` and ``views/compact/`` named ``b6ea939`` from
+  its clean checkout (committed in a8fedb6); R16's replaced them.
 - ``rst_n`` must be low for one ``pclk`` period plus one ``clk`` period
   (10.943 ns), which closes DR-17. The interface specification, the
   specification and the integration notes give it.
@@ -403,7 +403,24 @@ within six hours:
 Nothing that a database, a view or a check is built from changed: the
 stage keys and the thread counts are release 1.2's.
 
-Its release run, R16, is to check out the release commit afresh into an
-empty build folder and run ``make signoff RELEASE=1`` as its only command,
-with ``.ci/run`` and an empty HOME on the same commit beside its first
-stages.
+Its release run, R16 (``runs/r16_release.rst``), checked out ``4e31b05``
+afresh into an empty build folder and ran ``make signoff RELEASE=1`` as its
+only command, with ``.ci/run`` and an empty HOME on the same commit beside
+its first stages:
+
+- ``make signoff RELEASE=1`` (303.2 minutes, 5.1 hours): SIGNOFF PASS
+  with ``--release`` for ``dpd_adapter``, ``dpd_adapter_compact`` and
+  ``dpd_adapter_eco1``, record 18 of 18 each. Release 1.0's database has
+  SHA-256 7843503c… and the derivative's 9fc44822… as in R15, and every view
+  equals the committed one. Every own script passed on all three databases
+  except the derivative's stage table (E0 at 68%), so the command exited
+  2.
+- The lock check was not applicable inside the three whole runs, since the
+  clone stood where the signoff command finds no locked files; ``signoff run
+  --only lock`` on the same commit passed for all three configurations.
+- ``.ci/run``: passed in 911 s.
+
+The hand-off manifests of ``views/``, ``views/eco1/`` and ``views/compact/``
+are R16's and name ``4e31b05`` from its clean checkout.
+
+Known limitations: release 1.2's.

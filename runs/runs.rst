@@ -227,3 +227,28 @@ Runs
      - 0 router markers after both ECO rounds, 0 deck markers
      - 3 clock buffers and 6 hold-ECO cells on C2's routed database
      - c4_compact.rst
+   * - R15 release run of release 1.2: make signoff from a fresh checkout
+       (three configurations), then --release for the three
+     - b6ea939 (release 1.2)
+     - GDS of the three configurations, make signoff (three SIGNOFF PASS;
+       exit 2 on the derivative's stage table) and signoff run --release
+       for the three (SIGNOFF PASS)
+     - +32.3 (1.0), +8.6 (derivative) (signoff, SS)
+     - 0.0
+     - +3.6 (FF, 1.0), +3.9 (ECO), +4.3 (derivative)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 1.0's database bit for bit; the derivative's C4's bit for bit
+     - r15_release.rst
+   * - R16 release run of release 1.2.1: make signoff RELEASE=1 from a fresh
+       checkout (three configurations, release runs as the whole runs)
+     - 4e31b05 (release 1.2.1)
+     - GDS of the three configurations, three release runs (SIGNOFF PASS;
+       lock in a run of its own); exit 2 on the derivative's stage table
+     - +32.3 (1.0), +8.6 (derivative) (signoff, SS)
+     - 0.0
+     - +3.6 (FF, 1.0), +3.9 (ECO), +4.3 (derivative)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 1.0's database and the derivative's bit for bit as in R15
+     - r16_release.rst

@@ -36,12 +36,13 @@ the middle. Its placement by unit is in `runs/compact_placed.png` (C2).
 |---|---|---|---|
 | 1.0 | 3972643 | the block as first signed off | R13: `make signoff` and `--release`, SIGNOFF PASS |
 | 1.1 | 200f711 | STATUS.BRANCH by an ECO on 1.0's routed database, and corrected hand-off views | R14: `make signoff` and `--release` for both configurations, SIGNOFF PASS |
-| 1.2 | b6ea939 | the compact derivative (43,954 um2) and the corrections of the 1.1 review | R15: `--release` SIGNOFF PASS for all three configurations; `make signoff` fails only on the derivative's stage table (E0 at 68%, in tb/pending) |
+| 1.2 | b6ea939 | the compact derivative (43,954 um2) and the corrections of the 1.1 review | R15: `--release` SIGNOFF PASS for all three configurations; `make signoff` fails only on the derivative's stage table (E0 at 68%, in tb/pending); 6.2 hours in all |
+| 1.2.1 | 4e31b05 | release 1.2's databases and views; the release run is one command, `make signoff RELEASE=1` | R16: SIGNOFF PASS for all three configurations with `--release` inside `make signoff`, which fails only on the same stage table; 5.1 hours |
 
 Releases are named by their commit. doc/release.rst gives each release's views
-with their checksums and its known limitations. The commits after 200f711
-change only this README, the release note, the integration notes' figures and
-the run records in `runs/`.
+with their checksums and its known limitations. The commits after 4e31b05
+change only this README, the release note, the hand-off manifests and the run
+records in `runs/`.
 
 Release 1.0 is commit 3972643. R13, its release run (`runs/r13_release.rst`),
 checked out 3972643 afresh, linked `build/` to an empty folder and ran `make
@@ -113,8 +114,8 @@ hand-off views, and for 1.1 the frozen layout of 1.0 and the ECO's goals. Our
 own scripts pass on both databases. What stays open is written under Open
 below, and the open items that a check measures are the rows of `tb/pending`.
 
-Release 1.2 is in development. Its compact derivative (`dpd_adapter_compact`,
-`signoff/dpd_adapter_compact.toml`) is release 1.1's function in a
+Release 1.2 (b6ea939) adds the compact derivative (`dpd_adapter_compact`,
+`signoff/dpd_adapter_compact.toml`): release 1.1's function in a
 256.77 x 171.18 um die, 43,954 um2 against the goal of at most 44,000, with
 its own floorplan, reviewed before its first placement (doc/design_review.rst,
 DR-18 to DR-33), and a second ECO round for clock pins over the slew limit at
@@ -124,14 +125,24 @@ against 60) and on a `tb/pending` key. C3 buffered the clock pins after the
 hold ECO and missed hold at FF by 1.4 ps on one scan path
 (`runs/c3_compact.rst`). C4 runs the clock round first and the hold ECO after
 it, and its whole run on the development build gave **SIGNOFF PASS**
-(`runs/c4_compact.rst`). Release 1.2 is b6ea939. Its release run R15, from a
-fresh checkout into an empty build folder, gave SIGNOFF PASS with `--release`
-for all three configurations (`runs/r15_release.rst`); `make signoff` there
-exits with failure only because our stage table finds the derivative's E0 at
-68% against its 70% floor, the row of `tb/pending`. The
-corrections of the 1.1 review have landed: the BRANCH faults are `[[fault]]`
-entries, manifests name a clean commit, and the minimum `rst_n` width is
-given and tested.
+(`runs/c4_compact.rst`). Release 1.2's release run R15, from a fresh checkout
+into an empty build folder, gave SIGNOFF PASS with `--release` for all three
+configurations (`runs/r15_release.rst`), but `make signoff` and the release
+runs after it took 6.2 hours, over the six in which a release run has to
+land. The corrections of the 1.1 review have landed: the BRANCH faults are
+`[[fault]]` entries, manifests name a clean commit, and the minimum `rst_n`
+width is given and tested.
+
+Release 1.2.1 (4e31b05) has release 1.2's databases and views and changes
+only the procedure: `make signoff RELEASE=1` runs the whole runs as release
+runs, so each configuration's checks run once. Its release run R16
+(`runs/r16_release.rst`) gave **SIGNOFF PASS** with `--release` for all
+three configurations inside that one command, in 5.1 hours, and rebuilt
+release 1.0's and the derivative's databases bit for bit. In both R15 and
+R16, `make signoff` exits with failure only because our stage table finds the
+derivative's E0 at 68% against its 70% floor, the row of `tb/pending`. In
+R16 the signoff command's lock check ran in a run of its own (`--only lock`,
+passed), since the release clone stood where it finds no locked files.
 
 Every figure below comes from R13 on release 1.0's commit 3972643, the
 release 1.1 column from R14 on release 1.1's commit 200f711.
@@ -142,7 +153,8 @@ estimates; doc/integration.rst, SRAM views, gives the model.
 The last column comes from C4 on the development build at commit 30c555f,
 views committed in f5039ad (`runs/c4_compact.rst`), whose whole run gave
 SIGNOFF PASS; the rows of the bench, mutants, coverage, size and the goals are
-the same run's.
+the same run's. R15 and R16 rebuilt C4's database bit for bit, and their
+release runs repeated its figures within the record's 2%.
 
 | target | limit | release 1.0 (R13) | release 1.1 (R14) | compact derivative (C4) |
 |---|---|---|---|---|
@@ -169,8 +181,9 @@ the same run's.
 
 ## Open
 
-- `make signoff` fails on the derivative's stage table (below), so release
-  1.2 is signed off by the signoff command but not by every own script.
+- `make signoff` fails on the derivative's stage table (below), so releases
+  1.2 and 1.2.1 are signed off by the signoff command but not by every own
+  script.
 - The derivative's lane stage table has E0 at 68% of the period against the
   floor of 70%, because the sequencer's wires to the Q banks are shorter in
   the smaller die (release 1.0: 72%). No path is padded; the row is in
