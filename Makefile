@@ -13,6 +13,8 @@ FLOORPLAN_CHECK ?= --config flow/config.mk
 # hold ECO; the derivative's hold ECO (HOLD_ECO) then starts from the clock round's database.
 CLOCK_ECO ?=
 HOLD_ECO ?= flow/eco.tcl
+# The clock tree hooks' sources, which enter the tree stage's key. The low-power derivative patches them.
+CLOCK_HOOKS ?= flow/clock_trunk.tcl flow/clock_leaves.tcl
 
 export TMPDIR = /tmp
 MAKEOVERRIDES =
@@ -43,7 +45,7 @@ SYNTH_KEY := $(call key,$(RTL_FILES),$(RTL_FILES),DESIGN MACROS SYNTHESIS)
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(FLOW_ARGS),flow/flow.sdc constraints/func.sdc $(FLOORPLAN_HOOKS),TIMING FLOORPLAN)
 GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl,PLACEMENT)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/supplies.tcl,PLACEMENT)
-CTS_KEY := $(call key,$(PLACE_KEY),flow/clock_trunk.tcl flow/clock_leaves.tcl flow/flow.sdc constraints/func.sdc,CLOCK_TREE)
+CTS_KEY := $(call key,$(PLACE_KEY),$(CLOCK_HOOKS) flow/flow.sdc constraints/func.sdc,CLOCK_TREE)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/supplies.tcl,ROUTING)
 ECO_KEY := $(call key,$(ROUTE_KEY) $(ECO_HOLD_PIN),flow/eco.tcl $(CLOCK_ECO) $(filter-out flow/eco.tcl,$(HOLD_ECO)),ECO)
 FINAL_KEY := $(call key,$(ECO_KEY),flow/layer_rc.tcl,REPORTS)
@@ -152,14 +154,18 @@ ci-flow: global_place
 
 # TESTS
 # The test command: model tests, the signoff command's function checks of release 1.0 and of the ECO's patched copy,
-# and, for release 1.0 and the compact derivative, the flow through global placement with its own checks and the
-# early constraint check, and the idle core reset of minimum width. The six branches run side by side.
+# the bench on the low-power derivative's copy, and, for release 1.0 and both derivatives, the flow through global
+# placement with its own checks and the early constraint check; then the idle core reset of minimum width, the count
+# of each macro's clock pulses against its chip enable and the SRAM models' guard behind a gate. The branches run side
+# by side.
 CI_OUT = build/ci
 SIGNOFF = signoff run signoff/dpd_adapter.toml
 
-.PHONY: ci ci-model ci-function ci-function-eco1 ci-early ci-early-compact ci-reset-width test signoff
+.PHONY: ci ci-model ci-function ci-function-eco1 ci-function-lp ci-early ci-early-compact ci-early-lp ci-reset-width \
+	ci-macro-clock-pulses ci-sram-guard test signoff
 ci:
-	$(MAKE) --no-print-directory -j6 ci-model ci-function ci-function-eco1 ci-early ci-early-compact ci-reset-width
+	$(MAKE) --no-print-directory -j9 ci-model ci-function ci-function-eco1 ci-function-lp ci-early ci-early-compact \
+	    ci-early-lp ci-reset-width ci-macro-clock-pulses ci-sram-guard
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
@@ -182,6 +188,23 @@ ci-early-compact: eco1-copy
 ci-reset-width: eco1-copy
 	$(MAKE) --no-print-directory reset-width
 
+# The low-power derivative's mutants and coverage run only in its whole sign-off run.
+ci-function-lp:
+	$(MAKE) --no-print-directory lp-copy
+	$(LP_SIGNOFF) --only lock,design,bench -j 2 --out $(CI_OUT)/function_lp
+
+ci-early-lp:
+	$(MAKE) --no-print-directory lp-ci-flow
+	$(LP_SIGNOFF) --early $(LP_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early_lp
+
+ci-macro-clock-pulses:
+	$(MAKE) --no-print-directory lp-copy
+	$(MAKE) --no-print-directory macro-clock-pulses
+
+ci-sram-guard:
+	$(MAKE) --no-print-directory lp-copy
+	$(MAKE) --no-print-directory sram-guard
+
 test: ci-model ci-function ci-function-eco1
 
 # An idle core reset of the minimum width at the worst phase against pclk, after two shorter ones, on the patched
@@ -198,20 +221,93 @@ reset-width:
 	    rtl/models/*.sv $(ECO1)/rtl/*.sv > $(RESET_WIDTH_OUT)/build.log 2>&1 || (tail -n 5 $(RESET_WIDTH_OUT)/build.log; exit 1)
 	$(RESET_WIDTH_OUT)/reset_width +verilator+quiet $(RESET_WIDTH_ARGS)
 
+# MACRO CLOCK PULSES
+# The low-power derivative's SRAM clock gates on the workload, through a checker bound into each SRAM wrapper. A gate
+# held open changes no output, so the bench alone cannot see it. The run fails unless the bench passes and the
+# checker's summary, which must be the last line, says PASS. MACRO_CLOCK_FAULT=PATCH applies a patch to a copy of
+# the derivative's RTL and bench in the build folder and checks that instead.
+MACRO_CLOCK_OUT = build/macro_clock_pulses
+MACRO_CLOCK_FAULT ?=
+MACRO_CLOCK_SOURCE = $(if $(MACRO_CLOCK_FAULT),$(MACRO_CLOCK_OUT)/lp,$(LP))
+
+.PHONY: macro-clock-pulses
+macro-clock-pulses:
+	test -d $(LP)/rtl || $(MAKE) --no-print-directory lp-copy
+	rm -rf $(MACRO_CLOCK_OUT)/lp $(MACRO_CLOCK_OUT)/report.txt
+	mkdir -p $(MACRO_CLOCK_OUT)
+	$(if $(MACRO_CLOCK_FAULT),mkdir $(MACRO_CLOCK_OUT)/lp && cp -r $(LP)/rtl $(LP)/tb $(MACRO_CLOCK_OUT)/lp/)
+	$(if $(MACRO_CLOCK_FAULT),patch -s -p1 -d $(MACRO_CLOCK_OUT)/lp < $(MACRO_CLOCK_FAULT))
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	    --x-initial unique --x-assign unique --top-module dpd_adapter_tb -Mdir $(MACRO_CLOCK_OUT)/obj -o bench \
+	    $(MACRO_CLOCK_SOURCE)/tb/dpd_adapter_tb.sv $(MACRO_CLOCK_SOURCE)/rtl/*.sv $(MACRO_CLOCK_SOURCE)/rtl/models/*.sv \
+	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/macro_clock_check.sv \
+	    > $(MACRO_CLOCK_OUT)/build.log 2>&1 || (tail -n 5 $(MACRO_CLOCK_OUT)/build.log; exit 1)
+	timeout 600 $(MACRO_CLOCK_OUT)/obj/bench +verilator+quiet +verilator+seed+1 +test=workload +period_ns=0.943 \
+	    > $(MACRO_CLOCK_OUT)/report.txt 2>&1; \
+	status=$$?; \
+	grep '^BENCH\|^macro clock\|^MACRO CLOCK' $(MACRO_CLOCK_OUT)/report.txt; \
+	[ $$status = 0 ] || { echo "the bench exited with status $$status"; exit 1; }; \
+	grep -q '^BENCH PASS$$' $(MACRO_CLOCK_OUT)/report.txt || { echo "the bench did not pass"; exit 1; }; \
+	tail -n 1 $(MACRO_CLOCK_OUT)/report.txt | grep -q '^MACRO CLOCK PASS ' || \
+	    { echo "the report does not end in MACRO CLOCK PASS"; exit 1; }
+
+# SRAM MODEL GUARD
+# The low-power derivative's SRAM wrappers with their macro models, in Icarus and in Verilator. Behind the clock
+# gate a cycle with ce low brings the macro no edge, and the read data sampled one cycle late must be unknown
+# (in Verilator, another word). Each simulator's report must end in SRAM GUARD PASS. SRAM_GUARD_MODELS=DIR takes
+# the macro models from DIR, and the frozen models (rtl/models) must fail.
+SRAM_GUARD_OUT = build/sram_guard
+SRAM_GUARD_MODELS ?= $(LP)/rtl/models
+SRAM_GUARD_SOURCES = tests/sram_guard_tb.sv $(addprefix $(LP)/rtl/,sram_64x256.sv sram_256x256.sv sram_256x64.sv \
+    clock_gate.sv) $(SRAM_GUARD_MODELS)/*.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: sram-guard
+sram-guard:
+	test -d $(LP)/rtl || $(MAKE) --no-print-directory lp-copy
+	rm -rf $(SRAM_GUARD_OUT)
+	mkdir -p $(SRAM_GUARD_OUT)
+	iverilog -g2012 -s sram_guard_tb -o $(SRAM_GUARD_OUT)/icarus.vvp $(SRAM_GUARD_SOURCES) \
+	    > $(SRAM_GUARD_OUT)/icarus_build.log 2>&1 && \
+	    timeout 60 vvp -n $(SRAM_GUARD_OUT)/icarus.vvp > $(SRAM_GUARD_OUT)/icarus.txt 2>&1; \
+	    echo $$? > $(SRAM_GUARD_OUT)/icarus.status
+	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	    --x-initial unique --x-assign unique --top-module sram_guard_tb -Mdir $(SRAM_GUARD_OUT)/obj -o bench \
+	    $(SRAM_GUARD_SOURCES) > $(SRAM_GUARD_OUT)/verilator_build.log 2>&1 && \
+	    timeout 60 $(SRAM_GUARD_OUT)/obj/bench +verilator+quiet +verilator+seed+1 > $(SRAM_GUARD_OUT)/verilator.txt 2>&1; \
+	    echo $$? > $(SRAM_GUARD_OUT)/verilator.status
+	status=0; \
+	for simulator in icarus verilator; do \
+	    report=$(SRAM_GUARD_OUT)/$$simulator.txt; \
+	    if [ ! -f $$report ]; then \
+	        tail -n 5 $(SRAM_GUARD_OUT)/$${simulator}_build.log; echo "$$simulator: the build failed"; status=1; continue; \
+	    fi; \
+	    grep '^sram guard: ERROR\| [1-9][0-9]* failures$$\|FAIL' $$report | sed "s/^/$$simulator: /"; \
+	    if [ "$$(cat $(SRAM_GUARD_OUT)/$$simulator.status)" != 0 ]; then \
+	        echo "$$simulator: exit status $$(cat $(SRAM_GUARD_OUT)/$$simulator.status)"; status=1; \
+	    fi; \
+	    if [ "$$(tail -n 1 $$report)" != "SRAM GUARD PASS" ]; then \
+	        echo "$$simulator: the report does not end in SRAM GUARD PASS"; status=1; \
+	    else \
+	        echo "$$simulator: SRAM GUARD PASS"; \
+	    fi; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
-# From the routed databases, in the order that sign-off needs: sign-off's parasitics and the hand-off views built
-# from them (the whole runs compare the committed views with those built), for release 1.0, the ECO of release 1.1
-# and the compact derivative; then the three whole signoff runs and the project's own scripts on the three
-# databases. Release 1.0 and its ECO run beside the derivative's flow, and the detailed routers take turns
-# (ROUTER_LOCK), since two of them need more memory than the machine has. Two whole runs side by side peaked at
-# 39 GB, so release 1.0's and the derivative's run side by side (as R15's release runs did, 65 minutes for all
-# three), and then the ECO's beside the own scripts. Parasitics, views and the ECO stop their chain when they fail,
-# since what follows reads them. The whole runs and the own scripts all run to the end, and the target fails when
-# any of them does.
+# make signoff signs off the configurations in CONFIGS, by default those that the current release changes, and shows
+# for every other configuration that its stage keys and sign-off files are those of its last release run
+# (runs/release_keys.txt). A configuration whose inputs differ fails the target by name, and make signoff
+# CONFIGS="..." rebuilds any set. For each configuration in CONFIGS, views-NAME runs its flow to GDS, sign-off's
+# parasitics and the hand-off views built from them (the whole runs compare the committed views with those built);
+# whole-NAME then runs the signoff command on it, and own-NAME the project's own scripts on its routed database.
+# Two of these run side by side (make -j2): a flow takes eight or twelve threads and a whole run seven, the detailed
+# routers take turns (ROUTER_LOCK), since two of them need more memory than the machine has, and two whole runs side
+# by side peaked at 39 GB of 48. Views stop their configuration's chain when they fail, since what follows reads
+# them; every whole run and own script runs to the end (make -k), and the target fails when any of them does.
 # The whole runs write their figures to runs/signoff.csv (--record). A release run, from a fresh clean checkout of
-# the release commit, sets RELEASE=1: the whole runs are then the release runs (--release), which may not record
-# and whose record check compares the figures with the committed runs/signoff.csv. R15 ran both kinds one after the
-# other on one build (6.2 hours); the release kind alone runs the same checks once.
+# the release commit where the signoff command finds the locked files, sets RELEASE=1: the whole runs are then the
+# release runs (--release), which may not record and whose record check compares the figures with the committed
+# runs/signoff.csv.
 REPORTS = $(FLOW_WORK)/reports/asap7/dpd_adapter/base
 CHECKS_OUT = build/checks
 OWN_TIMING_CHECKS = clock_report stage_table fanout_table
@@ -221,52 +317,136 @@ ECO1_SIGNOFF = signoff run signoff/dpd_adapter_eco1.toml
 ECO1_SIGNOFF_OUT = build/signoff/dpd_adapter_eco1
 COMPACT_SIGNOFF = signoff run signoff/dpd_adapter_compact.toml
 COMPACT_SIGNOFF_OUT = build/signoff/dpd_adapter_compact
+LP_SIGNOFF = signoff run signoff/dpd_adapter_lp.toml
 WHOLE_RUN_JOBS = 7
 WHOLE_RUN_MODE = $(if $(RELEASE),--release,--record)
 ROUTER_LOCK = build/router.lock
+RELEASE_CONFIGS = dpd_adapter dpd_adapter_eco1 dpd_adapter_compact dpd_adapter_lp
+CONFIGS ?= dpd_adapter_lp
+RELEASE_KEYS = runs/release_keys.txt
 
-.PHONY: own-checks own-checks-all signoff-parasitics release-views compact-views
+.PHONY: own-checks own-checks-all signoff-parasitics release-views compact-views lp-views release-keys \
+	release-keys-check release-keys-record
 signoff:
+	$(if $(filter-out $(RELEASE_CONFIGS),$(CONFIGS)),@echo "unknown configuration: $(filter-out $(RELEASE_CONFIGS),$(CONFIGS))"; exit 1)
 	$(MAKE) --no-print-directory eco1-copy
-	$(call side_by_side, \
-	    $(MAKE) --no-print-directory release-views, build/release_views.log, \
-	    $(MAKE) --no-print-directory compact-views, build/compact_views.log)
+	$(MAKE) --no-print-directory lp-copy
 	status=0; \
-	$(call side_by_side, \
-	    $(SIGNOFF) -j $(WHOLE_RUN_JOBS) $(WHOLE_RUN_MODE) --out $(SIGNOFF_OUT), build/signoff_dpd_adapter.log, \
-	    $(COMPACT_SIGNOFF) -j $(WHOLE_RUN_JOBS) $(WHOLE_RUN_MODE) --out $(COMPACT_SIGNOFF_OUT), \
-	        build/signoff_dpd_adapter_compact.log) || status=1; \
-	$(call side_by_side, \
-	    $(ECO1_SIGNOFF) -j $(WHOLE_RUN_JOBS) $(WHOLE_RUN_MODE) --out $(ECO1_SIGNOFF_OUT), build/signoff_dpd_adapter_eco1.log, \
-	    $(MAKE) -s --no-print-directory own-checks-all, build/own_checks.log) || status=1; \
-	cat build/own_checks.log; \
+	$(MAKE) -s --no-print-directory release-keys-check || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix whole-,$(CONFIGS)) $(addprefix own-,$(CONFIGS)) || status=1; \
+	for config in $(CONFIGS); do tail -n 1 build/signoff_$$config.log build/own_checks_$$config.log; done; \
 	exit $$status
 
-# The own scripts on the three routed databases, one after the other; all run, and the target fails when any fails.
-own-checks-all:
-	status=0; \
-	echo "own scripts, release 1.0:"; $(MAKE) --no-print-directory own-checks || status=1; \
-	echo "own scripts, ECO of release 1.1:"; $(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO1_RESULTS) \
-	    CHECK_REPORTS=$(ECO1_REPORTS) CHECKS_OUT=$(ECO1)/checks || status=1; \
-	echo "own scripts, compact derivative:"; $(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(COMPACT_RESULTS) \
-	    CHECK_REPORTS=$(COMPACT_REPORTS) CHECKS_OUT=$(COMPACT)/checks || status=1; \
-	exit $$status
-
-release-views: final
+# VIEWS
+views-dpd_adapter:
+	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory signoff-parasitics
 	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=$(PARASITICS_OUT)/parasitics \
 	    HANDOFF_RUN='make signoff, final stage key $(FINAL_KEY)'
+
+# The ECO starts from release 1.0's database, so it waits for release 1.0's views when both are signed off.
+views-dpd_adapter_eco1: $(if $(filter dpd_adapter,$(CONFIGS)),views-dpd_adapter)
 	$(MAKE) --no-print-directory eco1
 	$(MAKE) --no-print-directory signoff-parasitics SIGNOFF='$(ECO1_SIGNOFF)' PARASITICS_OUT=$(ECO1)/signoff_spef
 	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(ECO1)/handoff HANDOFF_ODB=$(ECO1_RESULTS)/6_final.odb \
 	    HANDOFF_PARASITICS=$(ECO1)/signoff_spef/parasitics HANDOFF_CHECKS=$(ECO1)/checks \
 	    HANDOFF_RUN='make signoff, ECO stage key $(ECO1_KEY)'
 
+views-dpd_adapter_compact: compact-views
+
+views-dpd_adapter_lp: lp-views
+
+release-views: views-dpd_adapter views-dpd_adapter_eco1
+
 compact-views: compact-final
 	$(MAKE) --no-print-directory signoff-parasitics SIGNOFF='$(COMPACT_SIGNOFF)' PARASITICS_OUT=$(COMPACT)/signoff_spef
 	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(COMPACT)/handoff HANDOFF_ODB=$(COMPACT_RESULTS)/6_final.odb \
 	    HANDOFF_PARASITICS=$(COMPACT)/signoff_spef/parasitics HANDOFF_CHECKS=$(COMPACT)/checks \
 	    HANDOFF_RUN='make signoff, compact final stage'
+
+lp-views: lp-final
+	$(MAKE) --no-print-directory signoff-parasitics SIGNOFF='$(LP_SIGNOFF)' PARASITICS_OUT=$(LP)/signoff_spef
+	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(LP)/handoff HANDOFF_ODB=$(LP_RESULTS)/6_final.odb \
+	    HANDOFF_PARASITICS=$(LP)/signoff_spef/parasitics HANDOFF_CHECKS=$(LP)/checks \
+	    HANDOFF_RUN='make signoff, low-power final stage'
+
+# WHOLE RUNS AND OWN SCRIPTS
+whole-%: views-%
+	signoff run signoff/$*.toml -j $(WHOLE_RUN_JOBS) $(WHOLE_RUN_MODE) --out build/signoff/$* > build/signoff_$*.log 2>&1
+
+own_checks_vars.dpd_adapter =
+own_checks_vars.dpd_adapter_eco1 = CHECK_RESULTS=$(ECO1_RESULTS) CHECK_REPORTS=$(ECO1_REPORTS) CHECKS_OUT=$(ECO1)/checks
+own_checks_vars.dpd_adapter_compact = CHECK_RESULTS=$(COMPACT_RESULTS) CHECK_REPORTS=$(COMPACT_REPORTS) \
+	CHECKS_OUT=$(COMPACT)/checks
+own_checks_vars.dpd_adapter_lp = CHECK_RESULTS=$(LP_RESULTS) CHECK_REPORTS=$(LP_REPORTS) CHECKS_OUT=$(LP)/checks
+
+own-%: views-%
+	$(MAKE) -s --no-print-directory own-checks $(own_checks_vars.$*) > build/own_checks_$*.log 2>&1
+
+# The own scripts on every released database, one after the other; all run, and the target fails when any fails.
+own-checks-all:
+	status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	    echo "own scripts, $$config:"; $(MAKE) -s --no-print-directory own-$$config || status=1; \
+	    cat build/own_checks_$$config.log; \
+	done; \
+	exit $$status
+
+# RELEASE KEYS
+# Each configuration's stage keys, and a checksum of its sign-off configuration, its limits, the bench and its
+# patches. runs/release_keys.txt holds them as its last release run had them, written by make release-keys-record
+# RELEASE_RUN=RUN CONFIGS="..." from the release commit, which replaces those configurations' lines.
+config_files.dpd_adapter = signoff/dpd_adapter.toml signoff/dpd_adapter.limits.toml tb/dpd_adapter_tb.sv
+config_files.dpd_adapter_eco1 = signoff/dpd_adapter_eco1.toml signoff/dpd_adapter.limits.toml tb/dpd_adapter_tb.sv \
+	$(ECO1_PATCHES)
+config_files.dpd_adapter_compact = signoff/dpd_adapter_compact.toml signoff/dpd_adapter_compact.limits.toml \
+	tb/dpd_adapter_tb.sv $(ECO1_PATCHES)
+config_files.dpd_adapter_lp = signoff/dpd_adapter_lp.toml signoff/dpd_adapter_lp.limits.toml tb/dpd_adapter_tb.sv \
+	$(LP_PATCHES)
+config_keys.dpd_adapter = $(MAKE) -s --no-print-directory stage-keys
+config_keys.dpd_adapter_eco1 = $(MAKE) -s --no-print-directory stage-keys eco1-key
+config_keys.dpd_adapter_compact = $(MAKE) -s --no-print-directory compact-stage-keys
+config_keys.dpd_adapter_lp = $(MAKE) -s --no-print-directory lp-stage-keys
+
+release-keys:
+	@for config in $(RELEASE_CONFIGS); do \
+	    $(MAKE) -s --no-print-directory release-keys-one CONFIG=$$config || exit 1; \
+	done
+
+release-keys-one:
+	@keys=$$($(config_keys.$(CONFIG)) | awk 'NF == 2 { printf "%s=%s ", $$1, $$2 }'); \
+	test -n "$$keys" || { echo "no stage keys for $(CONFIG)"; exit 1; }; \
+	echo "$(CONFIG) $${keys}files=$$(cat $(config_files.$(CONFIG)) | sha1sum | cut -c1-16)"
+
+release-keys-check:
+	@test -f $(RELEASE_KEYS) || { echo "FAIL: no $(RELEASE_KEYS)"; exit 1; }; \
+	status=0; \
+	for config in $(filter-out $(CONFIGS),$(RELEASE_CONFIGS)); do \
+	    recorded=$$(awk -v name=$$config '$$1 == name { line = $$1; for (i = 3; i <= NF; i++) line = line " " $$i; print line }' \
+	        $(RELEASE_KEYS)); \
+	    current=$$($(MAKE) -s --no-print-directory release-keys-one CONFIG=$$config); \
+	    run=$$(awk -v name=$$config '$$1 == name { print $$2 }' $(RELEASE_KEYS)); \
+	    if [ -z "$$recorded" ]; then \
+	        echo "FAIL: $$config has no release run in $(RELEASE_KEYS); rebuild it with make signoff CONFIGS=$$config"; status=1; \
+	    elif [ "$$recorded" != "$$current" ]; then \
+	        echo "FAIL: $$config differs from its release run $$run; rebuild it with make signoff CONFIGS=$$config"; \
+	        diff <(echo "$$recorded" | tr ' ' '\n') <(echo "$$current" | tr ' ' '\n') | grep '^[<>]'; status=1; \
+	    else \
+	        echo "$$config: inputs as in its release run $$run"; \
+	    fi; \
+	done; \
+	exit $$status
+
+release-keys-record:
+	@test -n "$(RELEASE_RUN)" || { echo "RELEASE_RUN=RUN is needed"; exit 1; }
+	@{ echo "# Written by make release-keys-record: configuration, release run, stage keys and sign-off files."; \
+	  for config in $(RELEASE_CONFIGS); do \
+	    case " $(CONFIGS) " in \
+	        *" $$config "*) $(MAKE) -s --no-print-directory release-keys-one CONFIG=$$config | \
+	            awk -v run=$(RELEASE_RUN) '{ $$1 = $$1 " " run; print }' ;; \
+	        *) grep "^$$config " $(RELEASE_KEYS) || true ;; \
+	    esac; \
+	  done; } > $(RELEASE_KEYS).new && mv $(RELEASE_KEYS).new $(RELEASE_KEYS)
 
 # The parasitics-only run ends in SIGNOFF PARTIAL (exit 0) when the extraction works, and fails otherwise.
 signoff-parasitics:
@@ -402,17 +582,20 @@ ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco1-copy eco1-synth
 # The copy is made aside and replaces a part only where its content differs, since the derivative's flow and sign-off
-# may be reading the copy while the ECO stage makes it again.
+# may be reading the copy while the ECO stage makes it again. Arguments: the folder, its parts, the patches.
+patched_copy = rm -rf $(1)/new; \
+	mkdir -p $(1)/new/flow; \
+	cp -r rtl tb design.json $(1)/new/; \
+	cp $(CLOCK_HOOKS) $(1)/new/flow/; \
+	for patch in $(3); do patch -s -p1 -d $(1)/new < $$patch || exit 1; done; \
+	sed -i -E 's\#"(rtl|tb)/\#"$(1)/\1/\#' $(1)/new/design.json; \
+	for part in $(2); do \
+	    diff -r -q $(1)/new/$$part $(1)/$$part > /dev/null 2>&1 || { rm -rf $(1)/$$part && mv $(1)/new/$$part $(1)/; } || exit 1; \
+	done; \
+	rm -rf $(1)/new
+
 eco1-copy:
-	rm -rf $(ECO1)/new
-	mkdir -p $(ECO1)/new
-	cp -r rtl tb design.json $(ECO1)/new/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1)/new < $$patch || exit 1; done
-	sed -i -E 's#"(rtl|tb)/#"$(ECO1)/\1/#' $(ECO1)/new/design.json
-	for part in rtl tb design.json; do \
-	    diff -r -q $(ECO1)/new/$$part $(ECO1)/$$part > /dev/null 2>&1 || { rm -rf $(ECO1)/$$part && mv $(ECO1)/new/$$part $(ECO1)/; } || exit 1; \
-	done
-	rm -rf $(ECO1)/new
+	$(call patched_copy,$(ECO1),rtl tb design.json,$(ECO1_PATCHES))
 
 eco1-synth: eco1-copy
 	$(MAKE) --no-print-directory synth FLOW_WORK=$(ECO1_FLOW_WORK) RTL_FILES="$(addprefix $(ECO1)/,$(RTL_FILES))"
@@ -471,3 +654,74 @@ COMPACT_VARS = FLOW_WORK=$(COMPACT_FLOW_WORK) RTL_FILES="$(addprefix $(ECO1)/,$(
 compact-%:
 	test -f $(ECO1)/rtl/dpd_adapter.sv || $(MAKE) --no-print-directory eco1-copy
 	$(MAKE) --no-print-directory $(COMPACT_VARS) $*
+
+# LOW-POWER DERIVATIVE
+# Release 1.3's derivative: the compact derivative with every SRAM clocked through a gate on its chip enable and the
+# conversion's datapath clocked only while a beat is in flight. Its RTL is release 1.1's with the power patches
+# (lp/) applied after eco/, and its clock tree hooks are release 1.0's with flow/lp/clock_tree.patch, all in the copy
+# build/lp. The compact derivative's floorplan and flow settings hold, with flow/lp/config.mk on top.
+LP = build/lp
+LP_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard lp/*.patch)) flow/lp/clock_tree.patch
+LP_NUM_CORES = 8
+LP_FLOW_WORK = $(LP)/pnr
+LP_RESULTS = $(LP_FLOW_WORK)/results/asap7/dpd_adapter/base
+LP_REPORTS = $(LP_FLOW_WORK)/reports/asap7/dpd_adapter/base
+LP_VARS = FLOW_WORK=$(LP_FLOW_WORK) RTL_FILES="$(addprefix $(LP)/,$(RTL_FILES))" \
+	FLOW_CONFIG=flow/lp/config.mk KEY_CONFIGS="flow/config.mk flow/compact/config.mk flow/lp/config.mk" \
+	FLOORPLAN_HOOKS="flow/macros.tcl flow/compact/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/compact/pins.tcl flow/pdn.tcl" \
+	FLOORPLAN_CHECK="--config flow/config.mk --config flow/compact/config.mk --config flow/lp/config.mk --plan compact" \
+	CLOCK_HOOKS="flow/clock_trunk.tcl flow/clock_leaves.tcl flow/lp/clock_tree.patch" \
+	CLOCK_ECO=flow/compact/clock_eco.tcl HOLD_ECO=flow/compact/hold_eco.tcl NUM_CORES=$(LP_NUM_CORES)
+
+.PHONY: lp-copy
+lp-copy:
+	$(call patched_copy,$(LP),rtl tb design.json flow,$(LP_PATCHES))
+
+lp-%:
+	$(MAKE) --no-print-directory lp-copy
+	$(MAKE) --no-print-directory $(LP_VARS) $*
+
+# STAGE KEYS
+# Each stage's key, for the configuration that the variables select (make compact-stage-keys, lp-stage-keys).
+.PHONY: stage-keys eco1-key
+stage-keys:
+	@echo "synth $(SYNTH_KEY)"; echo "floorplan $(FLOORPLAN_KEY)"; echo "global_place $(GLOBAL_PLACE_KEY)"; \
+	echo "place $(PLACE_KEY)"; echo "cts $(CTS_KEY)"; echo "route $(ROUTE_KEY)"; echo "eco $(ECO_KEY)"; \
+	echo "final $(FINAL_KEY)"
+
+eco1-key:
+	@echo "eco1 $(ECO1_KEY)"
+
+# CONVERSION GATE PROOF
+# For the proof the gated copy is rewritten so that its datapath registers stay on clk and load when
+# the gate's own enable (ENA or SE, taken from the u_gate_data instance) is set. The cell latches ENA
+# or SE while CLK is low and passes the next high phase, and the enable is settled from clk registers
+# and synchronous ports well before the end of the low phase, so the gated register sees an edge at
+# exactly the cycles in which the rewritten register loads. The rewrite fails if the instance or a
+# data_clock register is left over.
+CONVERT_GATE_PROOF = build/convert_gate_proof
+CONVERT_GATE_FAULT =
+
+.PHONY: convert-gate-proof
+convert-gate-proof:
+	$(MAKE) --no-print-directory eco1-copy
+	$(MAKE) --no-print-directory lp-copy
+	rm -rf $(CONVERT_GATE_PROOF)
+	mkdir -p $(CONVERT_GATE_PROOF)/lp
+	cp -r $(LP)/rtl $(CONVERT_GATE_PROOF)/lp/
+	$(if $(CONVERT_GATE_FAULT),patch -s -p1 -d $(CONVERT_GATE_PROOF)/lp < $(CONVERT_GATE_FAULT))
+	sed 's/^module convert (/module convert_before (/' $(ECO1)/rtl/convert.sv > $(CONVERT_GATE_PROOF)/convert_before.sv
+	sed -n 's/^ *clock_gate u_gate_data (\.clk(clk), \.enable(\([^()]*\)), \.scan_en(\([^()]*\)), \.gclk(data_clock));$$/\1 || \2/p' \
+	    $(CONVERT_GATE_PROOF)/lp/rtl/convert.sv > $(CONVERT_GATE_PROOF)/gate_enable.txt
+	test "$$(wc -l < $(CONVERT_GATE_PROOF)/gate_enable.txt)" -eq 1
+	sed -e 's/^module convert (/module convert_after (/' \
+	    -e '/^ *clock_gate u_gate_data /d' \
+	    -e "s/@(posedge data_clock) begin/@(posedge clk) if ($$(cat $(CONVERT_GATE_PROOF)/gate_enable.txt)) begin/" \
+	    $(CONVERT_GATE_PROOF)/lp/rtl/convert.sv > $(CONVERT_GATE_PROOF)/convert_after.sv
+	! grep -n 'clock_gate\|posedge data_clock' $(CONVERT_GATE_PROOF)/convert_after.sv
+	cp tests/formal/convert_gate.sby tests/formal/convert_gate_miter.sv $(CONVERT_GATE_PROOF)/
+	cd $(CONVERT_GATE_PROOF) && sby -f convert_gate.sby history
+	grep -q '^PASS' $(CONVERT_GATE_PROOF)/convert_gate_history/status
+	cd $(CONVERT_GATE_PROOF) && sby -f -j 2 convert_gate.sby bmc pdr
+	grep -q '^PASS' $(CONVERT_GATE_PROOF)/convert_gate_bmc/status
+	grep -q '^PASS' $(CONVERT_GATE_PROOF)/convert_gate_pdr/status

@@ -223,6 +223,59 @@ access that gets no ``apb_ready``, or a START that does not raise
 a cycle with ``ce_in`` low, so memory data is unknown until written. In the
 netlist run the scan inputs are held low.
 
+Low-power derivative tests
+--------------------------
+
+The low-power derivative's gates need three tests that neither the bench nor the
+signoff command gives. Each runs on the patched RTL in ``build/lp`` and fails on
+a missing report, a crash or a time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measures
+     - must hold
+   * - ``make macro-clock-pulses``
+     - each SRAM's clock pulses against the cycles with its chip enable high, on
+       the bench's workload, by a checker bound into the wrappers
+       (``tests/macro_clock_check.sv``)
+     - equal counts for all eight macros, no pulse with the chip enable low, and
+       the bench passes
+   * - ``make sram-guard``
+     - the wrappers with their macro models in Icarus and Verilator
+       (``tests/sram_guard_tb.sv``): reads back to back, a read followed by an
+       idle cycle, the first access, a period change and scan shift
+     - valid data in the cycle after a read, and unknown data (another word in
+       Verilator) one cycle later after an idle cycle
+   * - ``make convert-gate-proof``
+     - the conversion before and after its datapath gate, as a miter under
+       SymbiYosys (``tests/formal/``)
+     - equal valids in every cycle, and equal outputs and operand under them
+
+``make ci`` runs the first two. The proof is run by hand.
+
+Each was run once on a bad input:
+
+- ``make macro-clock-pulses MACRO_CLOCK_FAULT=tests/cases/faults/sram_gate_stuck_on.patch``
+  (the Q banks' gates held open) passed the bench and failed the count on
+  ``u_mem_q0`` to ``u_mem_q3``, for example 224,477 pulses against 6,912
+  enabled cycles on ``u_mem_q0``. With ``sram_gate_late.patch`` the bench
+  failed and the checker found pulses with the chip enable low on the three
+  64-word memories. The clean run counted 201,216 enabled cycles and as many
+  pulses on ``u_mem_tx`` and 200 on ``u_mem_r``.
+- ``make sram-guard SRAM_GUARD_MODELS=rtl/models`` (the frozen, unguarded models
+  behind the gate) failed in both simulators: a read one cycle late after an
+  idle cycle still saw the word (3 of 6 checks of case 2 for each wrapper). The
+  guarded models passed every check.
+
+The bound checker needs the wrappers, which synthesis flattens, so the pulse
+count runs on the RTL only and at zero delay. It counts with ``scan_en`` low,
+and the workload never shifts. The guard test changes the period only at a
+rising edge: a read in the last cycle before a change to a shorter period is
+not guarded by the model, and a high phase shorter than half the period gives
+a false unknown.
+
 Failure runs
 ------------
 

@@ -342,3 +342,160 @@ order of the findings. The runs are named in the physical notes.
      - The height is on the row-pair grid and the width, 1.5 times it, on the
        site grid (0.054 um).
      - ``flow/die_size.py``
+
+Review of the power plan
+------------------------
+
+The power plan of the low-power derivative (physical notes, Power recovery,
+with ``lp/rtl.patch`` and ``flow/lp/clock_tree.patch``) was reviewed before
+its first placement. The reviewer had no part in it and was given the
+requirements, the specification and the plan only, and worked each case with
+numbers. The reviewer compiled small test modules in Icarus and Verilator to
+settle four of the cases. Rows marked "holds" are cases that the plan passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-34
+     - The models' stale-read guard named a variable ``edge``, a keyword, and
+       declared an automatic variable inside ``fork``, which Icarus refuses, so
+       the patched models compiled in neither simulator.
+     - high
+     - The guard is a ``task automatic`` started from ``fork ... join_none``.
+     - the bench on the patched copy; ``make sram-guard`` in Icarus and
+       Verilator
+   * - DR-35
+     - 17.4 of the estimated 20.1 mW come from the kit Liberty's clock-pin
+       energy, charged whatever ``ce_in`` is. Without it the estimate is
+       69.7 mW, over the goal of 64.0.
+     - note
+     - The goal is the specification's, measured on the kit's models, and is
+       met. The physical notes and the README give the saving in two parts,
+       the macros' clock pins and the logic, so that the chip team can weigh
+       the first against its memory.
+     - sign-off power of L1, split by ``scripts/power_breakdown.py``
+   * - DR-36
+     - The chip enables now end at the gate's ENA, whose clock arrives a gate
+       delay before the macro's and which has the latch's setup, so each E0
+       enable path loses some tens of ps at SS.
+     - medium
+     - None in the RTL: the enables had about 300 ps of slack at ``ce_in`` in
+       R16. The layout times the gates' enables.
+     - signoff timing at SS (L1); the eight gate enables are listed in the L1
+       record
+   * - DR-37
+     - Where no matching buffer absorbs the gate's delay, a macro launches
+       later and E1 loses the difference.
+     - low
+     - The matching targets the macro pin through the gate, as it did through
+       the pin buffer.
+     - tree step's macro arrivals and the stage table (L1)
+   * - DR-38
+     - The guard's period was the shortest interval seen between two edges:
+       off until two edges in a row, a cycle late while the shortest seen was
+       2T, and false unknowns after the bench slows the clock.
+     - medium
+     - The guard acts at the falling edge when ``ce_in`` is low, and takes
+       the period from the high phase that just ended, so it needs no history
+       and follows a change of period.
+     - ``make sram-guard`` (first access, period change, late read)
+   * - DR-39
+     - The guard cleared its flag with a blocking write at the edge, which
+       raced the read word's update, and Verilator sampled the old word one
+       cycle late.
+     - low
+     - The flag is cleared with a nonblocking write, with the word.
+     - ``make sram-guard`` in both simulators
+   * - DR-40
+     - First access after idle, after reset and at power-up: the gate passes
+       the edge of a cycle whose enable was high in the low phase before, and
+       stays closed during reset.
+     - holds
+     - none
+     - bench ``core_reset``, ``apb_reset``; ``scripts/xprop_sim`` on the L1
+       netlist
+   * - DR-41
+     - Back-to-back write and read of one memory, and the half-rate passes,
+       are clocked as before.
+     - holds
+     - none
+     - bench ``workload`` and ``terms16``
+   * - DR-42
+     - Scan shift clocks every macro through SE. In capture a macro gets an
+       edge only with its chip enable, so the eight gates' enable stuck-at-1
+       faults cannot be tested by scan.
+     - note
+     - none; no ATPG is run for the block
+     - ``scripts/scan_shift_sim`` on the L1 netlist
+   * - DR-43
+     - Hold at FF into the macro pins changes by a few ps, and the gate's
+       enable gains hold margin.
+     - holds
+     - none
+     - signoff timing at FF (L1)
+   * - DR-44
+     - A stuck-on gate enable changes no output, so neither the bench nor the
+       mutants see it, and power stays under the goal.
+     - medium
+     - An own test counts each macro's clock pulses against its chip enable on
+       the workload.
+     - ``make macro-clock-pulses``, which fails on
+       ``tests/cases/faults/sram_gate_stuck_on.patch``
+   * - DR-45
+     - The conversion's held outputs and its operand to the inverse square root
+       must never be read while their valid is low, in particular at the
+       top-level operand merge.
+     - low
+     - The merge takes the conversion's operand only with its valid
+       (``rtl/dpd_adapter.sv``). A bounded and inductive comparison of the
+       conversion before and after the gate checks the outputs under their
+       valids.
+     - ``make convert-gate-proof``
+   * - DR-46
+     - RTL-to-netlist equivalence holds as for the lanes' gates, but does not
+       show that the derivative behaves as the compact one.
+     - holds
+     - none for equivalence; see DR-45
+     - signoff ``equiv`` on the patched copy (L1)
+   * - DR-47
+     - Groups around the median of the registers left can be empty once the
+       middle of the conversion is taken.
+     - medium
+     - A group grows from the register farthest from the median and takes its
+       nearest registers within 40 um, at most 24. The first tree of L1, with
+       the median rule and at least one register a group, split the
+       conversion into 791 copies and was stopped.
+     - tree step of L1: 105 copies, farthest register 39.5 um from its gate
+   * - DR-48
+     - The SRAM gate was placed before the tree as movable and could drift from
+       the macro pin.
+     - low
+     - The gate is fixed once legalized, and the tree step reports its
+       distance from the pin.
+     - tree step of L1: 2.6 to 2.7 um
+   * - DR-49
+     - The conversion gate's enable reaches about 100 copies with slack to
+       spare, even from the capture unit's valid.
+     - holds
+     - none
+     - signoff timing at SS (L1)
+   * - DR-50
+     - The conversion saving estimate leaves out about 0.8 mW of leaf-net
+       switching, so it is low.
+     - holds
+     - none
+     - sign-off power of L1
+   * - DR-51
+     - The specification said that every clock gate drives 10 to 16 flops and
+       that a read after a cycle with ``ce_in`` low is unknown, which no longer
+       holds as written for the derivative.
+     - low
+     - The specification's Memories and Scan sections describe the
+       derivative's gates and model.
+     - specification

@@ -1154,3 +1154,241 @@ The stage table misses its share floor at E0, 68% of the period against 70%
 The sequencer's paths to the Q banks are shorter in the smaller die, so E0 uses
 less of the period. No path is padded to raise its share, and the item stays
 open in ``tb/pending``.
+
+Power recovery
+--------------
+
+Release 1.3 adds a low-power derivative of the compact derivative
+(``dpd_adapter_lp``, ``make lp-TARGET``), with the goal of at most 64.0 mW on
+the testbench's workload at TT, about 12% under the compact derivative's
+72.4 mW. Function, cycle counts, outline and every other target are the compact
+derivative's. The power changes are a patch of their own (``lp/rtl.patch``),
+applied to a copy in ``build/lp`` after ``eco/``, so the frozen RTL, the ECO and
+the compact derivative's flow stay as they are.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from the compact derivative's sign-off run in R16
+(``power/instances.tsv``, summed by ``scripts/power_breakdown.py`` with the
+final netlist). Sign-off adds the specification's fixed figure for each macro
+(17.5 mW for the eight) to the Liberty power of the netlist (54.9 mW).
+
+.. list-table:: Power by kind in R16 (TT, workload of 211.7 us)
+   :header-rows: 1
+
+   * - Kind
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - SRAM macros (Liberty)
+     - 22.82
+     - 0.37
+     - 1.03
+     - 24.22
+   * - Registers
+     - 12.07
+     - 1.56
+     - 0.03
+     - 13.66
+   * - Combinational logic
+     - 3.74
+     - 4.01
+     - 0.08
+     - 7.83
+   * - Clock buffers
+     - 3.83
+     - 3.81
+     - 0.01
+     - 7.65
+   * - Clock gates
+     - 0.59
+     - 0.92
+     - 0.01
+     - 1.52
+
+Sign-off's own split of the same run is 43.04 mW internal, 10.67 mW switching
+and 1.17 mW leakage, or 9.20 mW clock, 13.66 mW sequential, 7.81 mW
+combinational and 41.72 mW macro.
+
+Almost all of the macros' 22.8 mW of internal power is the clock pin. The
+kit's SRAM Liberty charges 1.345 pJ on each clock edge whatever ``ce_in`` is,
+which is 2.85 mW for each macro at 1.06 GHz, and every macro is clocked from
+``clk`` with no gate. The duty of each chip enable on the workload, from the
+same run's activity, is low for all but the two capture memories:
+
+.. list-table:: Chip enable duty and clock pin power in R16
+   :header-rows: 1
+
+   * - Macro
+     - ``ce_in`` duty
+     - Clock pin (mW)
+     - Saved by a gate (mW)
+   * - ``u_mem_tx``
+     - 89.6%
+     - 2.853
+     - 0.30
+   * - ``u_mem_obs``
+     - 88.3%
+     - 2.853
+     - 0.33
+   * - ``u_mem_work``
+     - 5.5%
+     - 2.854
+     - 2.70
+   * - ``u_mem_q0``
+     - 3.1%
+     - 2.853
+     - 2.77
+   * - ``u_mem_q1``
+     - 2.2%
+     - 2.853
+     - 2.79
+   * - ``u_mem_q2``
+     - 1.3%
+     - 2.853
+     - 2.82
+   * - ``u_mem_q3``
+     - 0.1%
+     - 2.853
+     - 2.85
+   * - ``u_mem_r``
+     - 0.1%
+     - 2.853
+     - 2.85
+
+By unit, the registers of the lanes and the adder tree are 96% behind clock
+gates. Every other unit clocks its registers in every cycle, and where such a
+unit is idle its power is almost all internal power of register clock pins:
+
+.. list-table:: Ungated units in R16
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Internal (mW)
+     - Switching (mW)
+   * - ``u_convert``
+     - 2,301
+     - 3.00
+     - 0.05
+   * - ``u_select``
+     - 837
+     - 1.12
+     - 0.05
+   * - ``u_backsub``
+     - 616
+     - 0.78
+     - 0.00
+   * - ``u_seq``
+     - 496
+     - 0.70
+     - 0.07
+   * - ``u_capture``
+     - 484
+     - 0.61
+     - 0.00
+   * - ``u_invsqrt``
+     - 311
+     - 0.42
+     - 0.01
+   * - ``u_cfg``
+     - 328
+     - 0.40
+     - 0.00
+
+The conversion runs only while a capture streams in. Its input valid was high
+for 0.9% of the workload, in four bursts of 512 beats, and its 18-stage
+datapath shifts in every cycle.
+
+Candidate fixes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Estimated saving (mW)
+     - Taken
+   * - A clock gate on each SRAM, enabled by its chip enable
+     - 17.4 (macro clock pins)
+     - yes
+   * - A clock gate on the conversion's datapath, open while a beat is in flight
+     - 2.7 (3.0 less about 95 gate copies)
+     - yes
+   * - Clock gates on the selector, back-substitution and inverse square root
+       by their phase of the solve
+     - up to 2.2
+     - no
+   * - Load-enable gating of the configuration and capture registers
+     - up to 1.0
+     - no
+   * - Fewer matching delay buffers in the clock tree
+     - under 0.5
+     - no
+
+The estimate for a gate is the clock pin's internal power times the share of
+cycles that the gate keeps closed. The two fixes taken bring the estimate to
+about 52 mW, which meets the goal with margin, so the others are left for a
+later release. Each needs a gate enable derived from the sequencer's phase,
+with its own review.
+
+Note that the kit's SRAM models charge the clock pin when ``ce_in`` is low,
+whereas a real memory gates its internal clock by chip enable. On silicon,
+most of the macros' part of the saving will therefore be smaller than these
+models show, and the saving is reported in two parts: the macros' clock pins
+and the logic.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through an ICG whose enable is the macro's
+chip enable and whose test enable is ``scan_en``. The ICG latches its enable
+while ``clk`` is low, so the chip enable must settle before the rising edge at
+the gate, as it must at the macro's ``ce_in``. The gate's clock arrives earlier
+than the macro's by the gate's own delay. A read or write cycle clocks the
+macro exactly as before, and an idle cycle gives it no edge. In scan shift
+every macro is clocked in every cycle, as in the compact derivative.
+
+The gate is an ICGx4 (SLVT), placed by the tree step beside its macro's clock
+pin on the pin side, 2 um out, where the compact derivative put the macro's
+pin buffer. The gate's output net is a stub of a few microns, so the macro pin
+sees the gate's slew alone. The tree step takes the gate's clock input off the
+net before the tree is built and hangs it on the register tree afterwards, from
+a driving buffer at the chosen tree net, as it did with the pin buffer. The
+macro matching then adds delay ahead of the gate's clock input. Insertion and
+skew are measured to the register and macro clock pins, as before.
+
+Conversion datapath gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The conversion's valid pipeline stays on ``clk`` with its reset. All other
+registers of the conversion are clocked through one gate, open while the input
+valid or any stage's valid is set, and closed once the last beat has left the
+output stage. Every output of the conversion, and its operand to the shared
+inverse square root, is used only with its valid, so the held words are never
+read. The tree step splits the gate into copies of at most 24 registers each,
+each within 25 um of its copy's median, as it does for the lanes' gates.
+
+The simulation model of each SRAM made its output unknown after a clocked cycle
+with ``ce_in`` low, which catches a read of the data in the wrong cycle. Behind a
+gate such a cycle brings no edge. When ``ce_in`` is low at the falling edge of
+the macro's clock, the patched model makes the output unknown a quarter period
+after the rising edge that does not come, with the period taken as twice the
+high phase that just ended. This holds for a clock of even duty whose period
+changes only at a rising edge, as the testbench's does. A read in the last
+cycle before a change to a shorter period is not guarded, and a high phase
+shorter than half the period gives a false unknown (``make sram-guard``,
+doc/checks.rst).
+
+First implementation
+~~~~~~~~~~~~~~~~~~~~
+
+L1 (``runs/l1_lp.rst``) reached detailed routing with no overflow and no
+marker, and stopped in the clock ECO round on a pin-access error of the
+router. Its routed database, before any ECO, gave an estimated 50.3 mW on the
+workload at TT against the compact derivative's 72.4 mW: 17.4 mW from the
+macros' clock pins and 4.7 mW from the logic. The hold ECO, the final stage,
+the views and the whole sign-off run are still to be made, so the derivative
+is not signed off.

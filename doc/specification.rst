@@ -254,6 +254,12 @@ the word read after a cycle with ``ce_in`` low is unknown (X). The project's own
 simulation model (``rtl/models/``) has exactly that behaviour, because the kit's
 models OR each write into the stored word and one type ships none.
 
+In the low-power derivative each macro is clocked through a clock gate whose
+enable is its chip enable, so a cycle with ``ce_in`` low brings the macro no
+edge. Its model (``lp/rtl.patch``) keeps the rule above: when ``ce_in`` is low
+at the falling edge of the macro's clock, the word read last turns unknown a
+quarter period after the rising edge that does not come.
+
 A word holds eight samples, sample ``8 * word + slot`` in bits
 ``32 * slot + 31 : 32 * slot``. Bits a format leaves unused in a slot are
 written as zeros.
@@ -504,6 +510,10 @@ Scan uses eight chains of SDFHx1 flops (``scan_in[7:0]`` to ``scan_out[7:0]``,
 every chain inverts. No chain mixes clock domains, and none ends on the first
 stage of a synchronizer. Every clock gate is an ICGx1 in the ``clock_gate``
 wrapper with SE on ``scan_en``, and drives a group of about 10 to 16 flops.
+The low-power derivative adds a gate of the same kind in each SRAM wrapper,
+which drives the macro's clock pin alone, and one in the conversion, which
+drives its whole datapath of about 2,300 flops and is split by the tree step
+into copies of at most 24 flops each.
 
 Size
 ----

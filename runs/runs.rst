@@ -252,3 +252,13 @@ Runs
      - 0 router markers, 0 deck markers
      - 1.0's database and the derivative's bit for bit as in R15
      - r16_release.rst
+   * - L1 first implementation of the low-power derivative
+     - development build before the release 1.3 work landed
+     - detailed routing; clock ECO stopped (DRT-1231)
+     - +2.9 (global route, SS, estimated)
+     - 0.0
+     - n/a
+     - 0
+     - 0 router markers after detailed routing
+     - n/a
+     - l1_lp.rst

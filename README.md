@@ -39,6 +39,9 @@ the middle. Its placement by unit is in `runs/compact_placed.png` (C2).
 | 1.2 | b6ea939 | the compact derivative (43,954 um2) and the corrections of the 1.1 review | R15: `--release` SIGNOFF PASS for all three configurations; `make signoff` fails only on the derivative's stage table (E0 at 68%, in tb/pending); 6.2 hours in all |
 | 1.2.1 | 4e31b05 | release 1.2's databases and views; the release run is one command, `make signoff RELEASE=1` | R16: SIGNOFF PASS for all three configurations with `--release` inside `make signoff`, which fails only on the same stage table; 5.1 hours |
 
+Release 1.3, the low-power derivative `dpd_adapter_lp`, is in progress and
+not signed off (Status below).
+
 Releases are named by their commit. doc/release.rst gives each release's views
 with their checksums and its known limitations. The commits after 4e31b05
 change only this README, the release note, the hand-off manifests and the run
@@ -144,6 +147,28 @@ derivative's E0 at 68% against its 70% floor, the row of `tb/pending`. In
 R16 the signoff command's lock check ran in a run of its own (`--only lock`,
 passed), since the release clone stood where it finds no locked files.
 
+Release 1.3 adds a low-power derivative (`dpd_adapter_lp`,
+`signoff/dpd_adapter_lp.toml`, `make lp-TARGET`): the compact derivative with
+each SRAM clocked through a gate on its chip enable and the conversion's
+datapath clocked only while a beat is in flight, with the goal of at most
+64.0 mW on the workload (doc/physical.rst, Power recovery). The RTL change is
+`lp/rtl.patch`, applied to a copy in `build/lp` after `eco/`, and the tree
+step's change is `flow/lp/clock_tree.patch`. The plan was reviewed before its
+first placement (doc/design_review.rst, DR-34 to DR-51). Its first run L1
+(`runs/l1_lp.rst`) reached detailed routing with no overflow and no marker and
+stopped in the clock ECO round on a router pin-access error (DRT-1231). On
+L1's routed database before any ECO, the signoff command's power check
+estimated **50.3 mW** against the compact derivative's 72.4 mW. The saving
+comes in two parts: 17.4 mW from the macros' clock pins, which the kit's SRAM
+Liberty charges whatever `ce_in` is and which a real memory that gates its
+own clock by chip enable would mostly not show, and 4.7 mW from the logic
+(2.9 mW in the conversion, 2.0 mW in the clock buffers). The derivative has
+no hold ECO, final stage, views or whole sign-off run yet, so none of the
+table's targets is claimed for it. The committed tree step takes at most 16
+registers a gate copy within 30 um, against L1's 24 within 40 um, which put
+nine conversion clock pins at up to 64.9 ps at TT; that change has not been
+run.
+
 Every figure below comes from R13 on release 1.0's commit 3972643, the
 release 1.1 column from R14 on release 1.1's commit 200f711.
 Setup, hold, power and drop rest on the SRAMs' typical-only Liberty (the
@@ -181,6 +206,16 @@ release runs repeated its figures within the record's 2%.
 
 ## Open
 
+- Release 1.3 (`dpd_adapter_lp`) is not signed off: L1 stopped in the clock
+  ECO round (DRT-1231), the tree step's smaller gate copies are not run, and
+  the hold ECO, views (`views/lp/`), whole run and release run are still to
+  come. Its power figure is an estimate on a routed database before the ECOs.
+- The formal comparison of the conversion before and after its gate (`make
+  convert-gate-proof`) is undecided: the gate-opening check passes and fails
+  on its planted fault, but the data comparison timed out at depth 12 of 41
+  (bmc) and in pdr, so the target fails (doc/checks.rst).
+- The SRAM model guard is not exact for a period change right after a read or
+  for a clock of uneven duty (doc/checks.rst).
 - `make signoff` fails on the derivative's stage table (below), so releases
   1.2 and 1.2.1 are signed off by the signoff command but not by every own
   script.
@@ -206,11 +241,13 @@ release runs repeated its figures within the record's 2%.
 | `rtl/` | SystemVerilog, one module per file, and the SRAM simulation models in `rtl/models/` |
 | `tb/` | the self-checking top-level testbench and the open items (`tb/pending`), both locked |
 | `model/` | the bit-exact Python reference model and the case generator |
-| `tests/cases/` | the generated test cases |
+| `tests/cases/` | the generated test cases and the planted faults |
+| `tests/` | own testbenches (reset width, four-state reset, macro clock pulses, SRAM model guard) and the conversion gate proof in `tests/formal/` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | OpenROAD-flow-scripts settings and our hooks, and the derivative's in `flow/compact/` |
+| `flow/` | OpenROAD-flow-scripts settings and our hooks, and the derivatives' in `flow/compact/` and `flow/lp/` |
+| `lp/` | the low-power derivative's RTL patch, applied after `eco/` |
 | `scripts/` | our own measurement scripts and the layout picture |
-| `signoff/` | sign-off configurations of release 1.0, of the ECO of release 1.1 and of the compact derivative, and the locked limits |
+| `signoff/` | sign-off configurations of release 1.0, of the ECO of release 1.1, of the compact and the low-power derivatives, and the locked limits |
 | `eco/` | the ECO of release 1.1: RTL, bench and design.json patches, the cone script and the ECO stage |
 | `doc/` | specification, interface, physical and integration notes, model, test plan, checks, design review |
 | `runs/` | the run table, run records and the layout picture |
@@ -221,7 +258,8 @@ release runs repeated its figures within the record's 2%.
 The project needs these, as installed on the machine: the `signoff` command,
 which is the project's sign-off; OpenROAD-flow-scripts with OpenROAD and Yosys
 (with `read_slang`); Verilator 5; Icarus Verilog; KLayout with its Python
-module; and Python 3 with pytest, which `.ci/run` installs.
+module; SymbiYosys for the conversion proof; and Python 3 with pytest, which
+`.ci/run` installs.
 
 ## Use
 
@@ -230,8 +268,20 @@ module; and Python 3 with pytest, which `.ci/run` installs.
     make cts route final
     make eco1        # the ECO of release 1.1 on the routed database, into build/eco1
     make compact-final   # the compact derivative to GDS, into build/compact (any flow target: compact-TARGET)
-    make signoff     # all three configurations to GDS, sign-off with the hand-off views, and the own scripts
+    make lp-final        # the low-power derivative to GDS, into build/lp (any flow target: lp-TARGET)
+    make macro-clock-pulses sram-guard convert-gate-proof   # the derivative's own tests
+    make signoff     # the configurations in CONFIGS (default dpd_adapter_lp) to GDS, sign-off, views, own scripts
+    make signoff CONFIGS="dpd_adapter dpd_adapter_eco1 dpd_adapter_compact dpd_adapter_lp"   # any set
     make signoff RELEASE=1   # the same from a fresh clean checkout, with the release runs as its whole runs
+
+`make ci` also runs, for the low-power derivative, `signoff run --only
+lock,design,bench` on its patched copy, its flow through global placement with
+the floorplan check held to the compact outline and `signoff run --early`,
+the count of each macro's clock pulses against its chip enable (`make
+macro-clock-pulses`) and the SRAM models' guard in Icarus and Verilator (`make
+sram-guard`). It leaves out the derivative's mutants and coverage and the
+conversion proof, which run by hand or in the whole run; with these branches
+it has not been timed yet.
 
 `make ci` runs the model's tests, the idle core reset of minimum width (`make
 reset-width`), `signoff run signoff/dpd_adapter.toml --only
@@ -246,6 +296,18 @@ minutes in a fresh checkout of 3972643 with NUM_CORES=8 and an empty HOME
 (R13), beside another sign-off run. With the ECO branch beside the others it
 took 15.1 minutes in a fresh checkout of 200f711 (R14), beside the first
 stages of `make signoff`.
+
+From release 1.3 on, `make signoff` signs off the configurations in
+`CONFIGS`, by default the one that the release changes (`dpd_adapter_lp`),
+and for every other configuration compares its stage keys and sign-off files
+with those of its last release run (`runs/release_keys.txt`, R16 for the three
+of release 1.2.1; `make release-keys-check`), failing with the name of any
+configuration to rebuild. Two of its steps run side by side. In R16 release
+1.0's flow and views took 139 minutes and its whole run 46, the ECO of release
+1.1 50 and 34 more, and the compact derivative 215 (waiting on the shared
+router) and 32; the low-power derivative's time is not measured yet. The
+paragraphs below describe the command as R16 ran it, for all three
+configurations.
 
 `make signoff` is the one command from a fresh checkout and an empty build
 folder to the sign-off verdict of all three configurations. It builds the
