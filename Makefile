@@ -582,8 +582,10 @@ ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco1-copy eco1-synth
 # The copy is made aside and replaces a part only where its content differs, since the derivative's flow and sign-off
-# may be reading the copy while the ECO stage makes it again. Arguments: the folder, its parts, the patches.
-patched_copy = rm -rf $(1)/new; \
+# may be reading the copy while the ECO stage makes it again. A lock on the folder lets one copy run at a time, since
+# the branches of make ci make the same copy side by side. Arguments: the folder, its parts, the patches.
+patched_copy = mkdir -p $(1); exec 9> $(1).lock; flock 9; \
+	rm -rf $(1)/new; \
 	mkdir -p $(1)/new/flow; \
 	cp -r rtl tb design.json $(1)/new/; \
 	cp $(CLOCK_HOOKS) $(1)/new/flow/; \
