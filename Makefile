@@ -15,6 +15,8 @@ CLOCK_ECO ?=
 HOLD_ECO ?= flow/eco.tcl
 # The clock tree hooks' sources, which enter the tree stage's key. The low-power derivative patches them.
 CLOCK_HOOKS ?= flow/clock_trunk.tcl flow/clock_leaves.tcl
+# Files that the ECO scripts read besides themselves, which enter the ECO stage's key.
+ECO_SOURCES ?=
 
 export TMPDIR = /tmp
 MAKEOVERRIDES =
@@ -47,7 +49,7 @@ GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl,PLACEMENT)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/supplies.tcl,PLACEMENT)
 CTS_KEY := $(call key,$(PLACE_KEY),$(CLOCK_HOOKS) flow/flow.sdc constraints/func.sdc,CLOCK_TREE)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/supplies.tcl,ROUTING)
-ECO_KEY := $(call key,$(ROUTE_KEY) $(ECO_HOLD_PIN),flow/eco.tcl $(CLOCK_ECO) $(filter-out flow/eco.tcl,$(HOLD_ECO)),ECO)
+ECO_KEY := $(call key,$(ROUTE_KEY) $(ECO_HOLD_PIN),flow/eco.tcl $(CLOCK_ECO) $(filter-out flow/eco.tcl,$(HOLD_ECO)) $(ECO_SOURCES),ECO)
 FINAL_KEY := $(call key,$(ECO_KEY),flow/layer_rc.tcl,REPORTS)
 
 # A stamp counts only while its database is there.
@@ -673,7 +675,8 @@ LP_VARS = FLOW_WORK=$(LP_FLOW_WORK) RTL_FILES="$(addprefix $(LP)/,$(RTL_FILES))"
 	FLOORPLAN_HOOKS="flow/macros.tcl flow/compact/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/compact/pins.tcl flow/pdn.tcl" \
 	FLOORPLAN_CHECK="--config flow/config.mk --config flow/compact/config.mk --config flow/lp/config.mk --plan compact" \
 	CLOCK_HOOKS="flow/clock_trunk.tcl flow/clock_leaves.tcl flow/lp/clock_tree.patch" \
-	CLOCK_ECO=flow/compact/clock_eco.tcl HOLD_ECO=flow/compact/hold_eco.tcl NUM_CORES=$(LP_NUM_CORES)
+	CLOCK_ECO=flow/lp/clock_eco.tcl HOLD_ECO=flow/lp/hold_eco.tcl NUM_CORES=$(LP_NUM_CORES) \
+	ECO_SOURCES="flow/lp/route_retry.tcl flow/compact/clock_eco.tcl flow/compact/hold_eco.tcl"
 
 .PHONY: lp-copy
 lp-copy:
