@@ -703,9 +703,12 @@ eco1-key:
 # or SE while CLK is low and passes the next high phase, and the enable is settled from clk registers
 # and synchronous ports well before the end of the low phase, so the gated register sees an edge at
 # exactly the cycles in which the rewritten register loads. The rewrite fails if the instance or a
-# data_clock register is left over.
+# data_clock register is left over. The claim is proven in parts (the valid history, one step per
+# stage, the ports, and a cover that reaches every step), and holds only when every task passes.
 CONVERT_GATE_PROOF = build/convert_gate_proof
 CONVERT_GATE_FAULT =
+CONVERT_GATE_STAGES = 01 02 03 04 05 06 07 08 09 10 11 12 13 14 15 16 17 18
+CONVERT_GATE_TASKS = history ports reach $(addprefix stage,$(CONVERT_GATE_STAGES))
 
 .PHONY: convert-gate-proof
 convert-gate-proof:
@@ -725,8 +728,5 @@ convert-gate-proof:
 	    $(CONVERT_GATE_PROOF)/lp/rtl/convert.sv > $(CONVERT_GATE_PROOF)/convert_after.sv
 	! grep -n 'clock_gate\|posedge data_clock' $(CONVERT_GATE_PROOF)/convert_after.sv
 	cp tests/formal/convert_gate.sby tests/formal/convert_gate_miter.sv $(CONVERT_GATE_PROOF)/
-	cd $(CONVERT_GATE_PROOF) && sby -f convert_gate.sby history
-	grep -q '^PASS' $(CONVERT_GATE_PROOF)/convert_gate_history/status
-	cd $(CONVERT_GATE_PROOF) && sby -f -j 2 convert_gate.sby bmc pdr
-	grep -q '^PASS' $(CONVERT_GATE_PROOF)/convert_gate_bmc/status
-	grep -q '^PASS' $(CONVERT_GATE_PROOF)/convert_gate_pdr/status
+	cd $(CONVERT_GATE_PROOF) && sby -f -j 3 convert_gate.sby $(CONVERT_GATE_TASKS)
+	for task in $(CONVERT_GATE_TASKS); do grep -q '^PASS' $(CONVERT_GATE_PROOF)/convert_gate_$$task/status || exit 1; done

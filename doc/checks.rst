@@ -250,10 +250,24 @@ a missing report, a crash or a time-out.
        Verilator) one cycle later after an idle cycle
    * - ``make convert-gate-proof``
      - the conversion before and after its datapath gate, as a miter under
-       SymbiYosys (``tests/formal/``)
-     - equal valids in every cycle, and equal outputs and operand under them
+       SymbiYosys (``tests/formal/``), proven by induction over the cycle: a
+       history task (k-induction, depth 41) proves equal valids and an open
+       gate under every valid, one task for each of the 18 stages carries the
+       equality of a valid stage to the next from an unconstrained state, a
+       ports task gives the outputs from the stage equalities, and a cover
+       shows that each stage's assertion can be reached
+     - equal valids in every cycle, and equal outputs and operand under them;
+       all 21 tasks pass in about 25 s
 
 ``make ci`` runs the first two. The proof is run by hand.
+
+The proof is for functional mode (``scan_en`` low) and takes the inverse square
+root's results as shared inputs. Its stage tasks are stricter than the design
+needs, since a stage that read a register two stages back would fail its task
+even when both copies agree. There is no bounded check of the data path to the
+pipeline's depth: with the two copies' products left unmerged, such runs
+reached depth 12 of 41 in 900 s, so the proof replaced them with the stage
+tasks, in which the solver merges the copies.
 
 Each was run once on a bad input:
 
@@ -264,6 +278,10 @@ Each was run once on a bad input:
   failed and the checker found pulses with the chip enable low on the three
   64-word memories. The clean run counted 201,216 enabled cycles and as many
   pulses on ``u_mem_tx`` and 200 on ``u_mem_r``.
+- ``make convert-gate-proof CONVERT_GATE_FAULT=tests/cases/faults/convert_gate_early_close.patch``
+  (the gate closes with a beat still in stage 17) failed in the history task
+  at step 19 and in the stage 18 task. The target also fails when a task times
+  out, as a run with the time-out cut to 1 s showed.
 - ``make sram-guard SRAM_GUARD_MODELS=rtl/models`` (the frozen, unguarded models
   behind the gate) failed in both simulators: a read one cycle late after an
   idle cycle still saw the word (3 of 6 checks of case 2 for each wrapper). The

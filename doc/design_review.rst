@@ -453,9 +453,9 @@ settle four of the cases. Rows marked "holds" are cases that the plan passed.
        top-level operand merge.
      - low
      - The merge takes the conversion's operand only with its valid
-       (``rtl/dpd_adapter.sv``). A bounded and inductive comparison of the
-       conversion before and after the gate checks the outputs under their
-       valids.
+       (``rtl/dpd_adapter.sv``). A formal comparison of the conversion
+       before and after the gate, by induction over its stages, proves the
+       outputs equal under their valids.
      - ``make convert-gate-proof``
    * - DR-46
      - RTL-to-netlist equivalence holds as for the lanes' gates, but does not

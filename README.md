@@ -211,9 +211,10 @@ release runs repeated its figures within the record's 2%.
   the hold ECO, views (`views/lp/`), whole run and release run are still to
   come. Its power figure is an estimate on a routed database before the ECOs.
 - The formal comparison of the conversion before and after its gate (`make
-  convert-gate-proof`) is undecided: the gate-opening check passes and fails
-  on its planted fault, but the data comparison timed out at depth 12 of 41
-  (bmc) and in pdr, so the target fails (doc/checks.rst).
+  convert-gate-proof`) is proven by induction over its 18 stages, for
+  functional mode only. It has no bounded check of the data path to the
+  pipeline's depth, which timed out with the two copies unmerged
+  (doc/checks.rst).
 - The SRAM model guard is not exact for a period change right after a read or
   for a clock of uneven duty (doc/checks.rst).
 - `make signoff` fails on the derivative's stage table (below), so releases
