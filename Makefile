@@ -17,6 +17,14 @@ HOLD_ECO ?= flow/eco.tcl
 CLOCK_HOOKS ?= flow/clock_trunk.tcl flow/clock_leaves.tcl
 # Files that the ECO scripts read besides themselves, which enter the ECO stage's key.
 ECO_SOURCES ?=
+# Tries of each ECO round's apply step. A try may end with status 3 after it has added a net to the round's strip
+# file (flow/lp/route_retry.tcl), and the next try starts afresh. Arguments: the round's log stem, the command.
+ECO_TRIES ?= 1
+eco_tries = for try in $$(seq $(ECO_TRIES)); do \
+	    $(2) && break; \
+	    test $$try -lt $(ECO_TRIES) && test "$$(cat $(RESULTS)/$(1)_strip.txt 2> /dev/null | wc -l)" -eq $$try || exit 1; \
+	    cp $(LOGS)/$(1).log $(LOGS)/$(1)_try$$try.log; \
+	done
 
 export TMPDIR = /tmp
 MAKEOVERRIDES =
@@ -24,6 +32,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
 RESULTS = $(FLOW_WORK)/results/asap7/dpd_adapter/base
+LOGS = $(FLOW_WORK)/logs/asap7/dpd_adapter/base
 STAMPS = $(FLOW_WORK)/stamps
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line. DFFHQx4 has no scan twin.
@@ -117,15 +126,16 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 # Register names hold a dollar sign (e6_pass[1]$$_DFF_P_, written with two on make's command line), and ORFS's make
 # expands the value once more, so each one goes to it doubled.
 $(ECO_STAMP): | $(ROUTE_STAMP)
-	rm -f $(STAMPS)/eco.* $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_edits.txt $(RESULTS)/5_4_clock_eco.odb
+	rm -f $(STAMPS)/eco.* $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_edits.txt $(RESULTS)/5_4_clock_eco.odb \
+	    $(RESULTS)/5_4_clock_eco_strip.txt $(RESULTS)/5_4_eco_strip.txt
 	$(if $(CLOCK_ECO),$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' CLOCK_ECO_STEP=select run \
 	    RUN_SCRIPT=$(CURDIR)/$(CLOCK_ECO) RUN_LOG_NAME_STEM=5_4_clock_eco_select)
-	$(if $(CLOCK_ECO),flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' CLOCK_ECO_STEP=apply run \
-	    RUN_SCRIPT=$(CURDIR)/$(CLOCK_ECO) RUN_LOG_NAME_STEM=5_4_clock_eco)
+	$(if $(CLOCK_ECO),$(call eco_tries,5_4_clock_eco,flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	    CLOCK_ECO_STEP=apply run RUN_SCRIPT=$(CURDIR)/$(CLOCK_ECO) RUN_LOG_NAME_STEM=5_4_clock_eco))
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=select ECO_HOLD_PIN='$(subst $$,$$$$,$(ECO_HOLD_PIN))' run \
 	    RUN_SCRIPT=$(CURDIR)/$(HOLD_ECO) RUN_LOG_NAME_STEM=5_4_eco_select
-	flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=apply run \
-	    RUN_SCRIPT=$(CURDIR)/$(HOLD_ECO) RUN_LOG_NAME_STEM=5_4_eco
+	$(call eco_tries,5_4_eco,flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_STEP=apply run \
+	    RUN_SCRIPT=$(CURDIR)/$(HOLD_ECO) RUN_LOG_NAME_STEM=5_4_eco)
 	touch $@
 
 # ORFS's do-finish starts from 5_route.odb. Density fill is off on this platform, so its first step is only a copy,
@@ -675,7 +685,7 @@ LP_VARS = FLOW_WORK=$(LP_FLOW_WORK) RTL_FILES="$(addprefix $(LP)/,$(RTL_FILES))"
 	FLOORPLAN_HOOKS="flow/macros.tcl flow/compact/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/compact/pins.tcl flow/pdn.tcl" \
 	FLOORPLAN_CHECK="--config flow/config.mk --config flow/compact/config.mk --config flow/lp/config.mk --plan compact" \
 	CLOCK_HOOKS="flow/clock_trunk.tcl flow/clock_leaves.tcl flow/lp/clock_tree.patch" \
-	CLOCK_ECO=flow/lp/clock_eco.tcl HOLD_ECO=flow/lp/hold_eco.tcl NUM_CORES=$(LP_NUM_CORES) \
+	CLOCK_ECO=flow/lp/clock_eco.tcl HOLD_ECO=flow/lp/hold_eco.tcl ECO_TRIES=4 NUM_CORES=$(LP_NUM_CORES) \
 	ECO_SOURCES="flow/lp/route_retry.tcl flow/compact/clock_eco.tcl flow/compact/hold_eco.tcl"
 
 .PHONY: lp-copy

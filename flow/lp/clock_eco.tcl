@@ -1,4 +1,5 @@
-# The low-power derivative's clock round: the compact derivative's (flow/compact/clock_eco.tcl), with its detailed
-# route run again after DRT-1231 as flow/lp/route_retry.tcl says. Both files enter the stage key (ECO_SOURCES).
+# The low-power derivative's clock round: the compact derivative's (flow/compact/clock_eco.tcl), whose detailed route
+# is tried again after DRT-1231 as flow/lp/route_retry.tcl says. Both files enter the stage key (ECO_SOURCES).
+set route_strip_file $::env(RESULTS_DIR)/5_4_clock_eco_strip.txt
 source $::env(PROJECT_DIR)/flow/lp/route_retry.tcl
 source $::env(PROJECT_DIR)/flow/compact/clock_eco.tcl
