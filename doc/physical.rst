@@ -958,6 +958,46 @@ The reasons:
   (DR-30). The coefficient stream runs from there to its pins on the west
   edge over the macro, on M5 and above.
 
+In the low-power derivative the same arrangement holds, and each macro's clock
+gate (Power recovery, SRAM clock gates) stands on the macro's pin side, in the
+row of its clock pin, with its near edge 2 um from the macro's edge. The tree
+step places and fixes the gates (``flow/lp/clock_tree.patch``). In L2 they
+stood as follows (``4_cts.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock pin (um)
+     - gate cell, lower left (um)
+   * - ``u_mem_q0/u_gate``
+     - 102.63, 167.96
+     - 104.65, 167.94
+   * - ``u_mem_q1/u_gate``
+     - 127.67, 167.96
+     - 124.52, 167.94
+   * - ``u_mem_q2/u_gate``
+     - 196.32, 167.96
+     - 198.34, 167.94
+   * - ``u_mem_q3/u_gate``
+     - 221.36, 167.96
+     - 218.21, 167.94
+   * - ``u_mem_tx/u_gate``
+     - 35.39, 167.58
+     - 37.37, 167.40
+   * - ``u_mem_obs/u_gate``
+     - 35.39, 120.06
+     - 37.37, 119.88
+   * - ``u_mem_work/u_gate``
+     - 221.36, 83.34
+     - 218.21, 83.16
+   * - ``u_mem_r/u_gate``
+     - 54.24, 43.84
+     - 56.21, 43.74
+
+Each gate is an ICGx4 of 1.13 um, so its output pin lies 2.6 to 2.7 um from
+the macro's clock pin.
+
 Channels and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1368,8 +1408,11 @@ registers of the conversion are clocked through one gate, open while the input
 valid or any stage's valid is set, and closed once the last beat has left the
 output stage. Every output of the conversion, and its operand to the shared
 inverse square root, is used only with its valid, so the held words are never
-read. The tree step splits the gate into copies of at most 24 registers each,
-each within 25 um of its copy's median, as it does for the lanes' gates.
+read. The tree step splits the gate into copies as it does for the lanes'
+gates. A copy grows from the register farthest from the median of those left
+and takes its nearest registers, at most 16 within 30 um. In L1, copies of up
+to 24 registers within 40 um left nine conversion clock pins at 58.9 to
+64.9 ps of slew at TT, against the limit of 60 ps.
 
 The simulation model of each SRAM made its output unknown after a clocked cycle
 with ``ce_in`` low, which catches a read of the data in the wrong cycle. Behind a
