@@ -15,6 +15,8 @@ CLOCK_ECO ?=
 HOLD_ECO ?= flow/eco.tcl
 # The clock tree hooks' sources, which enter the tree stage's key. The low-power derivative patches them.
 CLOCK_HOOKS ?= flow/clock_trunk.tcl flow/clock_leaves.tcl
+# The flow's SDC, which sources flow/flow.sdc where it is not that file.
+FLOW_SDC ?= flow/flow.sdc
 # Files that the ECO scripts read besides themselves, which enter the ECO stage's key.
 ECO_SOURCES ?=
 # Tries of each ECO round's apply step. A try may end with status 3 after it has added a net to the round's strip
@@ -53,10 +55,10 @@ ODB_PYTHON = openroad -python -exit
 key = $(shell (echo "$(1)"; cat $(2) /dev/null; $(foreach section,$(3),sed -n '/^# $(subst _, ,$(section))$$/,/^$$/p' $(KEY_CONFIGS);)) | sha1sum | cut -c1-16)
 
 SYNTH_KEY := $(call key,$(RTL_FILES),$(RTL_FILES),DESIGN MACROS SYNTHESIS)
-FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(FLOW_ARGS),flow/flow.sdc constraints/func.sdc $(FLOORPLAN_HOOKS),TIMING FLOORPLAN)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(FLOW_ARGS),$(sort flow/flow.sdc $(FLOW_SDC)) constraints/func.sdc $(FLOORPLAN_HOOKS),TIMING FLOORPLAN)
 GLOBAL_PLACE_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl,PLACEMENT)
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/supplies.tcl,PLACEMENT)
-CTS_KEY := $(call key,$(PLACE_KEY),$(CLOCK_HOOKS) flow/flow.sdc constraints/func.sdc,CLOCK_TREE)
+CTS_KEY := $(call key,$(PLACE_KEY),$(CLOCK_HOOKS) $(sort flow/flow.sdc $(FLOW_SDC)) constraints/func.sdc,CLOCK_TREE)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/supplies.tcl,ROUTING)
 ECO_KEY := $(call key,$(ROUTE_KEY) $(ECO_HOLD_PIN),flow/eco.tcl $(CLOCK_ECO) $(filter-out flow/eco.tcl,$(HOLD_ECO)) $(ECO_SOURCES),ECO)
 FINAL_KEY := $(call key,$(ECO_KEY),flow/layer_rc.tcl,REPORTS)
@@ -94,7 +96,7 @@ $(SYNTH_STAMP):
 # it off, and the placed netlist is repaired instead.
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	rm -f $(STAMPS)/floorplan.*
-	cp flow/flow.sdc $(RESULTS)/1_synth.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_synth.sdc
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' SETUP_SLACK_MARGIN=-943 do-floorplan
 	touch $@
 
@@ -685,7 +687,7 @@ LP_VARS = FLOW_WORK=$(LP_FLOW_WORK) RTL_FILES="$(addprefix $(LP)/,$(RTL_FILES))"
 	FLOORPLAN_HOOKS="flow/macros.tcl flow/compact/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/compact/pins.tcl flow/pdn.tcl" \
 	FLOORPLAN_CHECK="--config flow/config.mk --config flow/compact/config.mk --config flow/lp/config.mk --plan compact" \
 	CLOCK_HOOKS="flow/clock_trunk.tcl flow/clock_leaves.tcl flow/lp/clock_tree.patch" \
-	CLOCK_ECO=flow/lp/clock_eco.tcl HOLD_ECO=flow/lp/hold_eco.tcl ECO_TRIES=4 NUM_CORES=$(LP_NUM_CORES) \
+	CLOCK_ECO=flow/lp/clock_eco.tcl HOLD_ECO=flow/lp/hold_eco.tcl ECO_TRIES=4 NUM_CORES=$(LP_NUM_CORES) FLOW_SDC=flow/lp/flow.sdc \
 	ECO_SOURCES="flow/lp/route_retry.tcl flow/compact/clock_eco.tcl flow/compact/hold_eco.tcl"
 
 .PHONY: lp-copy
