@@ -379,7 +379,8 @@ settle four of the cases. Rows marked "holds" are cases that the plan passed.
        met. The physical notes and the README give the saving in two parts,
        the macros' clock pins and the logic, so that the chip team can weigh
        the first against its memory.
-     - sign-off power of L1, split by ``scripts/power_breakdown.py``
+     - sign-off power of L1 and L2 (50.46 mW), split by
+       ``scripts/power_breakdown.py``
    * - DR-36
      - The chip enables now end at the gate's ENA, whose clock arrives a gate
        delay before the macro's and which has the latch's setup, so each E0
@@ -387,15 +388,15 @@ settle four of the cases. Rows marked "holds" are cases that the plan passed.
      - medium
      - None in the RTL: the enables had about 300 ps of slack at ``ce_in`` in
        R16. The layout times the gates' enables.
-     - signoff timing at SS (L1); the eight gate enables are listed in the L1
-       record
+     - signoff timing at SS; the eight gate enables are listed in the L2
+       record (143.6 ps or more at SS)
    * - DR-37
      - Where no matching buffer absorbs the gate's delay, a macro launches
        later and E1 loses the difference.
      - low
      - The matching targets the macro pin through the gate, as it did through
        the pin buffer.
-     - tree step's macro arrivals and the stage table (L1)
+     - tree step's macro arrivals and the stage table (L2: E1 at 88%)
    * - DR-38
      - The guard's period was the shortest interval seen between two edges:
        off until two edges in a row, a cycle late while the shortest seen was
@@ -418,7 +419,7 @@ settle four of the cases. Rows marked "holds" are cases that the plan passed.
        stays closed during reset.
      - holds
      - none
-     - bench ``core_reset``, ``apb_reset``; ``scripts/xprop_sim`` on the L1
+     - bench ``core_reset``, ``apb_reset``; ``scripts/xprop_sim`` on the L2
        netlist
    * - DR-41
      - Back-to-back write and read of one memory, and the half-rate passes,
@@ -432,13 +433,13 @@ settle four of the cases. Rows marked "holds" are cases that the plan passed.
        faults cannot be tested by scan.
      - note
      - none; no ATPG is run for the block
-     - ``scripts/scan_shift_sim`` on the L1 netlist
+     - ``scripts/scan_shift_sim`` on the L2 netlist
    * - DR-43
      - Hold at FF into the macro pins changes by a few ps, and the gate's
        enable gains hold margin.
      - holds
      - none
-     - signoff timing at FF (L1)
+     - signoff timing at FF (L2: +6.7 ps)
    * - DR-44
      - A stuck-on gate enable changes no output, so neither the bench nor the
        mutants see it, and power stays under the goal.
@@ -462,29 +463,32 @@ settle four of the cases. Rows marked "holds" are cases that the plan passed.
        show that the derivative behaves as the compact one.
      - holds
      - none for equivalence; see DR-45
-     - signoff ``equiv`` on the patched copy (L1)
+     - signoff ``equiv`` on the patched copy (L2)
    * - DR-47
      - Groups around the median of the registers left can be empty once the
        middle of the conversion is taken.
      - medium
      - A group grows from the register farthest from the median and takes its
-       nearest registers within 40 um, at most 24. The first tree of L1, with
+       nearest registers, at most 16 within 30 um (24 within 40 um in L1,
+       which left nine clock pins over the round's threshold). The first tree
+       of L1, with
        the median rule and at least one register a group, split the
        conversion into 791 copies and was stopped.
-     - tree step of L1: 105 copies, farthest register 39.5 um from its gate
+     - tree step of L1: 105 copies, farthest register 39.5 um from its gate;
+       L2 at 16 within 30 um: 167 copies, 25.7 um
    * - DR-48
      - The SRAM gate was placed before the tree as movable and could drift from
        the macro pin.
      - low
      - The gate is fixed once legalized, and the tree step reports its
        distance from the pin.
-     - tree step of L1: 2.6 to 2.7 um
+     - tree step of L1 and L2: 2.6 to 2.7 um
    * - DR-49
      - The conversion gate's enable reaches about 100 copies with slack to
        spare, even from the capture unit's valid.
      - holds
      - none
-     - signoff timing at SS (L1)
+     - signoff timing at SS (L2)
    * - DR-50
      - The conversion saving estimate leaves out about 0.8 mW of leaf-net
        switching, so it is low.

@@ -1425,13 +1425,37 @@ cycle before a change to a shorter period is not guarded, and a high phase
 shorter than half the period gives a false unknown (``make sram-guard``,
 doc/checks.rst).
 
-First implementation
-~~~~~~~~~~~~~~~~~~~~
+Implementation runs
+~~~~~~~~~~~~~~~~~~~
 
 L1 (``runs/l1_lp.rst``) reached detailed routing with no overflow and no
 marker, and stopped in the clock ECO round on a pin-access error of the
-router. Its routed database, before any ECO, gave an estimated 50.3 mW on the
-workload at TT against the compact derivative's 72.4 mW: 17.4 mW from the
-macros' clock pins and 4.7 mW from the logic. The hold ECO, the final stage,
-the views and the whole sign-off run are still to be made, so the derivative
-is not signed off.
+router (DRT-1231). Its copies of the conversion's gate, of up to 24 registers
+within 40 um, had also left nine conversion clock pins over 57 ps at TT.
+
+L2 (``runs/l2_lp.rst``) took the derivative to GDS with copies of at most 16
+registers within 30 um, and the clock round then had nothing to mend. The
+hold ECO's router stopped on DRT-1231 twice, each time on a scan enable net of
+lane 2 that the round had not touched, as the signoff command's notes warn.
+The derivative's ECO rounds therefore run each try in a session of its own
+(``flow/lp/route_retry.tcl``, ``ECO_TRIES``). The failing pin's net goes into
+the round's strip file, and the next try takes its wire off ahead of the
+router. A second router run inside the same session had left 179 markers on
+the round's own nets, and the fresh third try routed clean.
+
+L2's whole run gave 50.46 mW on the workload at TT against the compact
+derivative's 72.39 mW, which meets the goal of 64.0 mW. The saving is
+17.40 mW at the macros' clock pins and 4.53 mW in the logic (2.89 mW in the
+conversion, 1.85 mW in the clock buffers, 2.92 mW in the registers in all).
+Every timing, clock, drop and physical check passed except the slew at SS,
+where six lane 3 nets of one or two loads reached 348 ps against 320. The
+placement's and global route's repairs had read them under 288 ps on
+estimated wires, and the hold ECO can only split nets with many loads. Our
+own stage table read E0 at 69.7% (floor 70%), and the fanout table found
+three lane 0 registers with 27 to 32 sinks, already so in the synthesized
+netlist.
+
+L3 leaves the repairs three tenths of the slew limit (``SLEW_MARGIN`` in
+``flow/lp/config.mk``) and splits nets at 24 loads (``flow/lp/flow.sdc``),
+since the five scan enable drivers of 48 loads that the ECO split in L2 had
+read 443 ps at SS. It was started from the floorplan and has no result yet.

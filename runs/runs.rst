@@ -262,3 +262,14 @@ Runs
      - 0 router markers after detailed routing
      - n/a
      - l1_lp.rst
+   * - L2 low-power derivative to GDS, whole signoff run
+     - development build, 240f648 to c32bb4a
+     - GDS; SIGNOFF FAIL on slew at SS (9 lane 3 pins, 348.4 ps) and on the
+       uncommitted views; 50.46 mW; own stage and fanout tables fail
+     - +30.9 (signoff, SS)
+     - 0.0
+     - +6.7 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 12,716
+     - l2_lp.rst

@@ -47,3 +47,19 @@ dpd_adapter_eco1,solve_cycles_at_8_lanes,27292
 dpd_adapter_eco1,synth_cells,88426
 dpd_adapter_eco1,timed_endpoints,45466
 dpd_adapter_eco1,wire_length_um,582053
+dpd_adapter_lp,bench_lanes,4
+dpd_adapter_lp,bench_solve_cycles,54584
+dpd_adapter_lp,cell_area_um2,12716
+dpd_adapter_lp,core_area_um2,42123.8
+dpd_adapter_lp,die_area_um2,43953.9
+dpd_adapter_lp,excepted_endpoints,3272
+dpd_adapter_lp,exceptions,16
+dpd_adapter_lp,hold_slack_ns,0.006718
+dpd_adapter_lp,max_delays_ns,0.943
+dpd_adapter_lp,period_ns,0.943
+dpd_adapter_lp,power_mw,50.4643
+dpd_adapter_lp,setup_slack_ns,0.030931
+dpd_adapter_lp,solve_cycles_at_8_lanes,27292
+dpd_adapter_lp,synth_cells,88493
+dpd_adapter_lp,timed_endpoints,45786
+dpd_adapter_lp,wire_length_um,558029

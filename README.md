@@ -43,9 +43,11 @@ Release 1.3, the low-power derivative `dpd_adapter_lp`, is in progress and
 not signed off (Status below).
 
 Releases are named by their commit. doc/release.rst gives each release's views
-with their checksums and its known limitations. The commits after 4e31b05
-change only this README, the release note, the hand-off manifests and the run
-records in `runs/`.
+with their checksums and its known limitations. The commit after 4e31b05,
+ca0ba6a, changes only this README, the release note, the hand-off manifests
+and the run records in `runs/`. The commits after it are the work on release
+1.3, which leaves the stage keys and sign-off files of the three released
+configurations as they were in R16 (`make release-keys-check`).
 
 Release 1.0 is commit 3972643. R13, its release run (`runs/r13_release.rst`),
 checked out 3972643 afresh, linked `build/` to an empty folder and ran `make
@@ -154,20 +156,22 @@ datapath clocked only while a beat is in flight, with the goal of at most
 64.0 mW on the workload (doc/physical.rst, Power recovery). The RTL change is
 `lp/rtl.patch`, applied to a copy in `build/lp` after `eco/`, and the tree
 step's change is `flow/lp/clock_tree.patch`. The plan was reviewed before its
-first placement (doc/design_review.rst, DR-34 to DR-51). Its first run L1
-(`runs/l1_lp.rst`) reached detailed routing with no overflow and no marker and
-stopped in the clock ECO round on a router pin-access error (DRT-1231). On
-L1's routed database before any ECO, the signoff command's power check
-estimated **50.3 mW** against the compact derivative's 72.4 mW. The saving
-comes in two parts: 17.4 mW from the macros' clock pins, which the kit's SRAM
-Liberty charges whatever `ce_in` is and which a real memory that gates its
-own clock by chip enable would mostly not show, and 4.7 mW from the logic
-(2.9 mW in the conversion, 2.0 mW in the clock buffers). The derivative has
-no hold ECO, final stage, views or whole sign-off run yet, so none of the
-table's targets is claimed for it. The committed tree step takes at most 16
-registers a gate copy within 30 um, against L1's 24 within 40 um, which put
-nine conversion clock pins at up to 64.9 ps at TT; that change has not been
-run.
+first placement (doc/design_review.rst, DR-34 to DR-51). **It is not signed
+off.** Its first run L1 (`runs/l1_lp.rst`) stopped in the clock ECO round on
+a router pin-access error (DRT-1231). L2 (`runs/l2_lp.rst`, development build
+of 240f648 to c32bb4a) took it to GDS. The ECO rounds now start a new session
+for each try after DRT-1231. L2's whole run gave **SIGNOFF FAIL** on the
+slew at SS only (nine lane 3 pins, worst 348.4 ps against 320) and on the
+uncommitted views (`rebuilt`). Its power on the workload was **50.46 mW**
+(estimate, R16's compact derivative: 72.39 mW). The saving comes in two parts:
+17.40 mW from the macros' clock pins, which the kit's SRAM Liberty charges
+whatever `ce_in` is and which a real memory that gates its own clock by chip
+enable would mostly not show, and 4.53 mW from the logic (2.89 mW in the
+conversion, 1.85 mW in the clock buffers). Our own stage table read E0 at
+69.7% against its floor of 70%, and the fanout table found three lane 0
+registers with 27 to 32 sinks against 24. L3, the current flow at the head
+commit, gives the repairs more slew margin and splits nets at 24 loads. It was
+started and has no result yet. The release run R17 has not been made.
 
 Every figure below comes from R13 on release 1.0's commit 3972643, the
 release 1.1 column from R14 on release 1.1's commit 200f711.
@@ -175,41 +179,60 @@ Setup, hold, power and drop rest on the SRAMs' typical-only Liberty (the
 kit's fakeram models, used at every corner with a 10% derate), so they are
 estimates; doc/integration.rst, SRAM views, gives the model.
 
-The last column comes from C4 on the development build at commit 30c555f,
+The compact derivative's column comes from C4 on the development build at commit 30c555f,
 views committed in f5039ad (`runs/c4_compact.rst`), whose whole run gave
 SIGNOFF PASS; the rows of the bench, mutants, coverage, size and the goals are
 the same run's. R15 and R16 rebuilt C4's database bit for bit, and their
 release runs repeated its figures within the record's 2%.
 
-| target | limit | release 1.0 (R13) | release 1.1 (R14) | compact derivative (C4) |
-|---|---|---|---|---|
-| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 | 27,292 |
-| coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run |
-| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| RTL lines and branches covered | 90% | 99.6%, 98.8% | 99.6%, 98.8% | 99.6%, 98.8% |
-| size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes | 88,426 synthesized (patched copy); 8 cells added by the ECO | 88,426 synthesized (patched copy) |
-| die area | at most 44,000 um2 (derivative) | 54,196 um2 | 54,196 um2 | 43,954 um2 |
-| lane count | 4 to 8 | 4 (chosen in R01) | 4 | 4 |
-| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift), estimates | +32.3 ps (func), +62.5 ps (shift), estimates | +8.6 ps (func), +8.9 ps (shift), estimates |
-| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS, estimates | +3.9 ps at FF, +12.0 ps at TT, +22.8 ps at SS, estimates | +4.3 ps at FF, +7.7 ps at TT, +16.6 ps at SS, estimates |
-| slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF | the same | worst 0.293 ns at SS, 0.282 at TT, 0.294 at FF |
-| deck markers | none | none | none | none |
-| SLVT share | at most 25% | 1.0% routed | 1.0% | 1.0% |
-| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | 320.1 ps, 43.7 ps | 324.9 ps, 59.0 ps routed |
-| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | the same | **E0 at 68%, under its floor** (listed in tb/pending); the rest 76% to 92% |
-| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | at most 23 routed | at most 23 routed |
-| static IR drop | 2% per rail | 0.76% worst rail, estimate | 0.76% worst rail, estimate | 0.82% worst rail, estimate |
-| clock-pin slew | 60 ps | 50.1 ps | 50.1 ps | 45.0 ps (62.0 ps in C2, before the clock round) |
-| bench on the synthesized and final netlists | every run passes | 18 of 18 | 20 of 20 | 20 of 20 |
-| scan shift through every chain | clean | 8 chains clean | 8 chains clean (chain 7 one flop longer) | 8 chains clean |
-| no unknown control output after reset | none | none, RTL and R13 netlist | none, ECO netlist | none |
+The low-power derivative's column comes from L2's whole run and own scripts on
+the development build (its stages run at commits 240f648 to d8c3c4f, the
+sign-off at c32bb4a, `runs/l2_lp.rst`), which gave SIGNOFF FAIL. Its misses
+are in bold. Its power figures depend on the SRAMs' models, and the macros'
+clock-pin part most of all, so they are estimates.
+
+| target | limit | release 1.0 (R13) | release 1.1 (R14) | compact derivative (C4) | low-power derivative (L2) |
+|---|---|---|---|---|---|
+| four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 | 27,292 | 27,292 |
+| coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run |
+| bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| RTL lines and branches covered | 90% | 99.6%, 98.8% | 99.6%, 98.8% | 99.6%, 98.8% | 99.2%, 97.8% |
+| size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes | 88,426 synthesized (patched copy); 8 cells added by the ECO | 88,426 synthesized (patched copy) | 88,493 synthesized (patched copy) |
+| die area | at most 44,000 um2 (derivative) | 54,196 um2 | 54,196 um2 | 43,954 um2 | 43,954 um2 |
+| lane count | 4 to 8 | 4 (chosen in R01) | 4 | 4 | 4 |
+| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift), estimates | +32.3 ps (func), +62.5 ps (shift), estimates | +8.6 ps (func), +8.9 ps (shift), estimates | +30.9 ps (func), +78.8 ps (shift), estimates |
+| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS, estimates | +3.9 ps at FF, +12.0 ps at TT, +22.8 ps at SS, estimates | +4.3 ps at FF, +7.7 ps at TT, +16.6 ps at SS, estimates | +6.7 ps at FF, +13.7 ps at TT, +23.0 ps at SS, estimates |
+| slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF | the same | worst 0.293 ns at SS, 0.282 at TT, 0.294 at FF | **9 pins over at SS, worst 0.348 ns** (0.256 at TT and FF) |
+| deck markers | none | none | none | none | none |
+| SLVT share | at most 25% | 1.0% routed | 1.0% | 1.0% | 1.1% |
+| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | 320.1 ps, 43.7 ps | 324.9 ps, 59.0 ps routed | 316.9 ps, 72.9 ps routed |
+| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | the same | **E0 at 68%, under its floor** (listed in tb/pending); the rest 76% to 92% | **E0 at 69.7%, under its floor**; the rest 77% to 94% |
+| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | at most 23 routed | at most 23 routed | **32 at most (3 lane 0 flops over 24)** |
+| static IR drop | 2% per rail | 0.76% worst rail, estimate | 0.76% worst rail, estimate | 0.82% worst rail, estimate | 0.74% worst rail, estimate |
+| clock-pin slew | 60 ps | 50.1 ps | 50.1 ps | 45.0 ps (62.0 ps in C2, before the clock round) | 39.7 ps |
+| bench on the synthesized and final netlists | every run passes | 18 of 18 | 20 of 20 | 20 of 20 | 20 of 20 |
+| scan shift through every chain | clean | 8 chains clean | 8 chains clean (chain 7 one flop longer) | 8 chains clean | 8 chains clean |
+| no unknown control output after reset | none | none, RTL and R13 netlist | none, ECO netlist | none | none |
+| power on the workload at TT | at most 64.0 mW (low-power derivative) | 71.67 mW, estimate | 71.67 mW, estimate | 72.39 mW, estimate | **50.46 mW**, estimate: SRAM macros 24.33 (fixed 17.50, Liberty 6.83, mostly clock pins), registers 10.74, combinational 7.92, clock buffers 5.80, clock gates 1.68; saved against the compact derivative 17.40 at the macros' clock pins and 4.53 in the logic |
 
 ## Open
 
-- Release 1.3 (`dpd_adapter_lp`) is not signed off: L1 stopped in the clock
-  ECO round (DRT-1231), the tree step's smaller gate copies are not run, and
-  the hold ECO, views (`views/lp/`), whole run and release run are still to
-  come. Its power figure is an estimate on a routed database before the ECOs.
+- Release 1.3 (`dpd_adapter_lp`) is not signed off. L2's whole run failed
+  the slew at SS on nine lane 3 pins (348.4 ps against 320), which the
+  repairs had read under 288 ps on estimated wires and the hold ECO cannot
+  split. L3 (the head commit's flow) gives the repairs three tenths of the
+  limit and splits nets at 24 loads, and has not finished. The views
+  (`views/lp/`) are not committed, and the release run R17 has not been made.
+- The derivative's fanout table finds three lane 0 registers with 27 to 32
+  sinks (bound 24), already in its synthesized netlist, where the compact
+  derivative's synthesis of the same lane RTL had 22 at most. L3 does not
+  change the synthesis, so this stays open.
+- The derivative's stage table has E0 at 69.7% of the period in L2 (floor
+  70%), for the same reason as the compact derivative's (below). No path is
+  padded. The item is not yet a row of `tb/pending`.
+- The derivative's ECO rounds stop on DRT-1231 on scan enable nets of lane 2
+  that they do not touch, and each stop costs a try in a new session (three
+  tries, 56 minutes, in L2's hold ECO). Its cause in the router was not found.
 - The formal comparison of the conversion before and after its gate (`make
   convert-gate-proof`) is proven by induction over its 18 stages, for
   functional mode only. It has no bounded check of the data path to the
@@ -281,8 +304,11 @@ the floorplan check held to the compact outline and `signoff run --early`,
 the count of each macro's clock pulses against its chip enable (`make
 macro-clock-pulses`) and the SRAM models' guard in Icarus and Verilator (`make
 sram-guard`). It leaves out the derivative's mutants and coverage and the
-conversion proof, which run by hand or in the whole run; with these branches
-it has not been timed yet.
+conversion proof, which run by hand or in the whole run. With these branches
+`.ci/run` passed in 21.8 minutes (1,307 s) in a fresh checkout of 1d4ad56
+(the head's flow and tests) with an empty HOME, on a loaded machine: L3's
+placement and clock tree (eight threads) and L2's whole run (seven) ran
+beside it.
 
 `make ci` runs the model's tests, the idle core reset of minimum width (`make
 reset-width`), `signoff run signoff/dpd_adapter.toml --only
@@ -306,7 +332,12 @@ of release 1.2.1; `make release-keys-check`), failing with the name of any
 configuration to rebuild. Two of its steps run side by side. In R16 release
 1.0's flow and views took 139 minutes and its whole run 46, the ECO of release
 1.1 50 and 34 more, and the compact derivative 215 (waiting on the shared
-router) and 32; the low-power derivative's time is not measured yet. The
+router) and 32. For the low-power derivative, L2 gives about 175 minutes
+from synthesis to its views on eight threads (synthesis 4, floorplan and
+placement 9, tree 6, global route 19, detailed route 56, the two ECO rounds
+66 with three hold tries, final stage and views 15), then 35 for the whole
+run beside the own scripts, summed from stages run at different times beside
+other work, not in one command. The
 paragraphs below describe the command as R16 ran it, for all three
 configurations.
 
