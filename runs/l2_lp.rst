@@ -168,8 +168,12 @@ E0 came out at 69.7% of the period (285.4 ps of slack, from
 compact derivative. The fanout table found ``e1_below_beta[3]`` (32 sinks),
 ``e1_m[13]`` (30) and ``e1_below_m[3]`` (27) of lane 0 over the bound of 24.
 These counts are in the synthesized netlist already (31, 29 and 26), where the
-compact derivative's synthesis of the same lane RTL had 22 at most, so the
-power patch changed how synthesis mapped lane 0.
+compact derivative's synthesis of the same lane RTL had 22 at most. The
+mapping of the lane's E2 subtract varies from lane to lane within one
+synthesis: ``e1_below_beta[3]`` reaches 31, 7, 14 and 9 sinks in lanes 0 to 3
+of L2's synthesized netlist (mostly carry-lookahead gates), and 9, 22, 10 and
+12 in the compact derivative's. A copy for each nibble bounds it only as long
+as the mapping stays small, so the bound needs a structural fix.
 
 Power
 -----

@@ -225,8 +225,10 @@ clock-pin part most of all, so they are estimates.
   (`views/lp/`) are not committed, and the release run R17 has not been made.
 - The derivative's fanout table finds three lane 0 registers with 27 to 32
   sinks (bound 24), already in its synthesized netlist, where the compact
-  derivative's synthesis of the same lane RTL had 22 at most. L3 does not
-  change the synthesis, so this stays open.
+  derivative's synthesis of the same lane RTL had 22 at most. The mapping of
+  the lane's E2 subtract varies between lanes of one synthesis (7 to 31 sinks
+  for the same register), so it needs a structural fix. L3 does not change the
+  synthesis, so this stays open.
 - The derivative's stage table has E0 at 69.7% of the period in L2 (floor
   70%), for the same reason as the compact derivative's (below). No path is
   padded. The item is not yet a row of `tb/pending`.
