@@ -231,7 +231,7 @@ clock-pin part most of all, so they are estimates.
   synthesis, so this stays open.
 - The derivative's stage table has E0 at 69.7% of the period in L2 (floor
   70%), for the same reason as the compact derivative's (below). No path is
-  padded. The item is not yet a row of `tb/pending`.
+  padded. The item is a row of `tb/pending`, as is the fanout miss above.
 - The derivative's ECO rounds stop on DRT-1231 on scan enable nets of lane 2
   that they do not touch, and each stop costs a try in a new session (three
   tries, 56 minutes, in L2's hold ECO). Its cause in the router was not found.
