@@ -1459,3 +1459,14 @@ L3 leaves the repairs three tenths of the slew limit (``SLEW_MARGIN`` in
 ``flow/lp/config.mk``) and splits nets at 24 loads (``flow/lp/flow.sdc``),
 since the five scan enable drivers of 48 loads that the ECO split in L2 had
 read 443 ps at SS. It was started from the floorplan and has no result yet.
+
+The fanout misses come from synthesis. The E2 subtract of the lane takes both
+operands inverted by the compare, and synthesis folded the inversion into the
+carry logic, where the copies of the compare and the operand bits feed many
+gates. The same register reached 31, 7, 14 and 9 sinks in lanes 0 to 3 of
+L2's synthesis. ``lp/fanout.patch`` keeps the inverted operands as wires
+(``term_m``, ``term_beta``), so each copy of the compare drives its four
+XORs. The synthesized netlist then has at most 19 sinks on a lane or
+sequencer register, and the bench passes on the patched copy. The patch is
+not a power change, so it stands beside ``lp/rtl.patch``. It changes the
+synthesis, so the next run (L4) starts there, with L3's settings.

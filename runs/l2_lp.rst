@@ -230,4 +230,7 @@ Not run
 The views were built but not committed, and the release run was not made.
 L3 (``flow/lp/flow.sdc``, ``SLEW_MARGIN`` of 30) takes the slew misses back
 to the placement's repair. It does not change the synthesis, so the fanout
-table's three registers of lane 0 remain open.
+table's three registers of lane 0 remain open there.
+``lp/fanout.patch``, written after L2, keeps the subtract's inverted operands
+as wires, and its synthesized netlist has at most 19 sinks (physical notes,
+Implementation runs).

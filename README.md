@@ -171,7 +171,9 @@ conversion, 1.85 mW in the clock buffers). Our own stage table read E0 at
 69.7% against its floor of 70%, and the fanout table found three lane 0
 registers with 27 to 32 sinks against 24. L3, the current flow at the head
 commit, gives the repairs more slew margin and splits nets at 24 loads. It was
-started and has no result yet. The release run R17 has not been made.
+started and has no result yet. The head commit also adds `lp/fanout.patch`
+for the fanout misses, which changes the synthesis, so its flow (L4) has
+not run. The release run R17 has not been made.
 
 Every figure below comes from R13 on release 1.0's commit 3972643, the
 release 1.1 column from R14 on release 1.1's commit 200f711.
@@ -220,15 +222,17 @@ clock-pin part most of all, so they are estimates.
 - Release 1.3 (`dpd_adapter_lp`) is not signed off. L2's whole run failed
   the slew at SS on nine lane 3 pins (348.4 ps against 320), which the
   repairs had read under 288 ps on estimated wires and the hold ECO cannot
-  split. L3 (the head commit's flow) gives the repairs three tenths of the
-  limit and splits nets at 24 loads, and has not finished. The views
+  split. L3 gives the repairs three tenths of the limit and splits nets at 24
+  loads, and has not finished. The head commit's flow (L4) adds the fanout
+  patch below and has not run. The views
   (`views/lp/`) are not committed, and the release run R17 has not been made.
 - The derivative's fanout table finds three lane 0 registers with 27 to 32
   sinks (bound 24), already in its synthesized netlist, where the compact
   derivative's synthesis of the same lane RTL had 22 at most. The mapping of
   the lane's E2 subtract varies between lanes of one synthesis (7 to 31 sinks
-  for the same register), so it needs a structural fix. L3 does not change the
-  synthesis, so this stays open.
+  for the same register). `lp/fanout.patch` keeps the subtract's inverted
+  operands as wires, and the synthesized netlist then has at most 19 sinks;
+  it has not yet been through the flow (L4).
 - The derivative's stage table has E0 at 69.7% of the period in L2 (floor
   70%), for the same reason as the compact derivative's (below). No path is
   padded. The item is a row of `tb/pending`, as is the fanout miss above.
@@ -271,7 +275,7 @@ clock-pin part most of all, so they are estimates.
 | `tests/` | own testbenches (reset width, four-state reset, macro clock pulses, SRAM model guard) and the conversion gate proof in `tests/formal/` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts settings and our hooks, and the derivatives' in `flow/compact/` and `flow/lp/` |
-| `lp/` | the low-power derivative's RTL patch, applied after `eco/` |
+| `lp/` | the low-power derivative's RTL patches (the power changes, and the lane's fanout), applied after `eco/` |
 | `scripts/` | our own measurement scripts and the layout picture |
 | `signoff/` | sign-off configurations of release 1.0, of the ECO of release 1.1, of the compact and the low-power derivatives, and the locked limits |
 | `eco/` | the ECO of release 1.1: RTL, bench and design.json patches, the cone script and the ECO stage |
@@ -307,10 +311,10 @@ the count of each macro's clock pulses against its chip enable (`make
 macro-clock-pulses`) and the SRAM models' guard in Icarus and Verilator (`make
 sram-guard`). It leaves out the derivative's mutants and coverage and the
 conversion proof, which run by hand or in the whole run. With these branches
-`.ci/run` passed in 21.8 minutes (1,307 s) in a fresh checkout of 1d4ad56
-(the head's flow and tests) with an empty HOME, on a loaded machine: L3's
-placement and clock tree (eight threads) and L2's whole run (seven) ran
-beside it.
+`.ci/run` passed in 21.9 minutes (1,316 s) in a fresh checkout of 957032c
+(the head's flow, patches and tests) with an empty HOME, beside L3's detailed
+routing on eight threads, and in 21.8 minutes on 1d4ad56, beside L3's
+placement and L2's whole run.
 
 `make ci` runs the model's tests, the idle core reset of minimum width (`make
 reset-width`), `signoff run signoff/dpd_adapter.toml --only
