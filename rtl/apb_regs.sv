@@ -2,6 +2,7 @@
 module apb_regs (
     input  logic         pclk,
     input  logic         prst,
+    input  logic         hold,           // synchronized APB reset, for the port handshake
 
     // APB
     input  logic [11:0]  apb_addr,
@@ -31,7 +32,9 @@ module apb_regs (
 
     // READY AFTER RESET
     // Ready stays low for two pclk cycles after the reset so that the status synchronizers
-    // and acknowledges hold settled values before the first access completes.
+    // and acknowledges hold settled values before the first access completes. The delay register is cleared only at
+    // the edge after the reset rises, so ready is also held low by the synchronized reset: no access completes at an
+    // edge at which the APB side is in reset.
     logic [1:0] ready_delay;
 
     always_ff @(posedge pclk) begin
@@ -42,7 +45,7 @@ module apb_regs (
         end
     end
 
-    assign apb_ready = ready_delay[1];
+    assign apb_ready = ready_delay[1] && !hold;
 
     // ADDRESS DECODE
     logic [9:0] word;

@@ -2,6 +2,7 @@
 module capture (
     input  logic         clk,
     input  logic         rst,
+    input  logic         hold,           // synchronized reset, for the port handshake
 
     // Capture stream
     input  logic [63:0]  cap_tdata,
@@ -45,6 +46,11 @@ module capture (
     logic [8:0] count;          // beats of the current capture so far
     logic       dropping;
     logic       finishing;      // good capture taken, waiting for the solve
+    logic       ready_q;
+
+    // The registered ready is cleared only at the edge after rst rises, so the port is also held low by the
+    // synchronized reset: no beat is taken at an edge at which the unit is in reset.
+    assign cap_tready = ready_q && !hold;
     logic       beat_first;
     logic       beat_full;
     logic       good_beat;
@@ -79,11 +85,11 @@ module capture (
             finishing <= 1'b0;
             dropping <= 1'b0;
             count <= '0;
-            cap_tready <= 1'b0;
+            ready_q <= 1'b0;
         end else begin
             capture_armed <= armed_next;
             finishing <= finishing_next;
-            cap_tready <= armed_next && !finishing_next && !solving;
+            ready_q <= armed_next && !finishing_next && !solving;
 
             if (accept) begin
                 if (dropping) begin

@@ -159,12 +159,14 @@ module cfg_sync (
 
     // The core raises its busy a few clk cycles after it takes the start, well before the
     // acknowledge has gone round twice, so an idle handshake with busy low means the solve ended.
+    // busy_written also follows busy_sync, so that BUSY reads set through the cycle in which the
+    // result is copied, after an APB reset during a solve too.
     always_ff @(posedge pclk) begin
         if (prst) begin
             busy_written <= 1'b0;
             busy_seen <= 1'b0;
         end else begin
-            if (start_write) begin
+            if (start_write || busy_sync) begin
                 busy_written <= 1'b1;
             end else if (!start_pending && !busy_sync) begin
                 busy_written <= 1'b0;

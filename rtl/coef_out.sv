@@ -2,6 +2,7 @@
 module coef_out (
     input  logic        clk,
     input  logic        rst,
+    input  logic        hold,            // synchronized reset, for the port handshake
 
     // From back-substitution
     input  logic        coef_valid,
@@ -24,6 +25,11 @@ module coef_out (
     logic        skid_last;
     logic        skid_branch;
     logic        output_free;
+    logic        tvalid_q;
+
+    // The registered valid is cleared only at the edge after rst rises, so the port is also held low by the
+    // synchronized reset: no beat goes out at an edge at which the unit is in reset.
+    assign coef_tvalid = tvalid_q && !hold;
 
     // Ready is registered, so a beat taken while the output stalls waits in the skid entry.
     assign coef_ready = !skid_valid;
@@ -32,10 +38,10 @@ module coef_out (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            coef_tvalid <= 1'b0;
+            tvalid_q <= 1'b0;
             skid_valid <= 1'b0;
         end else if (output_free) begin
-            coef_tvalid <= skid_valid || coef_valid;
+            tvalid_q <= skid_valid || coef_valid;
             skid_valid <= 1'b0;
         end else if (coef_valid && coef_ready) begin
             skid_valid <= 1'b1;

@@ -50,19 +50,23 @@ module dpd_adapter #(
     // RESETS
     logic rst;
     logic prst;
+    logic core_hold;
+    logic apb_hold;
 
     reset_sync u_rst_core (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
-        .rst       (rst)
+        .rst       (rst),
+        .hold      (core_hold)
     );
 
     reset_sync u_rst_apb (
         .clk       (pclk),
         .rst_n_in  (presetn),
         .test_mode (test_mode),
-        .rst       (prst)
+        .rst       (prst),
+        .hold      (apb_hold)
     );
 
     // APB REGISTERS AND CROSSINGS
@@ -92,6 +96,7 @@ module dpd_adapter #(
     apb_regs u_apb (
         .pclk               (pclk),
         .prst               (prst),
+        .hold               (apb_hold),
         .apb_addr           (apb_addr),
         .apb_sel            (apb_sel),
         .apb_enable         (apb_enable),
@@ -165,6 +170,7 @@ module dpd_adapter #(
     capture u_capture (
         .clk               (clk),
         .rst               (rst),
+        .hold              (core_hold),
         .cap_tdata         (cap_tdata),
         .cap_tvalid        (cap_tvalid),
         .cap_tready        (cap_tready),
@@ -561,6 +567,7 @@ module dpd_adapter #(
     coef_out u_coef (
         .clk           (clk),
         .rst           (rst),
+        .hold          (core_hold),
         .coef_valid    (coef_valid),
         .coef_ready    (coef_ready),
         .coef_data     (coef_data),

@@ -83,14 +83,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_core.sync_q1"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through reset_sync"
+reason = "the core reset pin is sampled only by the two plain flops of reset_sync, which delay both its assertion and its release by two clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_rst_apb.sync_q1"]
 modes = ["func"]
-reason = "the APB reset is asserted asynchronously and released through reset_sync"
+reason = "the APB reset pin is sampled only by the two plain flops of reset_sync, which delay both its assertion and its release by two pclk edges"
 
 [[crossing]]
 scheme = "reset"
