@@ -6,7 +6,7 @@ who were given only the requirements and the plan. A second set of cases came
 from a later reading of the plan against the requirements. Each row below held
 against the plan. The fix is in the specification, and the last column names
 the test or run that covers it. Bench runs are named by their ``+test``
-argument (verification.rst).
+argument (Verification notes).
 
 .. list-table::
    :header-rows: 1

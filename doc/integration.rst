@@ -390,9 +390,11 @@ Software brings a copy up in this order:
 #. Write TERMS, TAP0 to TAP5 and THRESH0 to THRESH15, then CTRL.START. Once
    ``cap_tready`` is high, the branch sends its 512 beats with its own
    ``cap_tuser``.
-#. Wait for ``irq`` (or poll STATUS.BUSY), take the coefficients from the
-   coefficient stream, read COUNT, EARLY_STOP and BRANCH (release 1.1, the
-   branch that the solve served), and clear ``irq`` with CTRL.IRQ_CLEAR.
+#. Wait for ``irq`` (or poll STATUS.BUSY) and take the coefficients from the
+   coefficient stream. Read COUNT, EARLY_STOP and BRANCH (release 1.1,
+   the branch that the solve served) from a STATUS read that shows BUSY
+   clear, then clear ``irq`` with CTRL.IRQ_CLEAR. A new START is accepted from
+   then on.
 
 A rejected capture sets STATUS.BAD_CAPTURE and leaves the solve armed, so the
 branch simply sends the next capture. The register map is in the Interface
@@ -431,8 +433,10 @@ that run's netlist. Our shift simulation (``scan_shift_sim``) passed all eight
 chains of R13.
 
 In shift mode (``constraints/shift.sdc``) ``clk`` and ``pclk`` both run at
-10 ns, ``scan_en`` and ``test_mode`` are high, and every port has 5 ns in and
-out, with the drivers, loads and uncertainties of functional mode. No chain
+10 ns and ``scan_en`` and ``test_mode`` are high. The stream, APB and scan
+ports have 5 ns in and out, and both resets keep the functional bound of one
+core period from the pin with no hold check, with the drivers, loads and
+uncertainties of functional mode. No chain
 crosses between the clocks, so the tester may run them in phase. With
 ``scan_en`` high every clock gate is open. Hold ``rst_n`` and ``presetn`` high
 while shifting. ``test_mode`` bypasses the reset synchronizers, so in a

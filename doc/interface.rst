@@ -2,7 +2,7 @@ Interface
 =========
 
 This is what is seen at the ports and registers of ``dpd_adapter``. A
-testbench can be written from it and the specification (specification.rst)
+testbench can be written from it and the Specification
 alone.
 
 Ports
@@ -154,34 +154,41 @@ gets ``apb_slverr``.
    * - COUNT
      - coefficients sent by the last solve, 0 to 16
 
+STATUS follows the core within seven ``pclk`` cycles. After an accepted START,
+BUSY stays set and BAD_CAPTURE reads 0 until the start's handshake has ended,
+within ten ``pclk`` cycles of the write.
+
 COUNT, EARLY_STOP and BRANCH are updated when BUSY falls at the end of a
 solve, a solve with no coefficient included. They and BAD_CAPTURE are cleared
-by a core reset and by an accepted START, and an APB reset returns them to 0.
-A core reset clears them when it cancels an armed start or a running solve, or
-when ``rst_n`` is held low for at least the minimum width (Resets), so that the
-APB side sees CORE_RESET. A shorter core reset while the core is idle can leave
-the last result in place.
+by a core reset and by an accepted START. A core reset clears them when it
+cancels an armed start or a running solve, or when ``rst_n`` is held low for at
+least the minimum width (Resets), so that the APB side sees CORE_RESET. A
+shorter core reset while the core is idle can leave the last result in place.
+An APB reset returns COUNT, EARLY_STOP and BRANCH to 0, and BAD_CAPTURE shows
+the core's flag again, as BUSY does.
 BRANCH is new in release 1.1. In release 1.0 bit 5 reads 0.
 
 Refused writes
 ~~~~~~~~~~~~~~
 
-- TERMS with a value outside 1 to 16.
+- TERMS with a written value (all 32 bits) outside 1 to 16.
 - TERMS, TAPn and THRESHn while BUSY is set, which is from the START write
   until the solve ends, so the core's copy of the configuration is never taken
   while it changes.
 - CTRL with START set while BUSY is set or while CORE_RESET is set.
 
-CTRL with only IRQ_CLEAR is always accepted. If an earlier clear is still
-crossing, the new one has no further effect.
+CTRL with only IRQ_CLEAR is always accepted. A clear is crossing for up to
+seven ``pclk`` cycles after its write, and a new clear in that time has no
+further effect.
 
 Solve sequence
 --------------
 
 1. Software writes TERMS, TAPn and THRESHn, then CTRL.START. BUSY is set.
-2. When the start reaches the core (a few ``clk`` cycles), the core copies the
-   configuration and is armed: ``cap_tready`` goes high. Before that, and
-   whenever no start is armed, ``cap_tready`` is low.
+2. When the start reaches the core (within five ``clk`` cycles of the ``pclk``
+   edge that completes the write), the core copies the configuration and is
+   armed: ``cap_tready`` goes high. Before that, and whenever no start is
+   armed, ``cap_tready`` is low.
 3. Beats are counted from 1 from the first beat accepted while armed. A capture
    is good when ``cap_tlast`` comes exactly on beat 512. Then ``cap_tready``
    goes low and the solve runs.
@@ -196,7 +203,10 @@ Solve sequence
    solved capture.
 6. ``done`` pulses one cycle after the handshake of the beat with
    ``coef_tlast``, or, for a solve with no coefficient, one cycle after the
-   solve ends. ``irq`` is set in the same cycle as ``done``.
+   solve ends. ``irq`` is set in the same cycle as ``done``. A solve that
+   stops at its first term ends after that term's correlation, selection and
+   norm passes, and its ``done`` comes 6,269 ``clk`` cycles after the
+   capture's last beat at eight lanes (12,477 at four).
 7. BUSY falls, and COUNT, EARLY_STOP and BRANCH show the solve's result.
 
 ``irq`` stays high until a CTRL write with IRQ_CLEAR reaches the core. If that
@@ -210,9 +220,12 @@ Resets
 ------
 
 A reset of one domain alone leaves the other consistent. No port accepts a
-transfer while the logic behind it is in reset: ``cap_tready`` and
-``coef_tvalid`` are low while the core is in reset, and ``apb_ready`` is low
-while the APB side is in reset and for two ``pclk`` cycles after.
+transfer while the logic behind it is in reset. ``cap_tready`` and
+``coef_tvalid`` are low at every ``clk`` edge at which the synchronized core
+reset is high, from the third rising ``clk`` edge that samples ``rst_n`` low.
+``apb_ready`` is low at every ``pclk`` edge at which the synchronized APB reset
+is high, from the third rising ``pclk`` edge that samples ``presetn`` low, and
+for two ``pclk`` cycles after that reset ends.
 
 Each reset has a minimum width. The core reset must also be seen on ``pclk``,
 so that CORE_RESET is set and the result fields are cleared, and that sets its
@@ -246,7 +259,8 @@ APB reset alone (``presetn``):
 
 - the registers return to their reset values. A START or IRQ_CLEAR that was
   crossing takes effect in the core once or not at all, and BUSY and IRQ show
-  which.
+  which. A START that takes effect runs with the configuration written before
+  it.
 - a running solve goes on with its copy of the configuration, and its ``done``
   and ``irq`` are kept.
 - BUSY reads set again, from the core's busy, until that solve ends. Then

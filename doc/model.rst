@@ -2,11 +2,11 @@ Reference model
 ===============
 
 ``model/dpd_model.py`` is the bit-exact model of ``dpd_adapter``. It follows
-the specification (specification.rst) step by step, with one function per
+the Specification step by step, with one function per
 step: conversion, candidates, selection, orthogonalization, normalization,
 residual projection and update, back-substitution and the coefficient beats.
-It also frames captures by the rules of the interface specification
-(interface.rst), so a beat stream can be fed in as the testbench sends it. All
+It also frames captures by the rules of the Interface specification,
+so a beat stream can be fed in as the testbench sends it. All
 arithmetic is done on Python integers, and every rounding and saturation is
 written out as the specification gives it. A 44-bit accumulator that would
 overflow raises an error instead of wrapping.

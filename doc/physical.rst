@@ -402,15 +402,16 @@ of wire and a few gate inputs.
    * - ``rst_n``, ``presetn``
      - ``clk``, ``pclk``
      - bounded, see below
-     - 5 ns
+     - 943 ps, no hold check
 
 The exceptions, each with its reason in the SDC:
 
 - ``rst_n`` and ``presetn`` in functional mode reach only their two-flop
   synchronizers. Each path is bounded by ``set_max_delay 943
-  -ignore_clock_latency``, and its hold check is dropped. In shift mode
-  ``test_mode`` bypasses the synchronizers, so both resets are timed as
-  ordinary inputs.
+  -ignore_clock_latency``, and its hold check is dropped. In shift mode,
+  where ``test_mode`` bypasses the synchronizers, both keep that bound and
+  drop their hold check. The tester holds them high while shifting
+  (integration notes, Scan).
 - ``clk`` and ``pclk`` are asynchronous. Every crossing goes through a
   synchronizer or is held static by a synchronized handshake, so each
   direction is bounded by one core period (``set_max_delay 943
@@ -1423,7 +1424,7 @@ high phase that just ended. This holds for a clock of even duty whose period
 changes only at a rising edge, as the testbench's does. A read in the last
 cycle before a change to a shorter period is not guarded, and a high phase
 shorter than half the period gives a false unknown (``make sram-guard``,
-doc/checks.rst).
+Project checks).
 
 Implementation runs
 ~~~~~~~~~~~~~~~~~~~

@@ -47,7 +47,7 @@ unchanged.
 Hand-off views
 --------------
 
-Committed in ``views/`` (doc/integration.rst, Hand-off views):
+Committed in ``views/`` (Integration notes, Hand-off views):
 
 .. list-table::
    :header-rows: 1
@@ -123,25 +123,28 @@ kit has one set of RC rules.
 Known limitations
 -----------------
 
+- The block misses the requirements' size of about 50,000 cells plus eight
+  SRAMs. It synthesizes to 88,355 cells at four lanes (R13), the smallest
+  legal lane count (Specification, Size).
 - Hold inside the block at FF is +3.6 ps in the block's own sign-off. A
   chip's flat timing can read it a few picoseconds worse, so the chip should
-  time each copy flat with its netlist and FF SPEF (doc/integration.rst,
+  time each copy flat with its netlist and FF SPEF (Integration notes,
   Known limitations).
 - Each output of the Liberty views of 3972643 has one clock-to-output table,
   from the late arrival, and setup and hold carry no derate. The views now
   committed correct both.
 - The SRAMs are the kit's fakeram macros: typical Liberty only, used at every
   corner with a 10% derate, and empty cells in the GDS, so the chip brings in
-  a real layout for each (doc/integration.rst, SRAM views).
+  a real layout for each (Integration notes, SRAM views).
 - The solve takes 54,584 ``clk`` cycles for four terms at four lanes, 27,292
   scaled to eight lanes against the limit of 40,000.
 - The ECO stage takes 17 to 25 minutes at full size for a one- or two-cell
   edit (R13's: 21 minutes), since the detailed router sweeps the whole
-  block in each pass (doc/physical.rst, ECO).
-- The bench leaves 2 of 30 mutants alive (doc/verification.rst).
+  block in each pass (Physical notes, ECO).
+- The bench leaves 2 of 30 mutants alive (Verification notes).
 - The FF spread of the ``clk`` arrivals was not measured at release. It was
   measured later on the same database: 188.9 to 219.0 ps at the registers
-  (doc/integration.rst, Clocks).
+  (Integration notes, Clocks).
 
 Release 1.1
 ===========
@@ -191,10 +194,10 @@ build before the release run.
 What changed since release 1.0
 ------------------------------
 
-- STATUS bit 5, BRANCH (doc/interface.rst). The RTL and bench changes are the
+- STATUS bit 5, BRANCH (Interface specification). The RTL and bench changes are the
   patches in ``eco/``, applied to a copy in ``build/eco1``. The sequencer's
   ``branch`` register is now reset with the core (DR-16).
-- The ECO stage (``make eco1``, doc/physical.rst, Functional ECO of release
+- The ECO stage (``make eco1``, Physical notes, Functional ECO of release
   1.1) adds eight cells to 1.0's routed database: none moved, removed or
   resized, 40 nets with new wiring. Its configuration,
   ``signoff/dpd_adapter_eco1.toml``, includes the same locked limits, holds
@@ -260,7 +263,7 @@ and every view checksum in them equals the committed view's. Until commit
 c4e5547 and 241e9ca with local changes. R14's manifests predate the
 ``checkout`` line, so ``make handoff-views``, which now refuses a manifest
 without a clean ``checkout`` line, did not copy them; they were copied by
-hand (doc/integration.rst, Hand-off views).
+hand (Integration notes, Hand-off views).
 
 Kept in the build folder and rebuilt by ``make signoff``
 (``build/eco1/handoff``), as R14 wrote them:
@@ -293,10 +296,14 @@ SHA-256 of R12 and R13.
 Known limitations
 -----------------
 
-- A core reset shorter than three ``pclk`` periods while the core is idle
-  leaves COUNT, EARLY_STOP and BRANCH in place, although a core reset is meant
-  to clear them (DR-17). Release 1.0 behaves the same for COUNT and
-  EARLY_STOP. The interface specification states the rule.
+- The patched copy of the RTL synthesizes to 88,426 cells (R14), against
+  about 50,000 cells plus eight SRAMs in the requirements. The layout is
+  release 1.0's with eight cells added.
+- A core reset shorter than one ``pclk`` period plus one ``clk`` period
+  (10.943 ns) while the core is idle can leave COUNT, EARLY_STOP and BRANCH
+  in place, although a core reset is meant to clear them (DR-17). Release 1.0
+  behaves the same for COUNT and EARLY_STOP. The interface specification
+  states the rule.
 - Hold at FF is +3.9 ps in the ECO's sign-off; the chip should time each copy
   flat with its FF SPEF, as for release 1.0.
 - The worst shift-mode setup is +62.5 ps at SS (1.0: +92.3 ps), on the ECO's
@@ -306,7 +313,7 @@ Known limitations
 - The ten bench runs take 50 to 58 s of Verilator time together, over the
   40 s that the signoff command asks for.
 - No mutant of the draw falls in the new logic; planted faults stand in
-  (doc/verification.rst).
+  (Verification notes).
 - The SRAMs are typical-only fakeram models, so setup, hold, power and drop
   are estimates, as for release 1.0.
 
@@ -373,6 +380,8 @@ What changed since release 1.1
 
 Known limitations of the derivative:
 
+- It synthesizes to 88,426 cells (C4), as release 1.1's patched copy does,
+  against about 50,000 cells plus eight SRAMs in the requirements.
 - The lane stage table has E0 at 68% of the period against its floor of 70%,
   since the sequencer's wires to the Q banks are shorter in the smaller die.
   No path is padded; the row is in ``tb/pending``.

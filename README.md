@@ -199,7 +199,7 @@ clock-pin part most of all, so they are estimates.
 | coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run |
 | bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 | RTL lines and branches covered | 90% | 99.6%, 98.8% | 99.6%, 98.8% | 99.6%, 98.8% | 99.2%, 97.8% |
-| size | planned size, corrected in the specification (Size) | 88,355 synthesized cells at 4 lanes | 88,426 synthesized (patched copy); 8 cells added by the ECO | 88,426 synthesized (patched copy) | 88,493 synthesized (patched copy) |
+| size | about 50,000 cells plus eight SRAMs | **88,355 synthesized cells at 4 lanes** | **88,426 synthesized (patched copy)**; 8 cells added by the ECO | **88,426 synthesized (patched copy)** | **88,493 synthesized (patched copy)** |
 | die area | at most 44,000 um2 (derivative) | 54,196 um2 | 54,196 um2 | 43,954 um2 | 43,954 um2 |
 | lane count | 4 to 8 | 4 (chosen in R01) | 4 | 4 | 4 |
 | 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift), estimates | +32.3 ps (func), +62.5 ps (shift), estimates | +8.6 ps (func), +8.9 ps (shift), estimates | +30.9 ps (func), +78.8 ps (shift), estimates |
@@ -219,6 +219,15 @@ clock-pin part most of all, so they are estimates.
 
 ## Open
 
+- Every configuration misses the requirements' size of about 50,000 cells
+  plus eight SRAMs: 88,355 synthesized cells at four lanes (R13), 88,426 in
+  the ECO's patched copy and in the compact derivative, and 88,493 in the
+  low-power derivative (L2). The first synthesis at eight lanes had 152,726
+  logic cells (R01), so LANES is 4, the smallest legal value. The
+  conversion, the lanes and the selector, with their exact products, hold
+  most of the excess over the plan's estimates (Specification, Size). The
+  size check allows 1.5 times the requirements' 50,000 (75,000 cells,
+  buffers and ties aside), and the item is a row of `tb/pending`.
 - Release 1.3 (`dpd_adapter_lp`) is not signed off. L2's whole run failed
   the slew at SS on nine lane 3 pins (348.4 ps against 320), which the
   repairs had read under 288 ps on estimated wires and the hold ECO cannot
