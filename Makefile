@@ -169,17 +169,17 @@ ci-flow: global_place
 # TESTS
 # The test command: model tests, the signoff command's function checks of release 1.0 and of the ECO's patched copy,
 # the bench on the low-power derivative's copy, and, for release 1.0 and both derivatives, the flow through global
-# placement with its own checks and the early constraint check; then the idle core reset of minimum width, the count
-# of each macro's clock pulses against its chip enable and the SRAM models' guard behind a gate. The branches run side
-# by side.
+# placement with its own checks and the early constraint check; then the idle core reset of minimum width, the port
+# handshakes at each reset, the count of each macro's clock pulses against its chip enable and the SRAM models' guard
+# behind a gate. The branches run side by side.
 CI_OUT = build/ci
 SIGNOFF = signoff run signoff/dpd_adapter.toml
 
 .PHONY: ci ci-model ci-function ci-function-eco1 ci-function-lp ci-early ci-early-compact ci-early-lp ci-reset-width \
-	ci-macro-clock-pulses ci-sram-guard test signoff
+	ci-port-reset ci-macro-clock-pulses ci-sram-guard test signoff
 ci:
 	$(MAKE) --no-print-directory -j9 ci-model ci-function ci-function-eco1 ci-function-lp ci-early ci-early-compact \
-	    ci-early-lp ci-reset-width ci-macro-clock-pulses ci-sram-guard
+	    ci-early-lp ci-reset-width ci-port-reset ci-macro-clock-pulses ci-sram-guard
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
@@ -201,6 +201,9 @@ ci-early-compact: eco1-copy
 
 ci-reset-width: eco1-copy
 	$(MAKE) --no-print-directory reset-width
+
+ci-port-reset: eco1-copy
+	$(MAKE) --no-print-directory port-reset
 
 # The low-power derivative's mutants and coverage run only in its whole sign-off run.
 ci-function-lp:
@@ -234,6 +237,44 @@ reset-width:
 	    -o reset_width tests/reset_width_tb.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    rtl/models/*.sv $(ECO1)/rtl/*.sv > $(RESET_WIDTH_OUT)/build.log 2>&1 || (tail -n 5 $(RESET_WIDTH_OUT)/build.log; exit 1)
 	$(RESET_WIDTH_OUT)/reset_width +verilator+quiet $(RESET_WIDTH_ARGS)
+
+# PORT HANDSHAKES AT A RESET
+# Both streams at the third clk edge of a core reset, an APB access at the third pclk edge of an APB reset, and STATUS
+# read back to back at the end of solves that an APB reset met while armed, on release 1.0's RTL and on the patched
+# copy. PORT_RESET_RTL names other RTL folders, and PORT_RESET_ARGS=+scenario=stream (or apb, status) runs one of the
+# three. The builds run one after another at four threads, then the simulations side by side, each on one thread, and
+# their logs are printed in order.
+PORT_RESET_OUT = build/port_reset
+PORT_RESET_RTL ?= rtl $(ECO1)/rtl
+PORT_RESET_ARGS ?=
+
+.PHONY: port-reset
+port-reset:
+	test -f $(ECO1)/rtl/dpd_adapter.sv || $(MAKE) --no-print-directory eco1-copy
+	for folder in $(PORT_RESET_RTL); do \
+	    out=$(PORT_RESET_OUT)/$$(echo $$folder | tr / _); \
+	    mkdir -p $$out; \
+	    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module port_reset_tb -Mdir $$out \
+	        -o port_reset tests/port_reset_tb.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	        rtl/models/*.sv $$folder/*.sv > $$out/build.log 2>&1 || { tail -n 5 $$out/build.log; echo "FAIL port_reset: $$folder does not build"; exit 1; }; \
+	done
+	pids=""; \
+	for folder in $(PORT_RESET_RTL); do \
+	    out=$(PORT_RESET_OUT)/$$(echo $$folder | tr / _); \
+	    timeout 300 $$out/port_reset +verilator+quiet +rtl=$$folder $(PORT_RESET_ARGS) > $$out/run.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	set -- $$pids; \
+	failed=""; \
+	for folder in $(PORT_RESET_RTL); do \
+	    out=$(PORT_RESET_OUT)/$$(echo $$folder | tr / _); \
+	    wait $$1; status=$$?; shift; \
+	    cat $$out/run.log; \
+	    if [ $$status -eq 124 ]; then failed="$$failed $$folder (timeout)"; \
+	    elif [ $$status -ne 0 ] || ! tail -n 1 $$out/run.log | grep -q '^PASS port_reset:'; then failed="$$failed $$folder"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL port_reset:$$failed"; exit 1; fi; \
+	echo "PASS port_reset: $(PORT_RESET_RTL)"
 
 # MACRO CLOCK PULSES
 # The low-power derivative's SRAM clock gates on the workload, through a checker bound into each SRAM wrapper. A gate

@@ -53,7 +53,7 @@ misses and that stays open is a row of ``tb/pending`` with a key of the
 project's own (``compact_stage_table:E0``), since the signoff command reads a
 row keyed by a configuration's name as one of its own checks.
 
-Three more scripts serve the floorplan and the reset rule, outside the own
+Four more scripts serve the floorplan and the reset rules, outside the own
 scripts:
 
 - ``scripts/check_floorplan.py`` holds a placed database and the flow settings
@@ -66,6 +66,70 @@ scripts:
 - ``tests/reset_width_tb.sv`` (``make reset-width``, in ``make ci``) gives the
   patched RTL idle core resets at the worst phase against ``pclk`` and fails
   unless the minimum width of ``rst_n`` clears COUNT, EARLY_STOP and BRANCH.
+- ``tests/port_reset_tb.sv`` (``make port-reset``, in ``make ci``) holds the
+  port handshakes of release 1.0's RTL and of the patched copy to the rule
+  that no port accepts a transfer while the logic behind it is in reset.
+
+Port handshakes at a reset
+--------------------------
+
+The port reset testbench samples every port 1 ps before each rising edge of
+its clock and models each synchronized reset as the two flops of
+``reset_sync``. It runs three scenarios in sequence:
+
+- ``stream``: five core resets with a capture streaming, and six with the
+  solve's coefficient beat held on offer by a low ``coef_tready``, which the
+  sink raises between the second and third ``clk`` edges of the reset.
+  ``cap_tready`` and ``coef_tvalid`` must be low at every edge at which the
+  synchronized reset is high, and no beat may be taken after the second edge.
+- ``apb``: 24 APB resets, 4 to 7 ``pclk`` periods long at three phases, each
+  with a read or a write of TERMS whose access phase would end at the third
+  ``pclk`` edge that samples ``presetn`` low. ``apb_ready`` must be low through
+  the reset and the two cycles after it, the held access must complete at the
+  next edge, and a held write must then take effect.
+- ``status``: 16 solves of ``tests/cases/terms1`` that an APB reset of 4 to 7
+  periods meets while armed, with STATUS read back to back from the end of the
+  reset, starting on either of the two cycles of an access. The first read
+  with BUSY clear must show COUNT, EARLY_STOP, BRANCH and BAD_CAPTURE as a
+  read two accesses later does, and as a solve without an APB reset does.
+
+A trial that does not reach the state it tests (for example no coefficient
+beat on offer at the second edge) is a miss. The run prints a line for each
+scenario and one verdict line, and it fails on any miss and on a time-out.
+``PORT_RESET_RTL`` names other RTL folders, and
+``PORT_RESET_ARGS=+scenario=NAME`` runs one scenario. Both RTLs take about
+80 s: two builds of 20 s, then both simulations side by side.
+
+On the RTL before commit 1a8154d, which holds the three handshakes low by the
+synchronized reset and BUSY set through the copy of the result, each scenario
+failed when run alone, with the same counts on both releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - misses
+     - printed
+   * - ``stream``
+     - 22
+     - every trial: ``cap_tready high at clk edge 3 of a core reset,
+       cap_tvalid 1`` or ``coef_tvalid high at clk edge 3 of a core reset,
+       coef_tready 1``, and one beat taken after edge 2
+   * - ``apb``
+     - 72
+     - every access completed at edge 3, and for a write ``apb_ready high at
+       pclk edge 3 of an APB reset, a write completed`` and ``the write
+       completed at pclk edge 3, and TERMS reads 0x00000004``
+   * - ``status``
+     - 24
+     - ``apb_ready`` high at edge 3 in all 16 solves, and in 8 of them, one of
+       each pair of start cycles, ``the first read with BUSY clear is
+       0x00000002, and a read two later 0x00000102`` (``0x00000122`` in
+       release 1.1)
+
+With only the BUSY part undone (the earlier ``cfg_sync.sv`` in the present
+RTL), ``stream`` and ``apb`` passed and ``status`` failed with the 8 early
+reads alone.
 
 Timing scripts
 --------------
