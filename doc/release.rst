@@ -9,8 +9,9 @@ holds the RTL, the flow, the constraints, the sign-off configuration, the
 committed hand-off views and ``runs/signoff.csv`` that the release run read.
 The commits after it up to 74cbb21 change only the README, this note, the
 figures in the integration notes and the run records in ``runs/``. Later
-commits add release 1.1 and correct the hand-off views, and change nothing
-that release 1.0's routed database is built from.
+commits add release 1.1 and correct the hand-off views. Up to commit 1a8154d,
+which mends the RTL, they change nothing that release 1.0's routed database is
+built from, so that database is rebuilt from this commit.
 
 Runs behind it
 --------------
@@ -142,6 +143,14 @@ Known limitations
   edit (R13's: 21 minutes), since the detailed router sweeps the whole
   block in each pass (Physical notes, ECO).
 - The bench leaves 2 of 30 mutants alive (Verification notes).
+- At the first edge at which a reset acts, a port can still complete a
+  transfer. ``cap_tready`` and ``coef_tvalid`` are high at the third rising
+  ``clk`` edge that samples ``rst_n`` low, and ``apb_ready`` at the third
+  rising ``pclk`` edge that samples ``presetn`` low, so a beat or an APB
+  access completes there while the logic behind the port is in reset, and is
+  lost. After an APB reset during a solve, BUSY reads clear for one ``pclk``
+  cycle before COUNT and EARLY_STOP are copied. Commit 1a8154d mends both (Interface
+  specification, Resets), and no release has that layout yet.
 - The FF spread of the ``clk`` arrivals was not measured at release. It was
   measured later on the same database: 188.9 to 219.0 ps at the registers
   (Integration notes, Clocks).
@@ -304,6 +313,14 @@ Known limitations
   in place, although a core reset is meant to clear them (DR-17). Release 1.0
   behaves the same for COUNT and EARLY_STOP. The interface specification
   states the rule.
+- At the first edge at which a reset acts, a port can still complete a
+  transfer. ``cap_tready`` and ``coef_tvalid`` are high at the third rising
+  ``clk`` edge that samples ``rst_n`` low, and ``apb_ready`` at the third
+  rising ``pclk`` edge that samples ``presetn`` low, so a beat or an APB
+  access completes there while the logic behind the port is in reset, and is
+  lost. After an APB reset during a solve, BUSY reads clear for one ``pclk``
+  cycle before COUNT, EARLY_STOP and BRANCH are copied. Commit 1a8154d mends
+  both (Interface specification, Resets), and no release has that layout yet.
 - Hold at FF is +3.9 ps in the ECO's sign-off; the chip should time each copy
   flat with its FF SPEF, as for release 1.0.
 - The worst shift-mode setup is +62.5 ps at SS (1.0: +92.3 ps), on the ECO's
@@ -382,6 +399,8 @@ Known limitations of the derivative:
 
 - It synthesizes to 88,426 cells (C4), as release 1.1's patched copy does,
   against about 50,000 cells plus eight SRAMs in the requirements.
+- Its port handshakes at a reset and its BUSY after an APB reset behave as
+  release 1.1's (Known limitations of release 1.1).
 - The lane stage table has E0 at 68% of the period against its floor of 70%,
   since the sequencer's wires to the Q banks are shorter in the smaller die.
   No path is padded; the row is in ``tb/pending``.
