@@ -233,7 +233,7 @@ RESET_WIDTH_ARGS ?=
 reset-width:
 	test -f $(ECO1)/rtl/dpd_adapter.sv || $(MAKE) --no-print-directory eco1-copy
 	mkdir -p $(RESET_WIDTH_OUT)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module reset_width_tb -Mdir $(RESET_WIDTH_OUT) \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Itests --top-module reset_width_tb -Mdir $(RESET_WIDTH_OUT) \
 	    -o reset_width tests/reset_width_tb.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    rtl/models/*.sv $(ECO1)/rtl/*.sv > $(RESET_WIDTH_OUT)/build.log 2>&1 || (tail -n 5 $(RESET_WIDTH_OUT)/build.log; exit 1)
 	$(RESET_WIDTH_OUT)/reset_width +verilator+quiet $(RESET_WIDTH_ARGS)
@@ -254,7 +254,7 @@ port-reset:
 	for folder in $(PORT_RESET_RTL); do \
 	    out=$(PORT_RESET_OUT)/$$(echo $$folder | tr / _); \
 	    mkdir -p $$out; \
-	    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module port_reset_tb -Mdir $$out \
+	    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Itests --top-module port_reset_tb -Mdir $$out \
 	        -o port_reset tests/port_reset_tb.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	        rtl/models/*.sv $$folder/*.sv > $$out/build.log 2>&1 || { tail -n 5 $$out/build.log; echo "FAIL port_reset: $$folder does not build"; exit 1; }; \
 	done
