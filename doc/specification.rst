@@ -531,13 +531,14 @@ The requirements put the adapter at about 50,000 cells plus eight SRAMs, and
 the block misses that figure. The plan's first estimates per unit added up to
 about 55,000 at eight lanes. The first synthesis counted 152,726 logic cells
 at eight lanes (R01), so ``LANES`` is 4, the legal value nearest the
-requirements' figure. At four lanes the synthesized netlist of release 1.0
-has 88,355 cells (R13), that of release 1.1 and of the compact derivative
-88,426, and that of the low-power derivative 88,493 (L2), buffers and ties
+requirements' figure. At four lanes the synthesized netlist of ``dpd_adapter``
+has 87,955 cells and that of the patched copy 88,040 (R17), buffers and ties
 included and the SRAM macros aside. The size check takes the requirements'
 50,000 cells as the planned size and allows 1.5 times that, buffers and ties
-aside (75,000 cells). The frozen RTL already had 82,804 such
-cells (R08). The outline is derived from the synthesized netlist (physical
+aside (75,000 cells), and counts 82,974 and 82,876 such cells, so both miss
+it. The frozen RTL already had 82,804 (R08), the compact derivative's
+synthesis had 88,426 cells (C4) and the low-power derivative's 88,493 (L2).
+The outline is derived from the synthesized netlist (physical
 notes, Floorplan).
 
 The table below splits the frozen RTL's 82,804 logic cells by unit. It is

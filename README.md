@@ -13,9 +13,9 @@ thresholds. The block is one flat ASAP7 macro with eight SRAMs, clocked at
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design of run R12, as the flow's final report draws
-it (`final_routing.webp.png` in the reports folder, scaled to 1000 pixels wide
-with ImageMagick's `convert`); R13 rebuilt the same database bit for bit. The
+The picture is the routed design of run R17 (the RTL of 1a8154d), as the
+flow's final report draws it (`final_routing.webp.png` in the reports folder,
+scaled to 1000 pixels wide with ImageMagick's `convert`). The
 Q banks lie along the north edge, the capture and working memories on the
 west edge, `u_mem_r` on the south edge, and the lane field in the middle. A
 close-up of R12's clock trunk is in `runs/clock_trunk.png`
@@ -39,15 +39,21 @@ the middle. Its placement by unit is in `runs/compact_placed.png` (C2).
 | 1.2 | b6ea939 | the compact derivative (43,954 um2) and the corrections of the 1.1 review | R15: `--release` SIGNOFF PASS for all three configurations; `make signoff` fails only on the derivative's stage table (E0 at 68%, in tb/pending); 6.2 hours in all |
 | 1.2.1 | 4e31b05 | release 1.2's databases and views; the release run is one command, `make signoff RELEASE=1` | R16: SIGNOFF PASS for all three configurations with `--release` inside `make signoff`, which fails only on the same stage table; 5.1 hours |
 
-Release 1.3, the low-power derivative `dpd_adapter_lp`, is in progress and
-not signed off (Status below).
+Commit 1a8154d mends the RTL of every configuration: the port handshakes
+are held low at every edge at which their domain's reset is high, and BUSY
+stays set until the result is copied after an APB reset too (Interface
+specification, Resets). No release has the mended layout yet (Status below).
+The low-power derivative `dpd_adapter_lp` is not signed off, and its work is
+on hold.
 
 Releases are named by their commit. doc/release.rst gives each release's views
 with their checksums and its known limitations. The commit after 4e31b05,
 ca0ba6a, changes only this README, the release note, the hand-off manifests
-and the run records in `runs/`. The commits after it are the work on release
-1.3, which leaves the stage keys and sign-off files of the three released
-configurations as they were in R16 (`make release-keys-check`).
+and the run records in `runs/`. The commits after it add the low-power
+derivative and leave the stage keys and sign-off files of the three released
+configurations as they were in R16, up to 1a8154d. That commit mends the RTL,
+so from it on every configuration's keys differ from R16's and `make
+release-keys-check` fails until a release run records new ones.
 
 Release 1.0 is commit 3972643. R13, its release run (`runs/r13_release.rst`),
 checked out 3972643 afresh, linked `build/` to an empty folder and ran `make
@@ -169,23 +175,44 @@ whatever `ce_in` is and which a real memory that gates its own clock by chip
 enable would mostly not show, and 4.53 mW from the logic (2.89 mW in the
 conversion, 1.85 mW in the clock buffers). Our own stage table read E0 at
 69.7% against its floor of 70%, and the fanout table found three lane 0
-registers with 27 to 32 sinks against 24. L3, the current flow at the head
-commit, gives the repairs more slew margin and splits nets at 24 loads. It was
-started and has no result yet. The head commit also adds `lp/fanout.patch`
-for the fanout misses, which changes the synthesis, so its flow (L4) has
-not run. The release run R17 has not been made.
+registers with 27 to 32 sinks against 24. L3 gives the repairs more slew
+margin and splits nets at 24 loads. It was started, and its build folder was
+lost before its result was read. `lp/fanout.patch` for the fanout misses
+changes the synthesis, and its flow has not run. The derivative's work is on
+hold while the mend below goes through the released configurations.
 
-Every figure below comes from R13 on release 1.0's commit 3972643, the
-release 1.1 column from R14 on release 1.1's commit 200f711.
-Setup, hold, power and drop rest on the SRAMs' typical-only Liberty (the
-kit's fakeram models, used at every corner with a 10% derate), so they are
-estimates; doc/integration.rst, SRAM views, gives the model.
+Commit 1a8154d mends the RTL that every configuration is built from. R17
+(`runs/r17_mend.rst`) took it through layout with `make signoff` from a
+fresh checkout of that commit, as a development run:
 
-The compact derivative's column comes from C4 on the development build at commit 30c555f,
-views committed in f5039ad (`runs/c4_compact.rst`), whose whole run gave
-SIGNOFF PASS; the rows of the bench, mutants, coverage, size and the goals are
-the same run's. R15 and R16 rebuilt C4's database bit for bit, and their
-release runs repeated its figures within the record's 2%.
+- `dpd_adapter` gave **SIGNOFF OPEN**: 29 checks pass, and the size check
+  is open on the locked row of `tb/pending` (82,974 logic cells against
+  75,000).
+- `dpd_adapter_eco1`, the ECO of release 1.1 on that database (7 cells
+  added), failed `rebuilt` in its whole run, since its new views were copied
+  in after the run had started, and `signoff run --only rebuilt` passed
+  afterwards. Its other 29 checks pass and its size is open in the same way
+  (82,876).
+- Every own script passed on both databases.
+- The compact derivative's clock ECO round was ended by the kernel for
+  memory, when a whole run started beside its router, and its chain was run
+  again by hand from its routed database (R17's record gives the outcome).
+
+No release has the mended layout. Its release run, `make signoff RELEASE=1`
+from a fresh checkout into an empty build folder, has not been made.
+
+The first two columns come from R17, `make signoff` from a fresh checkout of
+1a8154d (`runs/r17_mend.rst`), with the own scripts on the same databases.
+The released figures of 1.0 and 1.1 (R13, R14) are in the Release notes. Setup, hold, power and drop rest on the SRAMs' typical-only
+Liberty (the kit's fakeram models, used at every corner with a 10% derate), so
+they are estimates; the Integration notes, SRAM views, give the model.
+
+The compact derivative's column comes from C4, before the mend, on the
+development build at commit 30c555f, views committed in f5039ad
+(`runs/c4_compact.rst`), whose whole run gave SIGNOFF PASS; the rows of the
+bench, mutants, coverage, size and the goals are the same run's. R15 and R16
+rebuilt C4's database bit for bit, and their release runs repeated its figures
+within the record's 2%.
 
 The low-power derivative's column comes from L2's whole run and own scripts on
 the development build (its stages run at commits 240f648 to d8c3c4f, the
@@ -193,55 +220,71 @@ sign-off at c32bb4a, `runs/l2_lp.rst`), which gave SIGNOFF FAIL. Its misses
 are in bold. Its power figures depend on the SRAMs' models, and the macros'
 clock-pin part most of all, so they are estimates.
 
-| target | limit | release 1.0 (R13) | release 1.1 (R14) | compact derivative (C4) | low-power derivative (L2) |
+| target | limit | dpd_adapter, mended (R17) | dpd_adapter_eco1, mended (R17) | compact derivative (C4) | low-power derivative (L2) |
 |---|---|---|---|---|---|
 | four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 | 27,292 | 27,292 |
 | coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run |
 | bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 | RTL lines and branches covered | 90% | 99.6%, 98.8% | 99.6%, 98.8% | 99.6%, 98.8% | 99.2%, 97.8% |
-| size | about 50,000 cells plus eight SRAMs | **88,355 synthesized cells at 4 lanes** | **88,426 synthesized (patched copy)**; 8 cells added by the ECO | **88,426 synthesized (patched copy)** | **88,493 synthesized (patched copy)** |
+| size | about 50,000 cells plus eight SRAMs | **82,974 logic cells** (87,955 synthesized) at 4 lanes | **82,876 logic cells** (88,040 synthesized, patched copy); 7 cells added by the ECO | **88,426 synthesized (patched copy)** | **88,493 synthesized (patched copy)** |
 | die area | at most 44,000 um2 (derivative) | 54,196 um2 | 54,196 um2 | 43,954 um2 | 43,954 um2 |
 | lane count | 4 to 8 | 4 (chosen in R01) | 4 | 4 | 4 |
-| 943 ps at SS, routed | met | +32.3 ps (func), +92.3 ps (shift), estimates | +32.3 ps (func), +62.5 ps (shift), estimates | +8.6 ps (func), +8.9 ps (shift), estimates | +30.9 ps (func), +78.8 ps (shift), estimates |
-| hold at every corner, routed | met | +3.6 ps at FF, +11.2 ps at TT, +22.1 ps at SS, estimates | +3.9 ps at FF, +12.0 ps at TT, +22.8 ps at SS, estimates | +4.3 ps at FF, +7.7 ps at TT, +16.6 ps at SS, estimates | +6.7 ps at FF, +13.7 ps at TT, +23.0 ps at SS, estimates |
-| slew limit at every corner | 0.32 ns | worst 0.294 ns at SS, 0.271 at TT, 0.272 at FF | the same | worst 0.293 ns at SS, 0.282 at TT, 0.294 at FF | **9 pins over at SS, worst 0.348 ns** (0.256 at TT and FF) |
+| 943 ps at SS, routed | met | +15.9 ps (func), +92.4 ps (shift), estimates | +15.9 ps (func), +65.0 ps (shift), estimates | +8.6 ps (func), +8.9 ps (shift), estimates | +30.9 ps (func), +78.8 ps (shift), estimates |
+| hold at every corner, routed | met | +2.9 ps at FF, +8.4 ps at TT, +12.9 ps at SS, estimates | +3.3 ps at FF, +8.8 ps at TT, +13.3 ps at SS, estimates | +4.3 ps at FF, +7.7 ps at TT, +16.6 ps at SS, estimates | +6.7 ps at FF, +13.7 ps at TT, +23.0 ps at SS, estimates |
+| slew limit at every corner | 0.32 ns | worst 0.289 ns at SS, 0.253 at TT, 0.267 at FF | the same | worst 0.293 ns at SS, 0.282 at TT, 0.294 at FF | **9 pins over at SS, worst 0.348 ns** (0.256 at TT and FF) |
 | deck markers | none | none | none | none | none |
-| SLVT share | at most 25% | 1.0% routed | 1.0% | 1.0% | 1.1% |
-| insertion delay, skew | 350 ps, 80 ps | 319.4 ps, 44.5 ps routed | 320.1 ps, 43.7 ps | 324.9 ps, 59.0 ps routed | 316.9 ps, 72.9 ps routed |
-| lane stage table | every stage positive and 70% of the period | every stage positive, 72% (E0) to 96% (E4) | the same | **E0 at 68%, under its floor** (listed in tb/pending); the rest 76% to 92% | **E0 at 69.7%, under its floor**; the rest 77% to 94% |
-| fanout of lane and sequencer flops | at most 24 sinks | at most 23 routed | at most 23 routed | at most 23 routed | **32 at most (3 lane 0 flops over 24)** |
-| static IR drop | 2% per rail | 0.76% worst rail, estimate | 0.76% worst rail, estimate | 0.82% worst rail, estimate | 0.74% worst rail, estimate |
-| clock-pin slew | 60 ps | 50.1 ps | 50.1 ps | 45.0 ps (62.0 ps in C2, before the clock round) | 39.7 ps |
+| SLVT share | at most 25% | 1.1% routed | 1.1% | 1.0% | 1.1% |
+| insertion delay, skew | 350 ps, 80 ps | 318.7 ps, 50.1 ps routed | 318.2 ps, 49.7 ps | 324.9 ps, 59.0 ps routed | 316.9 ps, 72.9 ps routed |
+| lane stage table | every stage positive and 70% of the period | every stage positive, 74% (E0) to 91% (E4) | the same | **E0 at 68%, under its floor** (listed in tb/pending); the rest 76% to 92% | **E0 at 69.7%, under its floor**; the rest 77% to 94% |
+| fanout of lane and sequencer flops | at most 24 sinks | at most 22 routed | at most 22 routed | at most 23 routed | **32 at most (3 lane 0 flops over 24)** |
+| static IR drop | 2% per rail | 0.71% worst rail, estimate | 0.71% worst rail, estimate | 0.82% worst rail, estimate | 0.74% worst rail, estimate |
+| clock-pin slew | 60 ps | 43.7 ps | 43.7 ps | 45.0 ps (62.0 ps in C2, before the clock round) | 39.7 ps |
 | bench on the synthesized and final netlists | every run passes | 18 of 18 | 20 of 20 | 20 of 20 | 20 of 20 |
 | scan shift through every chain | clean | 8 chains clean | 8 chains clean (chain 7 one flop longer) | 8 chains clean | 8 chains clean |
-| no unknown control output after reset | none | none, RTL and R13 netlist | none, ECO netlist | none | none |
-| power on the workload at TT | at most 64.0 mW (low-power derivative) | 71.67 mW, estimate | 71.67 mW, estimate | 72.39 mW, estimate | **50.46 mW**, estimate: SRAM macros 24.33 (fixed 17.50, Liberty 6.83, mostly clock pins), registers 10.74, combinational 7.92, clock buffers 5.80, clock gates 1.68; saved against the compact derivative 17.40 at the macros' clock pins and 4.53 in the logic |
+| no unknown control output after reset | none | none | none | none | none |
+| power on the workload at TT | at most 64.0 mW (low-power derivative) | 71.65 mW, estimate | 71.66 mW, estimate | 72.39 mW, estimate | **50.46 mW**, estimate: SRAM macros 24.33 (fixed 17.50, Liberty 6.83, mostly clock pins), registers 10.74, combinational 7.92, clock buffers 5.80, clock gates 1.68; saved against the compact derivative 17.40 at the macros' clock pins and 4.53 in the logic |
 
 ## Open
 
 - Every configuration misses the requirements' size of about 50,000 cells
-  plus eight SRAMs: 88,355 synthesized cells at four lanes (R13), 88,426 in
-  the ECO's patched copy and in the compact derivative, and 88,493 in the
-  low-power derivative (L2). The first synthesis at eight lanes had 152,726
+  plus eight SRAMs. The size check counts 82,974 logic cells, buffers and
+  ties aside, in R17's `dpd_adapter` and 82,876 in its ECO copy (87,955 and
+  88,040 synthesized cells in all). Before the mend the synthesized counts
+  were 88,355 (R13), 88,426 in the ECO's patched copy and the compact
+  derivative, and 88,493 in the low-power derivative (L2). The first synthesis at eight lanes had 152,726
   logic cells (R01), so LANES is 4, the smallest legal value. The
   conversion, the lanes and the selector, with their exact products, hold
   most of the excess over the plan's estimates (Specification, Size). The
   size check allows 1.5 times the requirements' 50,000 (75,000 cells,
   buffers and ties aside), and the item is a row of `tb/pending`.
-- Release 1.3 (`dpd_adapter_lp`) is not signed off. L2's whole run failed
-  the slew at SS on nine lane 3 pins (348.4 ps against 320), which the
-  repairs had read under 288 ps on estimated wires and the hold ECO cannot
-  split. L3 gives the repairs three tenths of the limit and splits nets at 24
-  loads, and has not finished. The head commit's flow (L4) adds the fanout
-  patch below and has not run. The views
-  (`views/lp/`) are not committed, and the release run R17 has not been made.
+- The mended RTL (1a8154d) has no release. R17 is a development run, and
+  the release run from a fresh checkout has not been made. The compact
+  derivative's views in `views/compact/` are C4's, from before the mend,
+  unless its R17 record says otherwise.
+- `make signoff` can start one configuration's whole run while another's
+  detailed router runs, and the two need more memory than the machine has.
+  In R17 the kernel ended the compact derivative's router that way. The
+  order of the targets, not a limit, kept R16 clear of it.
+- The flow's SDC frees `test_mode`, so the flow times a path from it through
+  the APB reset's hold gate to `apb_ready` against the 943 ps bound between
+  the clocks and the APB's 5 ns output budget, and reads it at -4.47 ns.
+  Sign-off holds `test_mode` constant in both modes, where the path does not
+  exist. The flow's repair made the path's seven cells SLVT. A false path in
+  `flow/flow.sdc` would end it, and changes every stage key after synthesis.
+- The low-power derivative (`dpd_adapter_lp`) is not signed off, and its
+  work is on hold. L2's whole run failed the slew at SS on nine lane 3 pins
+  (348.4 ps against 320), which the repairs had read under 288 ps on
+  estimated wires and the hold ECO cannot split. L3 gives the repairs three
+  tenths of the limit and splits nets at 24 loads; its result was lost with
+  its build folder. The fanout patch below has not been through the flow.
+  The views (`views/lp/`) are not committed.
 - The derivative's fanout table finds three lane 0 registers with 27 to 32
   sinks (bound 24), already in its synthesized netlist, where the compact
   derivative's synthesis of the same lane RTL had 22 at most. The mapping of
   the lane's E2 subtract varies between lanes of one synthesis (7 to 31 sinks
   for the same register). `lp/fanout.patch` keeps the subtract's inverted
   operands as wires, and the synthesized netlist then has at most 19 sinks;
-  it has not yet been through the flow (L4).
+  it has not yet been through the flow.
 - The derivative's stage table has E0 at 69.7% of the period in L2 (floor
   70%), for the same reason as the compact derivative's (below). No path is
   padded. The item is a row of `tb/pending`, as is the fanout miss above.
@@ -281,7 +324,7 @@ clock-pin part most of all, so they are estimates.
 | `tb/` | the self-checking top-level testbench and the open items (`tb/pending`), both locked |
 | `model/` | the bit-exact Python reference model and the case generator |
 | `tests/cases/` | the generated test cases and the planted faults |
-| `tests/` | own testbenches (reset width, four-state reset, macro clock pulses, SRAM model guard) and the conversion gate proof in `tests/formal/` |
+| `tests/` | own testbenches (reset width, port handshakes at a reset, four-state reset, macro clock pulses, SRAM model guard) and the conversion gate proof in `tests/formal/` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts settings and our hooks, and the derivatives' in `flow/compact/` and `flow/lp/` |
 | `lp/` | the low-power derivative's RTL patches (the power changes, and the lane's fanout), applied after `eco/` |
@@ -326,7 +369,9 @@ routing on eight threads, and in 21.8 minutes on 1d4ad56, beside L3's
 placement and L2's whole run.
 
 `make ci` runs the model's tests, the idle core reset of minimum width (`make
-reset-width`), `signoff run signoff/dpd_adapter.toml --only
+reset-width`), the port handshakes at the third edge of each reset and STATUS
+after an APB reset on release 1.0's RTL and the patched copy (`make
+port-reset`), `signoff run signoff/dpd_adapter.toml --only
 lock,design,bench,mutants,coverage`, the same for
 `signoff/dpd_adapter_eco1.toml` on the patched copy in `build/eco1`, the flow
 through global placement with its constraint and floorplan checks, and
