@@ -452,3 +452,23 @@ The hand-off manifests of ``views/``, ``views/eco1/`` and ``views/compact/``
 are R16's and name ``4e31b05`` from its clean checkout.
 
 Known limitations: release 1.2's.
+
+After release 1.2.1
+===================
+
+Commit 1a8154d mends the RTL of every configuration. The three port
+handshake outputs are held low at every edge at which their domain's
+synchronized reset is high, and BUSY stays set through the ``pclk`` cycle in
+which COUNT, EARLY_STOP and BRANCH are copied, after an APB reset too
+(Interface specification, Resets). ``make port-reset`` tests both on the RTL
+of release 1.0 and on the patched copy, and fails on the RTL before the mend
+(Project checks, Port handshakes at a reset). The patches of ``eco/`` and
+``lp/`` apply to the mended RTL unchanged.
+
+R17 (``runs/r17_mend.rst``), a development run of ``make signoff`` from a
+fresh checkout of 1a8154d, rebuilt release 1.0's configuration and the ECO of
+release 1.1 on it. Both leave only the size check open, the locked row of
+``tb/pending``. The views in ``views/`` and ``views/eco1/`` are R17's, and
+their manifests name 1a8154d. They are not a release: the release run has
+not been made, and the views of releases 1.0 to 1.2.1 are those of their
+release commits.
