@@ -50,7 +50,7 @@ list has the new flop in chain 7) and the compact derivative's
 the target fails when any of them does. The planted faults of the scripts are
 in release 1.0's configuration and run there. An item that an own script
 misses and that stays open is a row of ``tb/pending`` with a key of the
-project's own (``compact_stage_table:E0``), since the signoff command reads a
+project's own (``lp_stage_table:E0``), since the signoff command reads a
 row keyed by a configuration's name as one of its own checks.
 
 Four more scripts serve the floorplan and the reset rules, outside the own

@@ -258,9 +258,8 @@ clock-pin part most of all, so they are estimates.
   size check allows 1.5 times the requirements' 50,000 (75,000 cells,
   buffers and ties aside), and the item is a row of `tb/pending`.
 - The mended RTL (1a8154d) has no release. R17 is a development run, and
-  the release run from a fresh checkout has not been made. The compact
-  derivative's views in `views/compact/` are C4's, from before the mend,
-  unless its R17 record says otherwise.
+  the release run from a fresh checkout has not been made. The views in
+  `views/`, `views/eco1/` and `views/compact/` are R17's.
 - `make signoff` can start one configuration's whole run while another's
   detailed router runs, and the two need more memory than the machine has.
   In R17 the kernel ended the compact derivative's router that way. The
@@ -298,13 +297,16 @@ clock-pin part most of all, so they are estimates.
   (doc/checks.rst).
 - The SRAM model guard is not exact for a period change right after a read or
   for a clock of uneven duty (doc/checks.rst).
-- `make signoff` fails on the derivative's stage table (below), so releases
-  1.2 and 1.2.1 are signed off by the signoff command but not by every own
-  script.
-- The derivative's lane stage table has E0 at 68% of the period against the
-  floor of 70%, because the sequencer's wires to the Q banks are shorter in
-  the smaller die (release 1.0: 72%). No path is padded; the row is in
-  `tb/pending`.
+- Releases 1.2 and 1.2.1 are signed off by the signoff command but not by
+  every own script: their compact derivative's stage table had E0 at 68% of
+  the period against the floor of 70%, because the sequencer's wires to the Q
+  banks are shorter in the smaller die. In R17 the same stage reads 70%
+  (282.5 ps of slack) and passes, so its row has left `tb/pending`. No path
+  is padded.
+- The compact derivative fails the slew limit at SS on two lane 3 pins in
+  R17 (0.337 ns and 0.328 ns against 0.32, one net), which its hold ECO
+  round reported after its routing and does not repair. It needs one more
+  ECO round on the routed database, and the item is a row of `tb/pending`.
 - The ECO stages take 17 to 25 minutes each, and the derivative runs two, since
   the detailed router sweeps the whole block in each pass (doc/physical.rst).
 - Hold at FF is +3.6 ps (1.0), +3.9 ps (1.1) and +4.3 ps (derivative, C4) in
