@@ -44,7 +44,13 @@ What happened
   tree, so it failed ``rebuilt`` on them. ``signoff run --only rebuilt`` after
   the copy passed 9 of 9 items.
 - The derivative's chain was started again by hand from its routed database
-  (``make compact-views``); its record follows below.
+  (``make compact-views``) once both whole runs had ended, then its whole run
+  and own scripts, and a second whole run of the ECO beside it.
+- The derivative's first hand-off was refused by ``make handoff-views``,
+  since the copied views of the other two had left the checkout unclean. We
+  restored the checkout and ran ``make handoff`` for it again, so its
+  manifest names the clean 1a8154d; its whole run had started before, so it
+  failed ``rebuilt``, and ``--only rebuilt`` passed after the copy.
 
 The Makefile lets a whole run start while another configuration's detailed
 router runs. R16's order never met that, but R17's did, and the two together
@@ -58,6 +64,24 @@ Sign-off
    SIGNOFF OPEN dpd_adapter (not signed off): 29 passed; open: size; not applicable: frozen, antenna, levels, record
    SIGNOFF FAIL dpd_adapter_eco1 (not signed off): 29 passed; failed: rebuilt; open: size; not applicable: antenna, levels, record
    PASS  rebuilt      9 of 9 items passed, 0 s        (dpd_adapter_eco1, --only rebuilt, after the views were copied)
+   SIGNOFF OPEN dpd_adapter_eco1 (not signed off): 31 passed; open: size; not applicable: antenna, levels      (second whole run)
+   SIGNOFF FAIL dpd_adapter_compact (not signed off): 27 passed; failed: electrical, rebuilt; open: size; not applicable: frozen, antenna, levels, record
+   PASS  rebuilt      9 of 9 items passed, 0 s        (dpd_adapter_compact, --only rebuilt, after the views were copied)
+
+The derivative's slew miss, now a row of ``tb/pending``:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst g_lane[3].u_lane/_09215_/C 0.3371 ns (at most 0.32), g_lane[3].u_lane/_09214_/Y 0.3281 ns (at most 0.32)
+
+Its hold ECO round had printed ``after the ECO: 2 pins over the slew limit,
+7 over 95% of it``, and it has no slew round after its routing. The net
+needs one more ECO round on the routed database. Its own stage table passes
+with E0 at 70% (282.5 ps of slack), where R15 and R16 read 68%, so that row
+has left ``tb/pending``. Its other figures: setup +5.4 ps (func) and +72.8 ps
+(shift) at SS, hold +3.6 ps at FF, insertion 337.7 ps and skew 65.5 ps,
+drop 0.81%, 72.94 mW, 28 of 30 and 20 of 20 mutants, 6 faults replayed, and
+every own script passes.
 
 ``size`` is the only check left open in either configuration, and it is the
 locked row of ``tb/pending``:
@@ -66,8 +90,9 @@ locked row of ``tb/pending``:
 
    cells fail 82876 cells (at most 75000), buffers and ties aside; 50000 planned     (dpd_adapter_eco1)
 
-Every own script passed on both databases (``make own-checks``), and
-``faults`` replayed 10 planted faults for release 1.0 and 6 for the ECO.
+Every own script passed on release 1.0's and the ECO's databases (``make
+own-checks``), and ``faults`` replayed 10 planted faults for release 1.0 and
+6 for the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +221,10 @@ Time and memory
      - 181
    * - release 1.0's second whole run and the ECO's whole run, side by side
      - 225 (the ECO's at 214)
+   * - the derivative's clock and hold ECO rounds, final stage and views, run again
+     - 276
+   * - the derivative's whole run and the ECO's second, side by side
+     - 310
 
 Not run
 -------

@@ -276,13 +276,13 @@ Runs
    * - R17 the port handshake mend: make signoff from a fresh checkout
        (release 1.0, its ECO and the compact derivative; development run)
      - 1a8154d
-     - GDS and whole runs of release 1.0 (SIGNOFF OPEN, size) and of the ECO
-       (29 pass, size open, rebuilt passed in a run of its own); the compact
-       derivative's clock ECO ended by the kernel for memory and run again
-     - +15.9 (1.0 and ECO) (signoff, SS)
+     - GDS and whole runs: release 1.0 and the ECO SIGNOFF OPEN (size); the
+       compact derivative SIGNOFF FAIL on slew at SS (2 lane 3 pins, 0.337 ns)
+       after its chain was run again, the kernel having ended its router
+     - +15.9 (1.0 and ECO), +5.4 (derivative) (signoff, SS)
      - 0.0
-     - +2.9 (FF, 1.0), +3.3 (ECO)
+     - +2.9 (FF, 1.0), +3.3 (ECO), +3.6 (derivative)
      - 0
      - 0 router markers, 0 deck markers
-     - 12,655 (1.0), 12,656 (ECO)
+     - 12,655 (1.0), 12,656 (ECO), 12,722 (derivative)
      - r17_mend.rst

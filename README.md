@@ -190,29 +190,31 @@ fresh checkout of that commit, as a development run:
   75,000).
 - `dpd_adapter_eco1`, the ECO of release 1.1 on that database (7 cells
   added), failed `rebuilt` in its whole run, since its new views were copied
-  in after the run had started, and `signoff run --only rebuilt` passed
-  afterwards. Its other 29 checks pass and its size is open in the same way
+  in after the run had started. A second whole run after the copy gave
+  **SIGNOFF OPEN**: 31 checks pass, and its size is open in the same way
   (82,876).
 - Every own script passed on both databases.
 - The compact derivative's clock ECO round was ended by the kernel for
   memory, when a whole run started beside its router, and its chain was run
-  again by hand from its routed database (R17's record gives the outcome).
+  again by hand from its routed database. Its whole run gave **SIGNOFF
+  FAIL**: the slew at SS on two lane 3 pins of one net (0.337 ns against
+  0.32), now a row of `tb/pending`, and `rebuilt`, since its views were
+  copied in after the run started (`--only rebuilt` then passed). Its other
+  27 checks pass and its size is open. Its stage table now passes (E0 at
+  70%), and so does every other own script.
 
 No release has the mended layout. Its release run, `make signoff RELEASE=1`
 from a fresh checkout into an empty build folder, has not been made.
 
-The first two columns come from R17, `make signoff` from a fresh checkout of
-1a8154d (`runs/r17_mend.rst`), with the own scripts on the same databases.
+The first three columns come from R17, `make signoff` from a fresh checkout
+of 1a8154d (`runs/r17_mend.rst`), with the own scripts on the same databases;
+the compact derivative's whole run ran after its chain was restarted by hand.
 The released figures of 1.0 and 1.1 (R13, R14) are in the Release notes. Setup, hold, power and drop rest on the SRAMs' typical-only
 Liberty (the kit's fakeram models, used at every corner with a 10% derate), so
 they are estimates; the Integration notes, SRAM views, give the model.
 
-The compact derivative's column comes from C4, before the mend, on the
-development build at commit 30c555f, views committed in f5039ad
-(`runs/c4_compact.rst`), whose whole run gave SIGNOFF PASS; the rows of the
-bench, mutants, coverage, size and the goals are the same run's. R15 and R16
-rebuilt C4's database bit for bit, and their release runs repeated its figures
-within the record's 2%.
+Before the mend, the compact derivative's C4 (`runs/c4_compact.rst`) gave
+SIGNOFF PASS, and R15 and R16 rebuilt its database bit for bit.
 
 The low-power derivative's column comes from L2's whole run and own scripts on
 the development build (its stages run at commits 240f648 to d8c3c4f, the
@@ -220,29 +222,29 @@ sign-off at c32bb4a, `runs/l2_lp.rst`), which gave SIGNOFF FAIL. Its misses
 are in bold. Its power figures depend on the SRAMs' models, and the macros'
 clock-pin part most of all, so they are estimates.
 
-| target | limit | dpd_adapter, mended (R17) | dpd_adapter_eco1, mended (R17) | compact derivative (C4) | low-power derivative (L2) |
+| target | limit | dpd_adapter, mended (R17) | dpd_adapter_eco1, mended (R17) | dpd_adapter_compact, mended (R17) | low-power derivative (L2) |
 |---|---|---|---|---|---|
 | four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 | 27,292 | 27,292 |
 | coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run |
 | bench mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 | RTL lines and branches covered | 90% | 99.6%, 98.8% | 99.6%, 98.8% | 99.6%, 98.8% | 99.2%, 97.8% |
-| size | about 50,000 cells plus eight SRAMs | **82,974 logic cells** (87,955 synthesized) at 4 lanes | **82,876 logic cells** (88,040 synthesized, patched copy); 7 cells added by the ECO | **88,426 synthesized (patched copy)** | **88,493 synthesized (patched copy)** |
+| size | about 50,000 cells plus eight SRAMs | **82,974 logic cells** (87,955 synthesized) at 4 lanes | **82,876 logic cells** (88,040 synthesized, patched copy); 7 cells added by the ECO | **82,876 logic cells** (88,040 synthesized, patched copy) | **88,493 synthesized (patched copy)** |
 | die area | at most 44,000 um2 (derivative) | 54,196 um2 | 54,196 um2 | 43,954 um2 | 43,954 um2 |
 | lane count | 4 to 8 | 4 (chosen in R01) | 4 | 4 | 4 |
-| 943 ps at SS, routed | met | +15.9 ps (func), +92.4 ps (shift), estimates | +15.9 ps (func), +65.0 ps (shift), estimates | +8.6 ps (func), +8.9 ps (shift), estimates | +30.9 ps (func), +78.8 ps (shift), estimates |
-| hold at every corner, routed | met | +2.9 ps at FF, +8.4 ps at TT, +12.9 ps at SS, estimates | +3.3 ps at FF, +8.8 ps at TT, +13.3 ps at SS, estimates | +4.3 ps at FF, +7.7 ps at TT, +16.6 ps at SS, estimates | +6.7 ps at FF, +13.7 ps at TT, +23.0 ps at SS, estimates |
-| slew limit at every corner | 0.32 ns | worst 0.289 ns at SS, 0.253 at TT, 0.267 at FF | the same | worst 0.293 ns at SS, 0.282 at TT, 0.294 at FF | **9 pins over at SS, worst 0.348 ns** (0.256 at TT and FF) |
+| 943 ps at SS, routed | met | +15.9 ps (func), +92.4 ps (shift), estimates | +15.9 ps (func), +65.0 ps (shift), estimates | +5.4 ps (func), +72.8 ps (shift), estimates | +30.9 ps (func), +78.8 ps (shift), estimates |
+| hold at every corner, routed | met | +2.9 ps at FF, +8.4 ps at TT, +12.9 ps at SS, estimates | +3.3 ps at FF, +8.8 ps at TT, +13.3 ps at SS, estimates | +3.6 ps at FF, +5.2 ps at TT, +8.4 ps at SS, estimates | +6.7 ps at FF, +13.7 ps at TT, +23.0 ps at SS, estimates |
+| slew limit at every corner | 0.32 ns | worst 0.289 ns at SS, 0.253 at TT, 0.267 at FF | the same | **2 pins over at SS, worst 0.337 ns** (0.230 at TT, 0.208 at FF) | **9 pins over at SS, worst 0.348 ns** (0.256 at TT and FF) |
 | deck markers | none | none | none | none | none |
 | SLVT share | at most 25% | 1.1% routed | 1.1% | 1.0% | 1.1% |
-| insertion delay, skew | 350 ps, 80 ps | 318.7 ps, 50.1 ps routed | 318.2 ps, 49.7 ps | 324.9 ps, 59.0 ps routed | 316.9 ps, 72.9 ps routed |
-| lane stage table | every stage positive and 70% of the period | every stage positive, 74% (E0) to 91% (E4) | the same | **E0 at 68%, under its floor** (listed in tb/pending); the rest 76% to 92% | **E0 at 69.7%, under its floor**; the rest 77% to 94% |
-| fanout of lane and sequencer flops | at most 24 sinks | at most 22 routed | at most 22 routed | at most 23 routed | **32 at most (3 lane 0 flops over 24)** |
-| static IR drop | 2% per rail | 0.71% worst rail, estimate | 0.71% worst rail, estimate | 0.82% worst rail, estimate | 0.74% worst rail, estimate |
-| clock-pin slew | 60 ps | 43.7 ps | 43.7 ps | 45.0 ps (62.0 ps in C2, before the clock round) | 39.7 ps |
+| insertion delay, skew | 350 ps, 80 ps | 318.7 ps, 50.1 ps routed | 318.2 ps, 49.7 ps | 337.7 ps, 65.5 ps routed | 316.9 ps, 72.9 ps routed |
+| lane stage table | every stage positive and 70% of the period | every stage positive, 74% (E0) to 91% (E4) | the same | every stage positive, 70% (E0) to 92% (E8) | **E0 at 69.7%, under its floor**; the rest 77% to 94% |
+| fanout of lane and sequencer flops | at most 24 sinks | at most 22 routed | at most 22 routed | at most 22 routed | **32 at most (3 lane 0 flops over 24)** |
+| static IR drop | 2% per rail | 0.71% worst rail, estimate | 0.71% worst rail, estimate | 0.81% worst rail, estimate | 0.74% worst rail, estimate |
+| clock-pin slew | 60 ps | 43.7 ps | 43.7 ps | 40.0 ps | 39.7 ps |
 | bench on the synthesized and final netlists | every run passes | 18 of 18 | 20 of 20 | 20 of 20 | 20 of 20 |
 | scan shift through every chain | clean | 8 chains clean | 8 chains clean (chain 7 one flop longer) | 8 chains clean | 8 chains clean |
 | no unknown control output after reset | none | none | none | none | none |
-| power on the workload at TT | at most 64.0 mW (low-power derivative) | 71.65 mW, estimate | 71.66 mW, estimate | 72.39 mW, estimate | **50.46 mW**, estimate: SRAM macros 24.33 (fixed 17.50, Liberty 6.83, mostly clock pins), registers 10.74, combinational 7.92, clock buffers 5.80, clock gates 1.68; saved against the compact derivative 17.40 at the macros' clock pins and 4.53 in the logic |
+| power on the workload at TT | at most 64.0 mW (low-power derivative) | 71.65 mW, estimate | 71.66 mW, estimate | 72.94 mW, estimate | **50.46 mW**, estimate: SRAM macros 24.33 (fixed 17.50, Liberty 6.83, mostly clock pins), registers 10.74, combinational 7.92, clock buffers 5.80, clock gates 1.68; saved against the compact derivative 17.40 at the macros' clock pins and 4.53 in the logic |
 
 ## Open
 
