@@ -466,9 +466,11 @@ of release 1.0 and on the patched copy, and fails on the RTL before the mend
 ``lp/`` apply to the mended RTL unchanged.
 
 R17 (``runs/r17_mend.rst``), a development run of ``make signoff`` from a
-fresh checkout of 1a8154d, rebuilt release 1.0's configuration and the ECO of
-release 1.1 on it. Both leave only the size check open, the locked row of
-``tb/pending``. The views in ``views/`` and ``views/eco1/`` are R17's, and
-their manifests name 1a8154d. They are not a release: the release run has
-not been made, and the views of releases 1.0 to 1.2.1 are those of their
-release commits.
+fresh checkout of 1a8154d, rebuilt all three configurations. Release 1.0's
+and the ECO of release 1.1 leave only the size check open, the locked row of
+``tb/pending``. The compact derivative also fails the slew limit at SS on two
+lane 3 pins of one net (0.337 ns against 0.32), after its hold ECO, which is
+a row of ``tb/pending`` too. The views in ``views/``, ``views/eco1/`` and
+``views/compact/`` are R17's, and their manifests name 1a8154d. They are not
+a release: the release run has not been made, and the views of releases 1.0
+to 1.2.1 are those of their release commits.
