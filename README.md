@@ -367,10 +367,9 @@ the count of each macro's clock pulses against its chip enable (`make
 macro-clock-pulses`) and the SRAM models' guard in Icarus and Verilator (`make
 sram-guard`). It leaves out the derivative's mutants and coverage and the
 conversion proof, which run by hand or in the whole run. With these branches
-`.ci/run` passed in 21.9 minutes (1,316 s) in a fresh checkout of 957032c
-(the head's flow, patches and tests) with an empty HOME, beside L3's detailed
-routing on eight threads, and in 21.8 minutes on 1d4ad56, beside L3's
-placement and L2's whole run.
+and the port reset test, `.ci/run` passed in 15.2 minutes (909 s) in a fresh
+checkout of 7af1e2f (the head's flow, RTL, patches and tests) with an empty
+HOME and nothing else running.
 
 `make ci` runs the model's tests, the idle core reset of minimum width (`make
 reset-width`), the port handshakes at the third edge of each reset and STATUS
