@@ -355,10 +355,14 @@ sram-guard:
 # CONFIGS="..." rebuilds any set. For each configuration in CONFIGS, views-NAME runs its flow to GDS, sign-off's
 # parasitics and the hand-off views built from them (the whole runs compare the committed views with those built);
 # whole-NAME then runs the signoff command on it, and own-NAME the project's own scripts on its routed database.
-# Two of these run side by side (make -j2): a flow takes eight or twelve threads and a whole run seven, the detailed
-# routers take turns (ROUTER_LOCK), since two of them need more memory than the machine has, and two whole runs side
-# by side peaked at 39 GB of 48. Views stop their configuration's chain when they fail, since what follows reads
-# them; every whole run and own script runs to the end (make -k), and the target fails when any of them does.
+# Two of these run side by side (make -j2): a flow takes eight or twelve threads and a whole run seven. A detailed
+# router peaks at 30 GB, a whole run at 13 to 20 GB, and two whole runs side by side at 39 GB of 48, so the routers
+# take turns and no whole run starts beside one: each router holds ROUTER_LOCK alone, each whole run shares it with
+# the other whole runs only, and the whole runs start once every configuration's views are built. In R17, where they
+# did not wait, the kernel stopped a router for memory. ROUTER_LOCK may name one file for several build folders on the
+# machine. Views stop their configuration's chain when they fail, since what follows reads them, and that
+# configuration's whole run and own scripts are then not started; every other whole run and own script runs to the
+# end (make -k), and the target fails when any of them does, or when any views fail.
 # The whole runs write their figures to runs/signoff.csv (--record). A release run, from a fresh clean checkout of
 # the release commit where the signoff command finds the locked files, sets RELEASE=1: the whole runs are then the
 # release runs (--release), which may not record and whose record check compares the figures with the committed
@@ -375,7 +379,7 @@ COMPACT_SIGNOFF_OUT = build/signoff/dpd_adapter_compact
 LP_SIGNOFF = signoff run signoff/dpd_adapter_lp.toml
 WHOLE_RUN_JOBS = 7
 WHOLE_RUN_MODE = $(if $(RELEASE),--release,--record)
-ROUTER_LOCK = build/router.lock
+ROUTER_LOCK ?= build/router.lock
 RELEASE_CONFIGS = dpd_adapter dpd_adapter_eco1 dpd_adapter_compact dpd_adapter_lp
 CONFIGS ?= dpd_adapter_lp
 RELEASE_KEYS = runs/release_keys.txt
@@ -388,9 +392,19 @@ signoff:
 	$(MAKE) --no-print-directory lp-copy
 	status=0; \
 	$(MAKE) -s --no-print-directory release-keys-check || status=1; \
-	$(MAKE) --no-print-directory -k -j2 $(addprefix whole-,$(CONFIGS)) $(addprefix own-,$(CONFIGS)) || status=1; \
-	for config in $(CONFIGS); do tail -n 1 build/signoff_$$config.log build/own_checks_$$config.log; done; \
+	rm -f $(addprefix build/views_built.,$(CONFIGS)); \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix views-built-,$(CONFIGS)) || status=1; \
+	built=$$(for config in $(CONFIGS); do test -f build/views_built.$$config && echo $$config; done); \
+	for config in $(CONFIGS); do \
+	    test -f build/views_built.$$config || echo "FAIL: the views of $$config were not built, so it has no whole run"; \
+	done; \
+	test -z "$$built" || $(MAKE) --no-print-directory -k -j2 VIEWS_BUILT=1 \
+	    $$(for config in $$built; do echo whole-$$config own-$$config; done) || status=1; \
+	for config in $$built; do tail -n 1 build/signoff_$$config.log build/own_checks_$$config.log; done; \
 	exit $$status
+
+views-built-%: views-%
+	touch build/views_built.$*
 
 # VIEWS
 views-dpd_adapter:
@@ -426,8 +440,10 @@ lp-views: lp-final
 	    HANDOFF_RUN='make signoff, low-power final stage'
 
 # WHOLE RUNS AND OWN SCRIPTS
-whole-%: views-%
-	signoff run signoff/$*.toml -j $(WHOLE_RUN_JOBS) $(WHOLE_RUN_MODE) --out build/signoff/$* > build/signoff_$*.log 2>&1
+# VIEWS_BUILT=1 (make signoff's second step) starts them without building the views again.
+whole-%: $(if $(VIEWS_BUILT),,views-%)
+	mkdir -p $(dir $(ROUTER_LOCK))
+	flock -s $(ROUTER_LOCK) signoff run signoff/$*.toml -j $(WHOLE_RUN_JOBS) $(WHOLE_RUN_MODE) --out build/signoff/$* > build/signoff_$*.log 2>&1
 
 own_checks_vars.dpd_adapter =
 own_checks_vars.dpd_adapter_eco1 = CHECK_RESULTS=$(ECO1_RESULTS) CHECK_REPORTS=$(ECO1_REPORTS) CHECKS_OUT=$(ECO1)/checks
@@ -435,7 +451,7 @@ own_checks_vars.dpd_adapter_compact = CHECK_RESULTS=$(COMPACT_RESULTS) CHECK_REP
 	CHECKS_OUT=$(COMPACT)/checks
 own_checks_vars.dpd_adapter_lp = CHECK_RESULTS=$(LP_RESULTS) CHECK_REPORTS=$(LP_REPORTS) CHECKS_OUT=$(LP)/checks
 
-own-%: views-%
+own-%: $(if $(VIEWS_BUILT),,views-%)
 	$(MAKE) -s --no-print-directory own-checks $(own_checks_vars.$*) > build/own_checks_$*.log 2>&1
 
 # The own scripts on every released database, one after the other; all run, and the target fails when any fails.
