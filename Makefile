@@ -13,6 +13,9 @@ FLOORPLAN_CHECK ?= --config flow/config.mk
 # hold ECO; the derivative's hold ECO (HOLD_ECO) then starts from the clock round's database.
 CLOCK_ECO ?=
 HOLD_ECO ?= flow/eco.tcl
+# A slew round after the hold ECO (flow/slew_eco.tcl), which only the compact derivative runs: a stage of its own
+# between the ECO and the final stage, so that release 1.0's keys stay as they were.
+SLEW_ECO ?=
 # The clock tree hooks' sources, which enter the tree stage's key. The low-power derivative patches them.
 CLOCK_HOOKS ?= flow/clock_trunk.tcl flow/clock_leaves.tcl
 # The flow's SDC, which sources flow/flow.sdc where it is not that file.
@@ -61,7 +64,8 @@ PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY),flow/supplies.tcl,PLACEMENT)
 CTS_KEY := $(call key,$(PLACE_KEY),$(CLOCK_HOOKS) $(sort flow/flow.sdc $(FLOW_SDC)) constraints/func.sdc,CLOCK_TREE)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/supplies.tcl,ROUTING)
 ECO_KEY := $(call key,$(ROUTE_KEY) $(ECO_HOLD_PIN),flow/eco.tcl $(CLOCK_ECO) $(filter-out flow/eco.tcl,$(HOLD_ECO)) $(ECO_SOURCES),ECO)
-FINAL_KEY := $(call key,$(ECO_KEY),flow/layer_rc.tcl,REPORTS)
+SLEW_KEY := $(call key,$(ECO_KEY),$(SLEW_ECO) flow/eco.tcl,ECO)
+FINAL_KEY := $(call key,$(if $(SLEW_ECO),$(SLEW_KEY),$(ECO_KEY)),flow/layer_rc.tcl,REPORTS)
 
 # A stamp counts only while its database is there.
 stamp = $(if $(wildcard $(RESULTS)/$(2)),,$(shell rm -f $(STAMPS)/$(1).*))$(STAMPS)/$(1).$(3)
@@ -73,9 +77,12 @@ PLACE_STAMP := $(call stamp,place,3_place.odb,$(PLACE_KEY))
 CTS_STAMP := $(call stamp,cts,4_cts.odb,$(CTS_KEY))
 ROUTE_STAMP := $(call stamp,route,5_route.odb,$(ROUTE_KEY))
 ECO_STAMP := $(call stamp,eco,5_4_eco.odb,$(ECO_KEY))
+SLEW_STAMP := $(call stamp,slew,5_5_slew_eco.odb,$(SLEW_KEY))
 FINAL_STAMP := $(call stamp,final,6_final.odb,$(FINAL_KEY))
+# The routed database that the final stage takes.
+ECO_ODB = $(if $(SLEW_ECO),5_5_slew_eco.odb,5_4_eco.odb)
 
-.PHONY: synth floorplan global_place place cts route eco final check-floorplan ci-flow die-size
+.PHONY: synth floorplan global_place place cts route eco slew final check-floorplan ci-flow die-size
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global_place: $(GLOBAL_PLACE_STAMP)
@@ -83,6 +90,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
+slew: $(SLEW_STAMP)
 final: $(FINAL_STAMP)
 
 # STAGES
@@ -140,11 +148,21 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	    RUN_SCRIPT=$(CURDIR)/$(HOLD_ECO) RUN_LOG_NAME_STEM=5_4_eco)
 	touch $@
 
+# The slew round picks its edits in one session and makes them in a second, fresh one (see flow/slew_eco.tcl).
+$(SLEW_STAMP): | $(ECO_STAMP)
+	rm -f $(STAMPS)/slew.* $(RESULTS)/5_5_slew_eco.odb $(RESULTS)/5_5_slew_eco_edits.txt
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' SLEW_ECO_STEP=select run RUN_SCRIPT=$(CURDIR)/$(SLEW_ECO) \
+	    RUN_LOG_NAME_STEM=5_5_slew_eco_select
+	mkdir -p $(dir $(ROUTER_LOCK))
+	flock $(ROUTER_LOCK) $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' SLEW_ECO_STEP=apply run \
+	    RUN_SCRIPT=$(CURDIR)/$(SLEW_ECO) RUN_LOG_NAME_STEM=5_5_slew_eco
+	touch $@
+
 # ORFS's do-finish starts from 5_route.odb. Density fill is off on this platform, so its first step is only a copy,
-# and the final stage copies the ECO's database in its place.
-$(FINAL_STAMP): | $(ECO_STAMP)
+# and the final stage copies the ECO's database (or the slew round's) in its place.
+$(FINAL_STAMP): | $(if $(SLEW_ECO),$(SLEW_STAMP),$(ECO_STAMP))
 	rm -f $(STAMPS)/final.*
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/$(ECO_ODB) $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-6_final.sdc do-6_report elapsed
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-gds
@@ -722,7 +740,8 @@ COMPACT_VARS = FLOW_WORK=$(COMPACT_FLOW_WORK) RTL_FILES="$(addprefix $(ECO1)/,$(
 	FLOW_CONFIG=flow/compact/config.mk KEY_CONFIGS="flow/config.mk flow/compact/config.mk" \
 	FLOORPLAN_HOOKS="flow/macros.tcl flow/compact/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/compact/pins.tcl flow/pdn.tcl" \
 	FLOORPLAN_CHECK="--config flow/config.mk --config flow/compact/config.mk --plan compact" \
-	CLOCK_ECO=flow/compact/clock_eco.tcl HOLD_ECO=flow/compact/hold_eco.tcl NUM_CORES=$(COMPACT_NUM_CORES)
+	CLOCK_ECO=flow/compact/clock_eco.tcl HOLD_ECO=flow/compact/hold_eco.tcl SLEW_ECO=flow/slew_eco.tcl \
+	NUM_CORES=$(COMPACT_NUM_CORES)
 
 compact-%:
 	test -f $(ECO1)/rtl/dpd_adapter.sv || $(MAKE) --no-print-directory eco1-copy
@@ -761,7 +780,7 @@ lp-%:
 stage-keys:
 	@echo "synth $(SYNTH_KEY)"; echo "floorplan $(FLOORPLAN_KEY)"; echo "global_place $(GLOBAL_PLACE_KEY)"; \
 	echo "place $(PLACE_KEY)"; echo "cts $(CTS_KEY)"; echo "route $(ROUTE_KEY)"; echo "eco $(ECO_KEY)"; \
-	echo "final $(FINAL_KEY)"
+	$(if $(SLEW_ECO),echo "slew $(SLEW_KEY)";) echo "final $(FINAL_KEY)"
 
 eco1-key:
 	@echo "eco1 $(ECO1_KEY)"
