@@ -169,6 +169,13 @@ $(FINAL_STAMP): | $(if $(SLEW_ECO),$(SLEW_STAMP),$(ECO_STAMP))
 	touch $@
 
 # CHECKS
+# The slew round's final test (tests/slew_round_guard.tcl) on a database of the flow folder, SLEW_GUARD_ODB.
+SLEW_GUARD_ODB ?= 5_5_slew_eco.odb
+.PHONY: check-slew-round
+check-slew-round:
+	$(ORFS) SLEW_GUARD_ODB=$(SLEW_GUARD_ODB) SLEW_GUARD_SPEF=$(abspath $(FLOW_WORK))/slew_guard.spef run \
+	    RUN_SCRIPT=$(CURDIR)/tests/slew_round_guard.tcl RUN_LOG_NAME_STEM=slew_round_guard_$(basename $(SLEW_GUARD_ODB))
+
 die-size: synth
 	$(ODB_PYTHON) flow/die_size.py $(RESULTS)/1_synth.odb
 
