@@ -69,6 +69,14 @@ scripts:
 - ``tests/port_reset_tb.sv`` (``make port-reset``, in ``make ci``) holds the
   port handshakes of release 1.0's RTL and of the patched copy to the rule
   that no port accepts a transfer while the logic behind it is in reset.
+- ``tests/slew_round_guard.tcl`` (``make compact-check-slew-round
+  SLEW_GUARD_ODB=NAME``) runs the final test of the compact derivative's slew
+  round (``flow/slew_eco.tcl``, Physical notes, Closure of the derivative) on
+  any database of the flow folder. It reads the round's settings, procedures
+  and REPORT section as text and runs them unchanged, except that its SPEF
+  goes elsewhere, and it fails (FLW-0959) when a pin is over the slew limit
+  of 320 ps in the flow's extraction. It is not part of ``make ci``, since it
+  needs a routed database.
 
 Port handshakes at a reset
 --------------------------
@@ -404,6 +412,12 @@ whose stitch step writes each chain's flops under its line. The new reader
 was run once on a copy of that list with one flop line deleted and failed
 (``FAIL: scan_shift_sim, bad_chains.txt gives chain 0 1263 flops and lists
 1262``). On the unchanged list all eight chains of R07 shifted clean.
+
+The slew round's final test was run on the compact derivative's hold ECO
+database of R17 (``5_4_eco.odb``), whose net in lane 3 sign-off had read at
+0.337 ns. It failed with FLW-0959 on the same two pins that sign-off reported
+(``g_lane[3].u_lane/_09215_/C`` and ``_09214_/Y``), and on the slew round's
+database of C5 (``5_5_slew_eco.odb``) it passed (``runs/c5_compact.rst``).
 
 A missing input fails too (``FAIL: vt_share, no netlist ...``), as does a
 stage or a group of flops that is not found. A script that stops on a Tcl or

@@ -1189,6 +1189,33 @@ slew 45.0 ps at TT, static drop 0.82% (VDD). Our clock report gave 324.9 ps of
 insertion and 59.0 ps of skew at SS. Release 1.0 keeps its single ECO round
 and its stage keys.
 
+In R17 (``runs/r17_mend.rst``), on the mended RTL, the derivative failed the
+slew limit at SS on one lane 3 net: an AO22x1 that drives 112 um of wire to
+a single AO221x1 read 0.337 ns at the load against 0.32. The hold ECO's
+selection had already listed the net over 95% of the limit, but it splits a
+net by moving the far half of its loads to a new buffer, and a net with one
+load has nothing to move ("too few loads to split"). The wiring that the
+ECO's router changed around it then took it over the limit, and the ECO's
+own report read two pins over after its routing. The derivative therefore
+has a third round, the slew round (``flow/slew_eco.tcl``, ``SLEW_ECO`` in
+the Makefile), a stage of its own between the hold ECO and the final stage.
+It reads the hold ECO's database, extracts it, and lists every net with a
+pin over 95% of the limit. A net with one load gets a BUFx4 repeater
+half-way along the line from its driver to the load; a net with more loads
+is split as the hold ECO splits it. It routes the new nets in a second
+session and stops when a pin is still over the limit. Release 1.0 keeps its
+single ECO round and its stage keys; the low-power derivative does not run
+the round yet.
+
+C5 (``runs/c5_compact.rst``) ran the round on R17's build. It chose the four
+single-load lane 3 nets that the hold ECO had left (``_02245_``,
+``_02769_``, ``_02205_`` and ``q_slot[1]``), and its router took 22.5
+minutes at a peak of 30.8 GB with no marker. Its extraction then read no
+pin over 95% of the limit. Its first whole run passed every slew and
+capacitance item at every corner, with the worst slew at SS 0.296 ns, and
+failed only on the row of ``tb/pending`` that R17 had added for the miss,
+which is removed.
+
 The stage table misses its share floor at E0, 68% of the period against 70%
 (298.8 ps of slack from ``u_seq/e0_sub`` to the chip enable of
 ``u_mem_q3``). In release 1.0 the worst E0 path ran to ``u_mem_q2`` with 72%.

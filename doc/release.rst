@@ -470,7 +470,24 @@ fresh checkout of 1a8154d, rebuilt all three configurations. Release 1.0's
 and the ECO of release 1.1 leave only the size check open, the locked row of
 ``tb/pending``. The compact derivative also fails the slew limit at SS on two
 lane 3 pins of one net (0.337 ns against 0.32), after its hold ECO, which is
-a row of ``tb/pending`` too. The views in ``views/``, ``views/eco1/`` and
-``views/compact/`` are R17's, and their manifests name 1a8154d. They are not
-a release: the release run has not been made, and the views of releases 1.0
-to 1.2.1 are those of their release commits.
+a row of ``tb/pending`` too.
+
+Commit 91aec94 gives the compact derivative a slew round after its hold ECO
+(``flow/slew_eco.tcl``, Physical notes, Closure of the derivative), which
+puts a repeater on each net of one load over 95% of the slew limit. C5
+(``runs/c5_compact.rst``) ran it on R17's build: four lane 3 nets got a
+repeater, no pin is over the limit, and the derivative's slew row has left
+``tb/pending``. C5's first whole run failed only on that row. Its second,
+without the row, was cut off before its verdict when the machine it ran on
+was replaced, and its build folder went with it.
+
+Commit 6aa7917 changes how ``make signoff`` orders its work: every
+configuration's views are built first, and each whole run shares the router
+lock with the other whole runs only, so that no whole run runs beside a
+detailed router.
+
+The views in ``views/`` and ``views/eco1/`` are R17's, and their manifests
+name 1a8154d; those in ``views/compact/`` are C5's, and their manifest names
+91aec94. They are not a release: no release run has been made from the mended RTL
+yet. The views of releases
+1.0 to 1.2.1 are those of their release commits.

@@ -286,3 +286,16 @@ Runs
      - 0 router markers, 0 deck markers
      - 12,655 (1.0), 12,656 (ECO), 12,722 (derivative)
      - r17_mend.rst
+   * - C5 the compact derivative's slew round on R17's build, whole signoff
+       runs (development run)
+     - 91aec94 (stages before the round from 1a8154d, same keys)
+     - GDS and whole runs: no pin over the slew limit; first whole run SIGNOFF FAIL only on
+       the ``tb/pending`` row of the miss, since removed; the second was cut
+       off before its verdict
+     - +5.4 (signoff, SS)
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 12,722
+     - c5_compact.rst

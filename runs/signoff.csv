@@ -17,20 +17,20 @@ dpd_adapter,timed_endpoints,45472
 dpd_adapter,wire_length_um,583017
 dpd_adapter_compact,bench_lanes,4
 dpd_adapter_compact,bench_solve_cycles,54584
-dpd_adapter_compact,cell_area_um2,12721.9
+dpd_adapter_compact,cell_area_um2,12722.3
 dpd_adapter_compact,core_area_um2,42123.8
 dpd_adapter_compact,die_area_um2,43953.9
 dpd_adapter_compact,excepted_endpoints,3272
 dpd_adapter_compact,exceptions,16
-dpd_adapter_compact,hold_slack_ns,0.003567
+dpd_adapter_compact,hold_slack_ns,0.003688
 dpd_adapter_compact,max_delays_ns,0.943
 dpd_adapter_compact,period_ns,0.943
-dpd_adapter_compact,power_mw,72.9426
-dpd_adapter_compact,setup_slack_ns,0.005364
+dpd_adapter_compact,power_mw,72.9421
+dpd_adapter_compact,setup_slack_ns,0.005444
 dpd_adapter_compact,solve_cycles_at_8_lanes,27292
 dpd_adapter_compact,synth_cells,88040
 dpd_adapter_compact,timed_endpoints,45456
-dpd_adapter_compact,wire_length_um,563718
+dpd_adapter_compact,wire_length_um,563692
 dpd_adapter_eco1,bench_lanes,4
 dpd_adapter_eco1,bench_solve_cycles,54584
 dpd_adapter_eco1,cell_area_um2,12655.9
