@@ -203,12 +203,30 @@ fresh checkout of that commit, as a development run:
   27 checks pass and its size is open. Its stage table now passes (E0 at
   70%), and so does every other own script.
 
+Its hold ECO splits a net by moving the far half of its loads to a new
+buffer, so it had left the one net of a single load alone. Commit 91aec94
+gives the compact derivative a slew round after the hold ECO
+(`flow/slew_eco.tcl`, a stage of its own), which puts a repeater half-way
+along each net of one load over 95% of the limit (doc/physical.rst, Closure
+of the derivative). C5 (`runs/c5_compact.rst`) ran it on R17's build: four
+lane 3 nets got a BUFx4, the router left no marker, and the worst slew at SS
+is 0.296 ns with no pin over the limit. Its whole run failed only on the row
+of `tb/pending` for the miss, which is removed; every slew and capacitance
+item passed, and so did every own script. Its second whole run, without the
+row, was cut off before its verdict when its machine was replaced, and its
+build folder went with it. Its views are in `views/compact/`.
+
+Commit 6aa7917 makes `make signoff` build every configuration's views
+before any whole run starts, and each whole run shares the router lock with
+the other whole runs only, so no whole run starts beside a detailed router.
+
 No release has the mended layout. Its release run, `make signoff RELEASE=1`
 from a fresh checkout into an empty build folder, has not been made.
 
-The first three columns come from R17, `make signoff` from a fresh checkout
-of 1a8154d (`runs/r17_mend.rst`), with the own scripts on the same databases;
-the compact derivative's whole run ran after its chain was restarted by hand.
+The first two columns come from R17, `make signoff` from a fresh checkout
+of 1a8154d (`runs/r17_mend.rst`), with the own scripts on the same databases.
+The compact derivative's comes from C5's first whole run and own scripts
+(`runs/c5_compact.rst`), on R17's build with the slew round of 91aec94.
 The released figures of 1.0 and 1.1 (R13, R14) are in the Release notes. Setup, hold, power and drop rest on the SRAMs' typical-only
 Liberty (the kit's fakeram models, used at every corner with a 10% derate), so
 they are estimates; the Integration notes, SRAM views, give the model.
@@ -222,7 +240,7 @@ sign-off at c32bb4a, `runs/l2_lp.rst`), which gave SIGNOFF FAIL. Its misses
 are in bold. Its power figures depend on the SRAMs' models, and the macros'
 clock-pin part most of all, so they are estimates.
 
-| target | limit | dpd_adapter, mended (R17) | dpd_adapter_eco1, mended (R17) | dpd_adapter_compact, mended (R17) | low-power derivative (L2) |
+| target | limit | dpd_adapter, mended (R17) | dpd_adapter_eco1, mended (R17) | dpd_adapter_compact, mended, slew round (C5) | low-power derivative (L2) |
 |---|---|---|---|---|---|
 | four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 | 27,292 | 27,292 |
 | coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run |
@@ -231,12 +249,12 @@ clock-pin part most of all, so they are estimates.
 | size | about 50,000 cells plus eight SRAMs | **82,974 logic cells** (87,955 synthesized) at 4 lanes | **82,876 logic cells** (88,040 synthesized, patched copy); 7 cells added by the ECO | **82,876 logic cells** (88,040 synthesized, patched copy) | **88,493 synthesized (patched copy)** |
 | die area | at most 44,000 um2 (derivative) | 54,196 um2 | 54,196 um2 | 43,954 um2 | 43,954 um2 |
 | lane count | 4 to 8 | 4 (chosen in R01) | 4 | 4 | 4 |
-| 943 ps at SS, routed | met | +15.9 ps (func), +92.4 ps (shift), estimates | +15.9 ps (func), +65.0 ps (shift), estimates | +5.4 ps (func), +72.8 ps (shift), estimates | +30.9 ps (func), +78.8 ps (shift), estimates |
-| hold at every corner, routed | met | +2.9 ps at FF, +8.4 ps at TT, +12.9 ps at SS, estimates | +3.3 ps at FF, +8.8 ps at TT, +13.3 ps at SS, estimates | +3.6 ps at FF, +5.2 ps at TT, +8.4 ps at SS, estimates | +6.7 ps at FF, +13.7 ps at TT, +23.0 ps at SS, estimates |
-| slew limit at every corner | 0.32 ns | worst 0.289 ns at SS, 0.253 at TT, 0.267 at FF | the same | **2 pins over at SS, worst 0.337 ns** (0.230 at TT, 0.208 at FF) | **9 pins over at SS, worst 0.348 ns** (0.256 at TT and FF) |
+| 943 ps at SS, routed | met | +15.9 ps (func), +92.4 ps (shift), estimates | +15.9 ps (func), +65.0 ps (shift), estimates | +5.4 ps (func), +72.6 ps (shift), estimates | +30.9 ps (func), +78.8 ps (shift), estimates |
+| hold at every corner, routed | met | +2.9 ps at FF, +8.4 ps at TT, +12.9 ps at SS, estimates | +3.3 ps at FF, +8.8 ps at TT, +13.3 ps at SS, estimates | +3.7 ps at FF, +5.4 ps at TT, +8.6 ps at SS, estimates | +6.7 ps at FF, +13.7 ps at TT, +23.0 ps at SS, estimates |
+| slew limit at every corner | 0.32 ns | worst 0.289 ns at SS, 0.253 at TT, 0.267 at FF | the same | worst 0.296 ns at SS, none over | **9 pins over at SS, worst 0.348 ns** (0.256 at TT and FF) |
 | deck markers | none | none | none | none | none |
 | SLVT share | at most 25% | 1.1% routed | 1.1% | 1.0% | 1.1% |
-| insertion delay, skew | 350 ps, 80 ps | 318.7 ps, 50.1 ps routed | 318.2 ps, 49.7 ps | 337.7 ps, 65.5 ps routed | 316.9 ps, 72.9 ps routed |
+| insertion delay, skew | 350 ps, 80 ps | 318.7 ps, 50.1 ps routed | 318.2 ps, 49.7 ps | 337.8 ps, 65.3 ps routed | 316.9 ps, 72.9 ps routed |
 | lane stage table | every stage positive and 70% of the period | every stage positive, 74% (E0) to 91% (E4) | the same | every stage positive, 70% (E0) to 92% (E8) | **E0 at 69.7%, under its floor**; the rest 77% to 94% |
 | fanout of lane and sequencer flops | at most 24 sinks | at most 22 routed | at most 22 routed | at most 22 routed | **32 at most (3 lane 0 flops over 24)** |
 | static IR drop | 2% per rail | 0.71% worst rail, estimate | 0.71% worst rail, estimate | 0.81% worst rail, estimate | 0.74% worst rail, estimate |
@@ -259,13 +277,12 @@ clock-pin part most of all, so they are estimates.
   most of the excess over the plan's estimates (Specification, Size). The
   size check allows 1.5 times the requirements' 50,000 (75,000 cells,
   buffers and ties aside), and the item is a row of `tb/pending`.
-- The mended RTL (1a8154d) has no release. R17 is a development run, and
-  the release run from a fresh checkout has not been made. The views in
-  `views/`, `views/eco1/` and `views/compact/` are R17's.
-- `make signoff` can start one configuration's whole run while another's
-  detailed router runs, and the two need more memory than the machine has.
-  In R17 the kernel ended the compact derivative's router that way. The
-  order of the targets, not a limit, kept R16 clear of it.
+- The mended RTL (1a8154d) has no release. R17 and C5 are development
+  runs, and the release run from a fresh checkout has not been made. The
+  views in `views/` and `views/eco1/` are R17's, those in `views/compact/`
+  C5's.
+- The compact derivative has no verdict without the row of its slew miss:
+  C5's second whole run was cut off with its machine.
 - The flow's SDC frees `test_mode`, so the flow times a path from it through
   the APB reset's hold gate to `apb_ready` against the 943 ps bound between
   the clocks and the APB's 5 ns output budget, and reads it at -4.47 ns.
@@ -305,10 +322,13 @@ clock-pin part most of all, so they are estimates.
   banks are shorter in the smaller die. In R17 the same stage reads 70%
   (282.5 ps of slack) and passes, so its row has left `tb/pending`. No path
   is padded.
-- The compact derivative fails the slew limit at SS on two lane 3 pins in
-  R17 (0.337 ns and 0.328 ns against 0.32, one net), which its hold ECO
-  round reported after its routing and does not repair. It needs one more
-  ECO round on the routed database, and the item is a row of `tb/pending`.
+- Release 1.0's hold ECO, which its ECO copy and the low-power derivative
+  share, also leaves a net of a single load alone when it is near the slew
+  limit; only the compact derivative runs the slew round. R17's worst slew
+  of release 1.0 is 0.289 ns at SS, under the limit. The low-power
+  derivative's nine pins over the limit in L2 were on nets that its hold
+  ECO could not split, as in R17's miss, and the round has not been run
+  there.
 - The ECO stages take 17 to 25 minutes each, and the derivative runs two, since
   the detailed router sweeps the whole block in each pass (doc/physical.rst).
 - Hold at FF is +3.6 ps (1.0), +3.9 ps (1.1) and +4.3 ps (derivative, C4) in
@@ -337,7 +357,7 @@ clock-pin part most of all, so they are estimates.
 | `eco/` | the ECO of release 1.1: RTL, bench and design.json patches, the cone script and the ECO stage |
 | `doc/` | specification, interface, physical and integration notes, model, test plan, checks, design review |
 | `runs/` | the run table, run records and the layout picture |
-| `views/` | hand-off views of release 1.0, of release 1.1 in `views/eco1/` and of the derivative in `views/compact/` (C4) |
+| `views/` | hand-off views of release 1.0, of release 1.1 in `views/eco1/` and of the derivative in `views/compact/` (C5) |
 
 ## Tools
 
