@@ -329,6 +329,12 @@ clock-pin part most of all, so they are estimates.
   derivative's nine pins over the limit in L2 were on nets that its hold
   ECO could not split, as in R17's miss, and the round has not been run
   there.
+- `flow/slew_eco.tcl` repeats about 40 lines of `flow/eco.tcl` and
+  `flow/compact/clock_eco.tcl`: the reroute of the touched nets, the marker
+  count and the count of rewired nets (`duplicates` lists the pairs). One
+  shared procedure would change the stage keys of release 1.0's hold ECO,
+  which is frozen, and of the released derivative's clock round, so the copy
+  stays.
 - The ECO stages take 17 to 25 minutes each, and the derivative runs two, since
   the detailed router sweeps the whole block in each pass (doc/physical.rst).
 - Hold at FF is +3.6 ps (1.0), +3.9 ps (1.1) and +4.3 ps (derivative, C4) in
