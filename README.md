@@ -393,9 +393,11 @@ the count of each macro's clock pulses against its chip enable (`make
 macro-clock-pulses`) and the SRAM models' guard in Icarus and Verilator (`make
 sram-guard`). It leaves out the derivative's mutants and coverage and the
 conversion proof, which run by hand or in the whole run. With these branches
-and the port reset test, `.ci/run` passed in 15.2 minutes (909 s) in a fresh
-checkout of 7af1e2f (the head's flow, RTL, patches and tests) with an empty
-HOME and nothing else running.
+and the port reset test, `.ci/run` passed in 29.2 minutes (1,749 s) in a
+fresh checkout of e208124 (the flow, RTL, patches and tests of the commits
+after it) with an empty HOME, beside the synthesis and placement of R18's
+`make signoff`; with nothing else running it took 15.2 minutes (909 s) on
+7af1e2f.
 
 `make ci` runs the model's tests, the idle core reset of minimum width (`make
 reset-width`), the port handshakes at the third edge of each reset and STATUS
