@@ -488,6 +488,10 @@ detailed router.
 
 The views in ``views/`` and ``views/eco1/`` are R17's, and their manifests
 name 1a8154d; those in ``views/compact/`` are C5's, and their manifest names
-91aec94. They are not a release: no release run has been made from the mended RTL
-yet. The views of releases
+91aec94. They are not a release. R18 (``runs/r18_release.rst``), the release run of
+release 1.0 and of the ECO of release 1.1 from a fresh checkout of e208124,
+gave SIGNOFF FAIL for both on the size check alone, since a release run
+allows nothing open. Every other check passed, and it rebuilt release 1.0's
+database and the views of both byte for byte. The compact derivative had no
+release run. The views of releases
 1.0 to 1.2.1 are those of their release commits.

@@ -299,3 +299,16 @@ Runs
      - 0 router markers, 0 deck markers
      - 12,722
      - c5_compact.rst
+   * - R18 release run of the mended RTL, release 1.0 and the ECO of release
+       1.1: make signoff RELEASE=1 from a fresh checkout
+     - e208124
+     - GDS and release runs: SIGNOFF FAIL on the size check alone (nothing
+       may be open in a release run); every other check passed, databases
+       and views as in R17
+     - +15.9 (signoff, SS)
+     - 0.0
+     - +2.9 (FF, 1.0), +3.3 (FF, ECO)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 12,655 (1.0), 12,656 (ECO)
+     - r18_release.rst

@@ -220,8 +220,17 @@ Commit 6aa7917 makes `make signoff` build every configuration's views
 before any whole run starts, and each whole run shares the router lock with
 the other whole runs only, so no whole run starts beside a detailed router.
 
-No release has the mended layout. Its release run, `make signoff RELEASE=1`
-from a fresh checkout into an empty build folder, has not been made.
+No release has the mended layout. R18 (`runs/r18_release.rst`), the release
+run of release 1.0 and of the ECO of release 1.1, ran `make signoff
+RELEASE=1` from a fresh checkout of e208124 into an empty build folder. It
+gave **SIGNOFF FAIL** for both, on the size check alone: a release run
+allows nothing open, and the size is the locked row of `tb/pending`. Every
+other check passed (30 for release 1.0, 31 for the ECO, with `lock`,
+`faults` and `record` among them), and so did every own script. Release
+1.0's routed database came out bit for bit as in R17, and every view of both
+equals the committed one. The compact derivative was left out of R18. On this
+machine release 1.0's detailed route alone took 71 minutes, and with the
+derivative's chain the command would have ended after the session's time.
 
 The first two columns come from R17, `make signoff` from a fresh checkout
 of 1a8154d (`runs/r17_mend.rst`), with the own scripts on the same databases.
@@ -277,10 +286,11 @@ clock-pin part most of all, so they are estimates.
   most of the excess over the plan's estimates (Specification, Size). The
   size check allows 1.5 times the requirements' 50,000 (75,000 cells,
   buffers and ties aside), and the item is a row of `tb/pending`.
-- The mended RTL (1a8154d) has no release. R17 and C5 are development
-  runs, and the release run from a fresh checkout has not been made. The
-  views in `views/` and `views/eco1/` are R17's, those in `views/compact/`
-  C5's.
+- The mended RTL (1a8154d) has no release. R18, the release run of release
+  1.0 and of the ECO of release 1.1, failed on the size check alone, which no
+  release run can leave open. The compact derivative has had no release run
+  since the mend. The views in `views/` and `views/eco1/` are R17's (R18
+  rebuilt them byte for byte), those in `views/compact/` C5's.
 - The compact derivative has no verdict without the row of its slew miss:
   C5's second whole run was cut off with its machine.
 - The flow's SDC frees `test_mode`, so the flow times a path from it through
