@@ -1214,7 +1214,11 @@ minutes at a peak of 30.8 GB with no marker. Its extraction then read no
 pin over 95% of the limit. Its first whole run passed every slew and
 capacitance item at every corner, with the worst slew at SS 0.296 ns, and
 failed only on the row of ``tb/pending`` that R17 had added for the miss,
-which is removed.
+which is removed. C6 (``runs/c6_compact.rst``) ran the derivative's chain
+again from its routing on, in a fresh clone. The round chose the same four
+nets, the round with its router took 61 minutes and left no marker, the routed database came out
+bit for bit as C5's, and the whole run passed every slew and capacitance
+item.
 
 The stage table misses its share floor at E0, 68% of the period against 70%
 (298.8 ps of slack from ``u_seq/e0_sub`` to the chip enable of

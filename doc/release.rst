@@ -479,7 +479,11 @@ puts a repeater on each net of one load over 95% of the slew limit. C5
 repeater, no pin is over the limit, and the derivative's slew row has left
 ``tb/pending``. C5's first whole run failed only on that row. Its second,
 without the row, was cut off before its verdict when the machine it ran on
-was replaced, and its build folder went with it.
+was replaced, and its build folder went with it. C6
+(``runs/c6_compact.rst``), ``make signoff CONFIGS=dpd_adapter_compact`` from
+a fresh clone of 7c099b8, built the derivative's chain again from its routing
+on. Its routed database is C5's bit for bit, and its whole run gave SIGNOFF
+OPEN on the size check alone, with every other check passing.
 
 Commit 6aa7917 changes how ``make signoff`` orders its work: every
 configuration's views are built first, and each whole run shares the router
@@ -488,10 +492,10 @@ detailed router.
 
 The views in ``views/`` and ``views/eco1/`` are R17's, and their manifests
 name 1a8154d; those in ``views/compact/`` are C5's, and their manifest names
-91aec94. They are not a release. R18 (``runs/r18_release.rst``), the release run of
+91aec94 (C6 rebuilt them byte for byte). They are not a release. R18 (``runs/r18_release.rst``), the release run of
 release 1.0 and of the ECO of release 1.1 from a fresh checkout of e208124,
 gave SIGNOFF FAIL for both on the size check alone, since a release run
 allows nothing open. Every other check passed, and it rebuilt release 1.0's
 database and the views of both byte for byte. The compact derivative had no
-release run. The views of releases
+release run; a release run would fail on the same size check. The views of releases
 1.0 to 1.2.1 are those of their release commits.

@@ -312,3 +312,16 @@ Runs
      - 0 router markers, 0 deck markers
      - 12,655 (1.0), 12,656 (ECO)
      - r18_release.rst
+   * - C6 the compact derivative's chain from its routing on, with the slew
+       round, and its whole run: make signoff CONFIGS=dpd_adapter_compact from
+       a fresh clone (development run)
+     - 7c099b8 (stages up to the tree from 8c41718, same keys)
+     - GDS and whole run: SIGNOFF OPEN on the size alone, 29 checks passed;
+       database bit for bit C5's, views byte for byte the committed ones
+     - +5.4 (signoff, SS)
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 12,722
+     - c6_compact.rst

@@ -211,10 +211,13 @@ along each net of one load over 95% of the limit (doc/physical.rst, Closure
 of the derivative). C5 (`runs/c5_compact.rst`) ran it on R17's build: four
 lane 3 nets got a BUFx4, the router left no marker, and the worst slew at SS
 is 0.296 ns with no pin over the limit. Its whole run failed only on the row
-of `tb/pending` for the miss, which is removed; every slew and capacitance
-item passed, and so did every own script. Its second whole run, without the
-row, was cut off before its verdict when its machine was replaced, and its
-build folder went with it. Its views are in `views/compact/`.
+of `tb/pending` for the miss, which is removed. C6 (`runs/c6_compact.rst`),
+`make signoff CONFIGS=dpd_adapter_compact` from a fresh clone of 7c099b8,
+built the derivative's chain again from its routing on, with the slew round.
+Its routed database is C5's bit for bit, and its whole run gave **SIGNOFF
+OPEN** on the size alone: 29 checks passed, `electrical` among them with no
+pin over the slew limit, and so did every own script. Its views are in
+`views/compact/`, which C6 rebuilt byte for byte.
 
 Commit 6aa7917 makes `make signoff` build every configuration's views
 before any whole run starts, and each whole run shares the router lock with
@@ -234,8 +237,9 @@ derivative's chain the command would have ended after the session's time.
 
 The first two columns come from R17, `make signoff` from a fresh checkout
 of 1a8154d (`runs/r17_mend.rst`), with the own scripts on the same databases.
-The compact derivative's comes from C5's first whole run and own scripts
-(`runs/c5_compact.rst`), on R17's build with the slew round of 91aec94.
+The compact derivative's comes from C6's whole run and own scripts
+(`runs/c6_compact.rst`), `make signoff` from a fresh clone of 7c099b8, and
+equals C5's.
 The released figures of 1.0 and 1.1 (R13, R14) are in the Release notes. Setup, hold, power and drop rest on the SRAMs' typical-only
 Liberty (the kit's fakeram models, used at every corner with a 10% derate), so
 they are estimates; the Integration notes, SRAM views, give the model.
@@ -249,7 +253,7 @@ sign-off at c32bb4a, `runs/l2_lp.rst`), which gave SIGNOFF FAIL. Its misses
 are in bold. Its power figures depend on the SRAMs' models, and the macros'
 clock-pin part most of all, so they are estimates.
 
-| target | limit | dpd_adapter, mended (R17) | dpd_adapter_eco1, mended (R17) | dpd_adapter_compact, mended, slew round (C5) | low-power derivative (L2) |
+| target | limit | dpd_adapter, mended (R17) | dpd_adapter_eco1, mended (R17) | dpd_adapter_compact, mended, slew round (C6) | low-power derivative (L2) |
 |---|---|---|---|---|---|
 | four-term solve, scaled to 8 lanes | at most 40,000 cycles | 27,292 (54,584 at 4 lanes) | 27,292 | 27,292 | 27,292 |
 | coefficients against the model | bit-exact | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run | bit-exact in every bench run |
@@ -289,10 +293,9 @@ clock-pin part most of all, so they are estimates.
 - The mended RTL (1a8154d) has no release. R18, the release run of release
   1.0 and of the ECO of release 1.1, failed on the size check alone, which no
   release run can leave open. The compact derivative has had no release run
-  since the mend. The views in `views/` and `views/eco1/` are R17's (R18
-  rebuilt them byte for byte), those in `views/compact/` C5's.
-- The compact derivative has no verdict without the row of its slew miss:
-  C5's second whole run was cut off with its machine.
+  since the mend; C6's development run gave SIGNOFF OPEN on the size alone.
+  The views in `views/` and `views/eco1/` are R17's (R18 rebuilt them byte
+  for byte), those in `views/compact/` C5's (C6 rebuilt them byte for byte).
 - The flow's SDC frees `test_mode`, so the flow times a path from it through
   the APB reset's hold gate to `apb_ready` against the 943 ps bound between
   the clocks and the APB's 5 ns output budget, and reads it at -4.47 ns.
@@ -373,7 +376,7 @@ clock-pin part most of all, so they are estimates.
 | `eco/` | the ECO of release 1.1: RTL, bench and design.json patches, the cone script and the ECO stage |
 | `doc/` | specification, interface, physical and integration notes, model, test plan, checks, design review |
 | `runs/` | the run table, run records and the layout picture |
-| `views/` | hand-off views of release 1.0, of release 1.1 in `views/eco1/` and of the derivative in `views/compact/` (C5) |
+| `views/` | hand-off views of release 1.0, of release 1.1 in `views/eco1/` and of the derivative in `views/compact/` (C5, rebuilt by C6) |
 
 ## Tools
 
