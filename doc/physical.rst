@@ -1216,16 +1216,16 @@ capacitance item at every corner, with the worst slew at SS 0.296 ns, and
 failed only on the row of ``tb/pending`` that R17 had added for the miss,
 which is removed. C6 (``runs/c6_compact.rst``) ran the derivative's chain
 again from its routing on, in a fresh clone. The round chose the same four
-nets, the round with its router took 61 minutes and left no marker, the routed database came out
-bit for bit as C5's, and the whole run passed every slew and capacitance
-item.
+nets, the round with its router took 61 minutes and left no marker, the
+routed database came out bit for bit as C5's, and the whole run passed every
+slew and capacitance item.
 
-The stage table misses its share floor at E0, 68% of the period against 70%
-(298.8 ps of slack from ``u_seq/e0_sub`` to the chip enable of
-``u_mem_q3``). In release 1.0 the worst E0 path ran to ``u_mem_q2`` with 72%.
-The sequencer's paths to the Q banks are shorter in the smaller die, so E0 uses
-less of the period. No path is padded to raise its share, and the item stays
-open in ``tb/pending``.
+The stage table's E0 sits at its share floor: 70% of the period in C6's
+database (282.4 ps of slack from ``u_seq/e0_valid`` to the chip enable of
+``u_mem_q3``, ``views/compact/stage_table.txt``), where release 1.0's worst E0
+path, to the same pin, takes 74% (``views/stage_table.txt``). The
+sequencer's paths to the Q banks are shorter in the smaller die, so E0 uses
+less of the period. No path is padded to raise its share.
 
 Power recovery
 --------------

@@ -492,10 +492,12 @@ detailed router.
 
 The views in ``views/`` and ``views/eco1/`` are R17's, and their manifests
 name 1a8154d; those in ``views/compact/`` are C5's, and their manifest names
-91aec94 (C6 rebuilt them byte for byte). They are not a release. R18 (``runs/r18_release.rst``), the release run of
-release 1.0 and of the ECO of release 1.1 from a fresh checkout of e208124,
-gave SIGNOFF FAIL for both on the size check alone, since a release run
-allows nothing open. Every other check passed, and it rebuilt release 1.0's
-database and the views of both byte for byte. The compact derivative had no
-release run; a release run would fail on the same size check. The views of releases
-1.0 to 1.2.1 are those of their release commits.
+91aec94 (C6 and C7 rebuilt them byte for byte). They are not a release. R18
+(``runs/r18_release.rst``), the release run of release 1.0 and of the ECO of
+release 1.1 from a fresh checkout of e208124, gave SIGNOFF FAIL for both on
+the size check alone, since a release run allows nothing open. Every other
+check passed, and it rebuilt release 1.0's database and the views of both
+byte for byte. C7 (``runs/c7_compact_release.rst``), the compact
+derivative's release run from a fresh clone of 34c1b95, gave SIGNOFF FAIL on
+the same size check alone, with every other check passing. The views of
+releases 1.0 to 1.2.1 are those of their release commits.

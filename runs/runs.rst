@@ -325,3 +325,17 @@ Runs
      - 0 router markers, 0 deck markers
      - 12,722
      - c6_compact.rst
+   * - C7 release run of the compact derivative on the mended RTL: make
+       signoff RELEASE=1 CONFIGS=dpd_adapter_compact from a fresh clone, on
+       C6's build
+     - 34c1b95 (every stage key C6's)
+     - GDS and release run: SIGNOFF FAIL on the size check alone (nothing
+       may be open in a release run), 30 checks passed; database and views
+       as in C6
+     - +5.4 (signoff, SS)
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 12,722
+     - c7_compact_release.rst

@@ -217,7 +217,7 @@ built the derivative's chain again from its routing on, with the slew round.
 Its routed database is C5's bit for bit, and its whole run gave **SIGNOFF
 OPEN** on the size alone: 29 checks passed, `electrical` among them with no
 pin over the slew limit, and so did every own script. Its views are in
-`views/compact/`, which C6 rebuilt byte for byte.
+`views/compact/`, which C6 and C7 rebuilt byte for byte.
 
 Commit 6aa7917 makes `make signoff` build every configuration's views
 before any whole run starts, and each whole run shares the router lock with
@@ -234,6 +234,13 @@ other check passed (30 for release 1.0, 31 for the ECO, with `lock`,
 equals the committed one. The compact derivative was left out of R18. On this
 machine release 1.0's detailed route alone took 71 minutes, and with the
 derivative's chain the command would have ended after the session's time.
+C7 (`runs/c7_compact_release.rst`) is the derivative's release run: `make
+signoff RELEASE=1 CONFIGS=dpd_adapter_compact` from a fresh clone of
+34c1b95, on C6's build, whose stage keys it shares. It gave **SIGNOFF FAIL**
+on the size check alone, for the same reason; 30 checks passed, among them
+`lock`, `rebuilt`, `faults` and `record` (18 of 18, against C6's figures),
+and so did every own script. Its views equal the committed ones byte for
+byte.
 
 The first two columns come from R17, `make signoff` from a fresh checkout
 of 1a8154d (`runs/r17_mend.rst`), with the own scripts on the same databases.
@@ -292,10 +299,12 @@ clock-pin part most of all, so they are estimates.
   buffers and ties aside), and the item is a row of `tb/pending`.
 - The mended RTL (1a8154d) has no release. R18, the release run of release
   1.0 and of the ECO of release 1.1, failed on the size check alone, which no
-  release run can leave open. The compact derivative has had no release run
-  since the mend; C6's development run gave SIGNOFF OPEN on the size alone.
+  release run can leave open, and so did C7, the compact derivative's
+  release run; C6's development run of the derivative gave SIGNOFF OPEN on
+  the size alone.
   The views in `views/` and `views/eco1/` are R17's (R18 rebuilt them byte
-  for byte), those in `views/compact/` C5's (C6 rebuilt them byte for byte).
+  for byte), those in `views/compact/` C5's (C6 and C7 rebuilt them byte
+  for byte).
 - The flow's SDC frees `test_mode`, so the flow times a path from it through
   the APB reset's hold gate to `apb_ready` against the 943 ps bound between
   the clocks and the APB's 5 ns output budget, and reads it at -4.47 ns.
@@ -406,11 +415,12 @@ the count of each macro's clock pulses against its chip enable (`make
 macro-clock-pulses`) and the SRAM models' guard in Icarus and Verilator (`make
 sram-guard`). It leaves out the derivative's mutants and coverage and the
 conversion proof, which run by hand or in the whole run. With these branches
-and the port reset test, `.ci/run` passed in 29.2 minutes (1,749 s) in a
-fresh checkout of e208124 (the flow, RTL, patches and tests of the commits
-after it) with an empty HOME, beside the synthesis and placement of R18's
-`make signoff`; with nothing else running it took 15.2 minutes (909 s) on
-7af1e2f.
+and the port reset test, `.ci/run` passed in 30.7 minutes (1,842 s) in a
+fresh checkout of 34c1b95 with an empty HOME, beside the views and the
+release run of C7, and in 29.2 minutes (1,749 s) on e208124 beside the
+synthesis and placement of R18's `make signoff`; with nothing else running it
+took 15.2 minutes (909 s) on 7af1e2f. The commits after 34c1b95 change only
+documents and run records.
 
 `make ci` runs the model's tests, the idle core reset of minimum width (`make
 reset-width`), the port handshakes at the third edge of each reset and STATUS
